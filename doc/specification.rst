@@ -1,0 +1,398 @@
+Ruteng-RA specification
+=======================
+
+Ruteng-RA is the CCIX request agent of the emulator host-interface chip. It holds up to 1,024 lines of
+host memory for an accelerator model that runs in a hardware emulator, answers the home agent's snoops
+from its own directory and data copy, and tells the model about every state change while the model is
+stopped. It is one flat ASAP7 block with 23 SRAM macros, and its main clock runs at 900 MHz
+(1.111 ns) at the SS corner (0.63 V, 100 C). The ports, message formats and registers are in
+:doc:`interface`. This document gives the structure, the pipeline, the budgets and the rules that the
+RTL, the reference model and the testbench share.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 10 56
+
+   * - Unit
+     - Instance
+     - Clock
+     - Contents
+   * - ``ra_link_rx``
+     - ``link_rx``
+     - core
+     - Receive register at the west edge, class and opcode decode, receive credits, ready control
+   * - ``ra_link_tx``
+     - ``link_tx``
+     - core
+     - Transmit credits, snoop response buffer, transmit reservation, arbiter, output register
+   * - ``ra_directory``
+     - ``directory``
+     - core
+     - Four tag macros, slot arbiter, tag compare with parity, write queue and bypass, victim choice,
+       reset sweep
+   * - ``ra_pending_table``
+     - ``pending_table``
+     - core
+     - ``PENDING_ENTRIES`` entries: address CAM and control state in flip-flops, payload macro,
+       send queue, refusal queue and grant counter
+   * - ``ra_snoop``
+     - ``snoop``
+     - core
+     - Snoop decision from directory state and CAM match, response header, notice
+   * - ``ra_data_array``
+     - ``data_array``
+     - core
+     - Sixteen data macros, way-selected reads and writes, local way mux, read-bus station
+   * - ``ra_line_buffer``
+     - ``line_buffer``
+     - core
+     - Two 64x256 macros (bank 0 beat 0, bank 1 beat 1), one row per pending entry, bank arbiter and
+       holding registers
+   * - ``ra_model_port``
+     - ``model_port``
+     - core
+     - Model request decode, one model operation at a time, model queue, notice and stop control
+   * - ``ra_emu_bridge``
+     - ``emu_bridge``
+     - emu, core
+     - Two asynchronous FIFOs of eight 129-bit words, stop handshake synchronizers
+   * - ``ra_config``
+     - ``config``
+     - cfg, core
+     - Request-and-acknowledge crossing, register file
+
+Every macro, clock gate and synchronizer is used through a wrapper: ``ra_sram_256x128``,
+``ra_sram_256x34``, ``ra_sram_64x256``, ``ra_regfile_64x64``, ``ra_clock_gate`` (the kit's ICG cell
+with its test enable on ``scan_en``), ``ra_sync`` (two flip-flops) and ``ra_reset_sync``.
+
+Parameters
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Parameter
+     - Value
+     - Reason
+   * - ``PENDING_ENTRIES``
+     - 32
+     - Covers a 64-cycle round trip at one line every two cycles. It may be set from 24 to 40 after
+       the first synthesis, and the number of outstanding host requests equals it.
+   * - SNP receive credits
+     - 6
+     - A credit returns about ten cycles after its snoop is taken, so six keep one snoop every two
+       cycles going. The response buffer has one line slot per credit.
+   * - RSP receive credits
+     - 8
+     - Every response is taken at line rate, so the count only covers the controller's pipeline.
+   * - Model queue
+     - 64
+     - Holds the notices of a 32-snoop burst and one delivery per pending entry (see Model queue).
+   * - Tag write queue
+     - 2
+     - As planned
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 72
+
+   * - Macro
+     - Count
+     - Word
+   * - ``fakeram7_256x34``
+     - 4
+     - One per way, addressed by set (host address bits 13:6). Bits 29:0 tag (address bits 43:14),
+       bits 32:30 state, bit 33 even parity over bits 32:0.
+   * - ``fakeram_256x128``
+     - 16
+     - Part p of the line in way w, addressed by set. Beat 0 is parts 0 and 1, beat 1 is parts 2 and 3.
+   * - ``fakeregfile_64x64``
+     - 1
+     - Pending-table payload, row = entry: opcode, model tag, way, granted state and flags
+   * - ``fakeram7_64x256``
+     - 2
+     - Line buffer, row = pending entry, bank 0 holds beat 0 and bank 1 beat 1
+
+A tag state code of 5 marks a way that is reserved for a fill in flight (the tag is already the new
+line's). It counts as a miss for every lookup and cannot be chosen as a victim. Codes 6 and 7 never
+occur and are treated as a parity error. Every macro has a registered read, so data is available in
+the cycle after the edge that latches the address. The fakeram views have typical timing only, so
+their paths carry a 10% derate and every figure that rests on them is an estimate.
+
+Directory pipeline
+------------------
+
+The directory performs one operation per core cycle: a lookup of one set in all four ways, or a write
+of one way. The slot goes, in this order, to the reset sweep, to a snoop lookup, to the oldest entry of
+the tag write queue, and to a model operation. Tag writes come from snoops that change state, from
+fill installs, from model writes and evictions, and from parity repair. They wait in the two-entry
+write queue and drain in cycles that carry no snoop lookup.
+
+Every lookup compares against the two queued writes and against every older operation still between
+E1 and E3 of the same set, and takes the newest state. A snoop that matches takes the forwarded state.
+A model lookup that matches a set with a state change in flight is replayed from its start. The CAM
+match of all pending entries, including an entry allocated in the same cycle, is made at E2 together
+with the tag compare.
+
+The cycle numbers count rising edges of ``clk_core`` from the edge at which the snoop is taken at
+``lnk_rx`` (E0) to the edge at which its first response beat is taken at ``lnk_tx``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 46
+
+   * - Edge
+     - Dataless snoop
+     - Snoop with data
+   * - E0
+     - Taken into the receive register
+     - Same
+   * - E1
+     - Decoded, set latched by the four tag macros, address in the stage-1 register
+   * - E2
+     - Tag compare with bypass, parity check and CAM match, registered together
+     - Same
+   * - E3
+     - Response and new state registered, tag write queued
+     - Also the hit way's beat-0 macros (or the line-buffer bank 0) latch the read
+   * - E4
+     - Response in the transmit output register
+     - Beat 0 in the read-bus station at the west end of the centre channel, beat-1 macros latch
+   * - E5
+     - Taken at ``lnk_tx`` (bound 6)
+     - Header and beat 0 in the transmit output register, beat 1 in the station
+   * - E6
+     -
+     - Taken at ``lnk_tx`` (bound 7), beat 1 in the transmit output register
+
+Snoop intake and transmit reservation
+-------------------------------------
+
+``lnk_rx_ready`` is registered. It is low in the cycle after a snoop is taken, while the tag write
+queue is full, during the reset sweep, and in the cycles that a model operation claims (see Model
+operations). Because at most one snoop is taken every two cycles, the read bus carries at most one
+snoop line every two cycles and no two snoops compete for an E3 slot.
+
+A snoop taken at edge t owns transmit load edges from t+4. Snoop responses load the output register
+in the order the snoops were taken, each at its earliest free edge: t+4 for a dataless response, t+5
+and t+6 for a response with data. A request message loads the output register only at an edge that no
+accepted snoop can still need. Requests are therefore started only when no snoop is in the pipeline
+whose response could load at that edge or the next one, which the transmit side knows four cycles
+ahead.
+
+The bound follows from the two-cycle intake. The only conflict is a dataless response behind a data
+response taken two cycles earlier: the data response loads t+5 and t+6, and the dataless snoop taken at
+t+2 would load t+6, so it loads t+7 and is taken at t+8, six cycles after its arrival. A data response
+never waits, because the earliest edges it needs (t+5 and t+6 for a snoop at t) are after every edge of
+a snoop taken at t-2. Each path therefore keeps at most one spare cycle, as planned.
+
+When ``lnk_tx_ready`` is low or no RSP transmit credit is held, responses wait in the response buffer,
+which has one line slot per SNP credit and is bypassed when empty. An SNP credit returns only when its
+snoop's response has left, so a stalled transmitter never loses a response and snoops stop when all
+six credits are in use.
+
+Model operations
+----------------
+
+The model port takes one request at a time from the emulator-in FIFO and turns it into one
+directory operation, or two for a miss that needs a victim. A model operation issued at E1 = L claims
+the cycles around it so that it never meets a snoop or a fill on a shared bus.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Operation
+     - Uses
+     - Claims
+   * - Lookup for ``MRead`` or ``MReadUnique``
+     - Read bus at L+3 and L+4 on a hit
+     - No snoop taken at L-2 or L-1; ``lnk_rx_ready`` low at edge L
+   * - Lookup for ``MWrite``
+     - Write bus at L+2 and L+3 on a hit
+     - No snoop taken at L-2 or L-1; ``lnk_rx_ready`` low at edges L, L+1 and L+2
+   * - Eviction of a victim or for ``MEvict``
+     - Read bus at L+3 and L+4, line-buffer writes after
+     - As for a read lookup
+
+A read hit's line is captured from the read-bus station into the model port's line register, and its
+delivery enters the model queue. The model port takes its next request once that line has been sent.
+An ``MWrite`` is collected into the same register before its lookup. A write hit writes
+the array at fixed edges, so a snoop to the same line either sees the new data (its lookup is later)
+or makes the write fail (its lookup is earlier and the model lookup is replayed and then refused).
+
+A miss first needs a free way. If every way is valid, an eviction is made first: the victim's data
+(when dirty) is read into the line-buffer row of a new ``CopyBack`` entry, an ``Evict`` entry is made
+for a clean victim, the way is written invalid and the model gets ``MNotice`` I. The miss lookup is then
+made again, reserves the way (state code 5 with the new tag), and allocates a read entry. The read is
+sent only after both beats of the victim's copyback are in the line buffer, so the fill can never
+overwrite the only copy of a dirty victim.
+
+Fill path and line rate
+-----------------------
+
+Each ``CompData`` beat is written from the receive register straight into the reserved way of the data
+array (beat 0 in the west quadrants, beat 1 in the east), and into its line-buffer row in passing. After
+the last beat the install (tag and granted state) enters the tag write queue, and a delivery of the line
+to the model enters the model queue. The model port then reads the line from the line buffer at the
+model's pace, and the entry is freed when the model has the line. A fill never competes with a read of
+its way, because a reserved way is never a hit or a victim, and model writes keep fills off the write
+bus by their ready claim.
+
+The line rate is one line every two cycles in each direction (28.8 GB/s at 900 MHz).
+
+.. list-table:: Resources per line
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Flow
+     - Directory slots
+     - Data array
+     - Line buffer
+   * - Fill for a pending read
+     - 1 install write
+     - 2 beat writes
+     - 2 writes, 2 reads later
+   * - Snoop hit with data
+     - 1 lookup, 1 write
+     - 2 beat reads
+     - none
+   * - Dataless snoop
+     - 1 lookup, 1 write if the state changes
+     - none
+     - none
+   * - Model read hit
+     - 1 lookup
+     - 2 beat reads
+     - none
+   * - Model write hit
+     - 1 lookup, 1 write
+     - 2 beat writes
+     - none
+   * - Miss with dirty victim
+     - 3 lookups or writes, 1 install write
+     - 2 reads, 2 writes
+     - 4 writes, 4 reads
+
+The receive side reaches the rate on a burst of fills for reads already pending: two beats every two
+cycles, one install write per line. The transmit side reaches it on a burst of snoops that hit with data,
+one every two cycles, which costs two directory slots per line. Fills and snoops share the receive beats,
+so the two bursts are measured apart. The model sends at most one request per emulator cycle (3.6 core
+cycles), so a miss stream from the model stays well below the line rate.
+
+Line buffer
+-----------
+
+Each bank is a single-port macro. The accesses of one bank are served in this order: a snoop read of a
+buffered ``CopyBack`` (at E3 for bank 0, E4 for bank 1), then writes, then reads for delivery to the
+model and for sending a ``CopyBack``. Each bank has a one-beat holding register. A write that loses its
+cycle waits there and is written in the bank's next cycle without a snoop read, and a read of the held
+row returns the held beat. Fills never write one bank in two consecutive cycles, so the holding
+register is always free again before the next fill beat.
+
+Pending table
+-------------
+
+An entry holds one host request.
+
+.. list-table:: Entry states
+   :header-rows: 1
+   :widths: 20 80
+
+   * - State
+     - Meaning
+   * - Free
+     - Unused
+   * - Buffering
+     - ``CopyBack`` whose victim beats are not both in the line buffer yet
+   * - Ready
+     - In the send queue, waiting for a REQ transmit credit and a free transmit edge
+   * - Sent
+     - Waiting for ``CompData``, ``Comp`` or ``Retry``
+   * - Refused
+     - In the refusal queue, waiting for a ``CreditGrant``
+   * - Filling
+     - ``CompData`` beats arriving
+   * - Delivering
+     - Line installed, waiting in the model queue
+   * - Orphaned
+     - Flag: the emulator side was reset, so the entry completes its host transaction and sends nothing
+       to the model
+
+A read entry goes Ready, Sent, Filling, Delivering and Free. ``CopyBack`` goes Buffering, Ready,
+Sent and Free on ``Comp``; ``Evict`` goes Ready, Sent and Free. A ``Retry`` moves a Sent entry to
+Refused at the tail of the refusal queue, and each ``CreditGrant`` moves the head back to Ready. A
+grant counter keeps grants that arrive while the refusal queue is empty. The send queue is in order of
+arrival in Ready. A read and the eviction that makes room for it are allocated together, and the model
+port waits while fewer entries are free than it needs.
+
+Model queue
+-----------
+
+Everything the engine sends to the model goes through one in-order queue of 64 items: deliveries
+(entry number), acknowledges (tag and status), notices (address and new state), ``MResetAll`` and
+``MParity``. Items are queued when their event happens, so the order to the model follows the order
+of events. When the head item is a notice, the engine raises ``stop_req`` and sends it once
+``stop_ack`` is high.
+
+The queue never overflows, because every item is reserved before the event that makes it: each SNP
+credit given to the controller, each pending read and each model operation reserves one item. An SNP
+credit is returned only if an item can be reserved for it. A snoop that needs no notice releases its
+item. A parity notice has no reservation, so it is dropped and counted in ``NOTICES_DROPPED`` when the
+queue is full.
+
+Resets
+------
+
+Each domain's reset is asserted asynchronously and released through a two-stage synchronizer in its
+own domain. Every other flip-flop has a synchronous reset or none. In ``test_mode`` the synchronizers
+are bypassed so that the tester controls the resets. Every handshake output is gated by its domain's
+asynchronously asserted reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Reset alone
+     - Effect
+   * - ``rst_core_n``
+     - Every core unit restarts. The directory sweeps its 256 sets to invalid (256 cycles), then the
+       receive credits are returned and ``lnk_rx_ready`` rises. The pending table and the model queue
+       are emptied, and every transaction with the host is lost, so the controller must be reset with
+       the core. Both halves of both emulator FIFOs and of the configuration handshake restart empty.
+       After the sweep the engine sends ``MResetAll``, because the model's lines and requests are gone.
+   * - ``rst_emu_n``
+     - Both halves of both emulator FIFOs and the stop handshake restart. The model port drops any
+       partly received message and every queued item, counting dropped notices. Pending entries with an
+       outstanding model request are marked orphaned. The directory and data copy stay, so the
+       restarted model finds the engine's lines as hits.
+   * - ``rst_cfg_n``
+     - Both halves of the configuration handshake restart, and the registers return to their reset
+       values. Core traffic goes on.
+
+Clocks and scan
+---------------
+
+The three clocks are asynchronous to each other. Every crossing is a two-flop synchronizer, a
+Gray-coded FIFO pointer, or data held by a synchronized handshake, and each has a ``set_max_delay`` of
+one period of the faster clock. Wide register banks have ICG clock gates. Scan is full: every
+flip-flop outside the reset synchronizers is in a chain, each chain stays in one clock domain (chains 0
+to 5 on ``clk_core``, 6 on ``clk_emu`` and 7 on ``clk_cfg``), and no chain ends on a synchronizer's
+first stage. In the ``shift`` mode every clock runs at 100 MHz, ``scan_en`` is 1 and every clock gate is
+open.
+
+Timing budget
+-------------
+
+At 1.111 ns with 35 ps of setup uncertainty, 1,076 ps are left for a register-to-register path at SS.
+A macro read costs 218 ps from clock to data (240 ps with the 10% derate) and 50 ps of setup, so the
+longest macro path, beat 1 from the north-east pin channel to the west station (about 263 um), has
+about 590 ps of wire and repeaters against 786 ps left. Link inputs arrive 450 ps after the clock, which
+leaves about 590 ps to the receive register, so the receive and transmit registers sit at the west edge.
