@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the requirements and the plan. They
+worked concrete cases through it and reported each fault with its failing case. A second set of cases,
+found by reading the plan and the requirements without running anything, was taken through the
+specification afterwards. Each finding below has its fix and the test or run that covers it. A cover
+marked *planned* names a case that is written into the test plan but has not yet run on the design.
+
+Findings
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - critical
+     - A model store looks up a line at E2 while a ``SnpUnique`` to the same line, taken one cycle
+       earlier, has not yet written I. The store sees UD, writes the data copy after the snoop has read
+       it, and is lost. In the other order the snoop overwrites the new dirty state.
+     - Lookups compare against the write queue and every older operation of the same set between E1
+       and E3. A model lookup that matches is replayed, a snoop takes the forwarded state.
+     - Pipeline model; bench run ``store_race`` (offsets 0 to 4)
+   * - R2
+     - critical
+     - A state-changing snoop writes its tag in the lookup slot of the snoop taken two cycles later.
+       That snoop slips a cycle, waits behind a copyback beat, and answers in 7 cycles (8 with data).
+     - Lookups win every slot. Tag writes wait in a two-entry queue with same-set bypass, and
+       ``lnk_rx_ready`` is low while the queue is full.
+     - Pipeline model; bench run ``snoop_burst`` (state-changing snoops two cycles apart)
+   * - R3
+     - critical
+     - Snoops with data taken at edges 0, 1 and 2 need six transmit beats, so the third answers in 8
+       cycles. A dataless snoop among them collides with a data beat under any arbiter.
+     - At most one snoop every two cycles. Each accepted snoop owns its response edges, and a request
+       starts only on edges no accepted snoop can need.
+     - Pipeline model; bench run ``snoop_burst`` (back-to-back offers, mixed, requests waiting)
+   * - R4
+     - serious
+     - A single-port line-buffer bank needs four accesses per line in two cycles when a miss has a dirty
+       victim, so the line rate halves.
+     - Fills go straight into the reserved way and into the buffer in passing. Snoop data goes straight
+       to the transmitter. The buffer is read for delivery to the model, replays and copybacks only.
+     - Bench run ``workload`` (``rx_cycles_per_line`` and ``tx_cycles_per_line``)
+   * - R5
+     - serious
+     - Fills with data snoops need three or four directory slots every two cycles against two.
+     - The slot budget is stated per flow, and the two bursts are measured apart.
+     - Specification, Resources per line; bench run ``workload``
+   * - R6
+     - serious
+     - ``rst_emu_n`` alone resets the emulator-in FIFO writer while the core reader keeps its pointer,
+       so ten stale words are read as requests. ``rst_core_n`` alone leaves ``emu_in_ready`` high.
+     - Each reset also resets both halves of every crossing it touches, synchronized into the other
+       domain.
+     - Bench runs ``reset_core``, ``reset_emu`` and ``reset_cfg``
+   * - R7
+     - serious
+     - With synchronous resets, ``emu_in_ready`` is still 1 at the first edge after ``rst_emu_n``
+       falls, so the emulator counts a word as taken that the FIFO drops. The link and configuration
+       outputs behave alike.
+     - Every handshake output is gated by its domain's asynchronously asserted reset.
+     - Bench port assertions in every run
+   * - R8
+     - medium
+     - Two facing pairs of data macros with 12 um pin channels need 90.88 um of the quadrant's 91 um,
+       leaving no room for halos or the clock corridor.
+     - Pin channels of 11 um, quadrants at x 29 to 118 and 178 to 267, and a 5 um clock corridor with
+       an M5 strap.
+     - Floorplan check script
+
+Lesser points
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 35 25
+
+   * - Case
+     - Rule
+     - Covered by
+   * - Receive credits returned before the 256-set sweep ends make the first snoop wait about 250
+       cycles.
+     - Credits and ``lnk_rx_ready`` are held until the sweep ends.
+     - Bench run ``reset_core``
+   * - A tag parity error on a snoop needs a response inside the bound.
+     - The faulty way counts as invalid, the response carries ``error``, and the way is repaired.
+     - Not reachable from the ports (*open*, see the verification plan)
+   * - A snoop to a line whose fill is buffered but not installed must still match.
+     - The install is in the write queue, which every lookup bypasses.
+     - Pipeline model; bench run ``snoop_races``
+   * - A credit grant that arrives before its refusal must be kept.
+     - A grant counter keeps it for the next refusal.
+     - Protocol model; bench run ``refusal``
+   * - With ``stop_ack`` held back by an emulator reset, the notice queue must stay bounded.
+     - Notices are dropped and counted while the emulator side is in reset.
+     - Bench run ``reset_emu``
+   * - An ICG whose test enable is held at 1 passes no edge in OpenSTA, so the flow leaves its
+       registers untimed.
+     - The flow times with ``scan_en`` free; the sign-off modes hold it by case analysis.
+     - Sign-off timing
+   * - The centre channel at the PLL gap carries about 1,640 tracks on M4 and M6.
+     - The bus plan gives the count.
+     - Bus plan (*planned*)
+
+Second set of cases
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 32 28
+
+   * - Case
+     - Failing case
+     - Fix
+     - Covered by
+   * - C1
+     - Invalidating all 1,024 lines at one snoop every two cycles makes notices faster than the
+       emulator port can carry them, and nothing holds snoops back.
+     - Every SNP credit reserves a model-queue item, and a credit returns only when an item can be
+       reserved. Fills keep flowing.
+     - Protocol model; bench run ``notices``
+   * - C2
+     - An emulator reset alone leaves an old model read alive, and its fill is delivered to the
+       restarted model under the same tag.
+     - Entries with an outstanding model request are orphaned, and a partly received message is
+       dropped.
+     - Bench run ``reset_emu`` (tag 5 case)
+   * - C3
+     - With the transmitter stalled, a second snoop's beat 0 overwrites the first snoop's beat 1 in
+       the station, losing the only dirty copy.
+     - A response buffer with one line slot per SNP credit. The credit returns only when the response
+       has left.
+     - Pipeline model; bench run ``credits``
+   * - C4
+     - A fill and a copyback write one line-buffer bank in the same cycle.
+     - Per-bank priority and a one-beat holding register per bank, visible to reads.
+     - Pipeline model; bench run ``snoop_races``
+   * - C5
+     - A core reset alone loses the engine's transmit credits, and the engine can never answer a
+       snoop.
+     - The controller is reset with the core and grants transmit credits only after the engine's
+       first receive credit.
+     - Bench run ``reset_core``
+   * - C6
+     - A fill overwrites a dirty victim whose copyback has not been read.
+     - The read is sent only after both victim beats are in the line buffer.
+     - Protocol model; bench run ``snoop_races``
