@@ -1,0 +1,30 @@
+// Tag SRAM model
+
+module fakeram7_256x34 (
+  output logic [33:0]  rd_out,
+  input  logic [7:0]   addr_in,
+  input  logic         we_in,
+  input  logic [33:0]  wd_in,
+  input  logic         clk,
+  input  logic         ce_in
+);
+
+  logic [33:0] mem [0:255];
+
+  // Write the addressed row
+  always_ff @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+    end
+  end
+
+  // Drive unknown data after an idle edge, as the kit models do, so that a user who relies on held read data fails in simulation.
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule

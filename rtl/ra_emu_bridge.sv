@@ -1,0 +1,379 @@
+// Emulator bridge
+
+module ra_emu_bridge (
+  // emulator side
+  input  logic         clk_emu,
+  input  logic         rst_emu_sync_n,
+  input  logic         emu_in_valid,
+  output logic         emu_in_ready,
+  input  logic [127:0] emu_in_data,
+  input  logic         emu_in_last,
+  output logic         emu_out_valid,
+  input  logic         emu_out_ready,
+  output logic [127:0] emu_out_data,
+  output logic         emu_out_last,
+  output logic         stop_req,
+  input  logic         stop_ack,
+
+  // core side
+  input  logic         clk_core,
+  input  logic         rst_core_sync_n,
+  output logic         model_in_valid,
+  input  logic         model_in_ready,
+  output logic [127:0] model_in_data,
+  output logic         model_in_last,
+  input  logic         model_out_valid,
+  output logic         model_out_ready,
+  input  logic [127:0] model_out_data,
+  input  logic         model_out_last,
+  input  logic         stop_request,
+  output logic         stop_acknowledged,
+  output logic         emu_in_reset
+);
+
+  // Reset of one side alone
+  //
+  // A reset of either side flushes both FIFOs. The side in reset keeps its
+  // FIFO pointers frozen and clears them only once the other side reports
+  // that it holds, because a Gray pointer that jumps to zero while the other
+  // side still uses it shows a false word count. Both sides then stay halted
+  // until each has seen the other's cleared pointers.
+  //
+  // The other side notices a reset two or three of its own cycles late, and
+  // keeps transferring until then:
+  //   rst_emu_n alone   the core may still read words written before the
+  //                     reset; words it writes into emu_out are discarded
+  //   rst_core_n alone  the emulator may still read words written before the
+  //                     reset; words it writes into emu_in are discarded
+
+  logic       emu_reset;
+  logic       emu_flush_request_q;
+  logic       emu_flush_request_echo;
+  logic       core_flush_request_seen;
+  logic       emu_flush;
+  logic       emu_flush_q;
+  logic       emu_halt;
+  logic       emu_clear;
+
+  logic       core_reset;
+  logic       core_flush_request_q;
+  logic       core_flush_request_echo;
+  logic       emu_flush_request_seen;
+  logic       core_flush;
+  logic       core_flush_q;
+  logic       core_halt;
+  logic       core_clear;
+
+  // Request a flush from the emulator side
+  assign emu_reset = ~rst_emu_sync_n;
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_reset) begin
+      emu_flush_request_q <= 1'b1;
+    end else if (emu_flush_request_echo) begin
+      emu_flush_request_q <= 1'b0;
+    end
+  end
+
+  ra_sync sync_emu_flush_request (
+    .clk      (clk_core),
+    .async_in (emu_flush_request_q),
+    .sync_out (emu_flush_request_seen)
+  );
+
+  ra_sync sync_emu_flush_echo (
+    .clk      (clk_emu),
+    .async_in (emu_flush_request_seen),
+    .sync_out (emu_flush_request_echo)
+  );
+
+  // Request a flush from the core side
+  assign core_reset = ~rst_core_sync_n;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_flush_request_q <= 1'b1;
+    end else if (core_flush_request_echo) begin
+      core_flush_request_q <= 1'b0;
+    end
+  end
+
+  ra_sync sync_core_flush_request (
+    .clk      (clk_emu),
+    .async_in (core_flush_request_q),
+    .sync_out (core_flush_request_seen)
+  );
+
+  ra_sync sync_core_flush_echo (
+    .clk      (clk_core),
+    .async_in (core_flush_request_seen),
+    .sync_out (core_flush_request_echo)
+  );
+
+  // Halt the emulator side for one cycle past the flush, so that the last pointer change from the core has passed its synchronizer.
+  assign emu_flush = emu_flush_request_q | emu_flush_request_echo | core_flush_request_seen;
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_reset) begin
+      emu_flush_q <= 1'b1;
+    end else begin
+      emu_flush_q <= emu_flush;
+    end
+  end
+
+  assign emu_halt = emu_reset | emu_flush | emu_flush_q;
+  assign emu_clear = emu_flush_request_echo | core_flush_request_seen;
+
+  // Halt the core side in the same way
+  assign core_flush = core_flush_request_q | core_flush_request_echo | emu_flush_request_seen;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      core_flush_q <= 1'b1;
+    end else begin
+      core_flush_q <= core_flush;
+    end
+  end
+
+  assign core_halt = core_reset | core_flush | core_flush_q;
+  assign core_clear = core_flush_request_echo | emu_flush_request_seen;
+
+  assign emu_in_reset = emu_flush_request_seen;
+
+  // emu_in FIFO, emulator writes
+  logic [128:0] in_word_q [0:7];
+  logic [3:0]   in_write_pointer_q;
+  logic [3:0]   in_write_gray_q;
+  logic [3:0]   in_write_pointer_next;
+  logic [3:0]   in_write_pointer_after;
+  logic [3:0]   in_write_gray_after;
+  logic [3:0]   in_read_gray_emu;
+  logic [3:0]   in_read_gray_q;
+  logic         in_full_after;
+  logic         in_ready_q;
+  logic         in_write;
+
+  assign emu_in_ready = in_ready_q & rst_emu_sync_n;
+  assign in_write = emu_in_valid & emu_in_ready;
+  assign in_write_pointer_next = in_write_pointer_q + 4'd1;
+
+  always_ff @(posedge clk_emu) begin
+    if (in_write) begin
+      in_word_q[in_write_pointer_q[2:0]] <= {emu_in_last, emu_in_data};
+    end
+  end
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_clear) begin
+      in_write_pointer_q <= 4'd0;
+      in_write_gray_q <= 4'd0;
+    end else if (in_write) begin
+      in_write_pointer_q <= in_write_pointer_next;
+      in_write_gray_q <= in_write_pointer_next ^ (in_write_pointer_next >> 1);
+    end
+  end
+
+  ra_sync #(
+    .WIDTH (4)
+  ) sync_in_read_gray (
+    .clk      (clk_emu),
+    .async_in (in_read_gray_q),
+    .sync_out (in_read_gray_emu)
+  );
+
+  // Register ready from the pointer after this cycle's write
+  assign in_write_pointer_after = in_write ? in_write_pointer_next : in_write_pointer_q;
+  assign in_write_gray_after = in_write_pointer_after ^ (in_write_pointer_after >> 1);
+  assign in_full_after = (in_write_gray_after == {~in_read_gray_emu[3:2], in_read_gray_emu[1:0]});
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_halt) begin
+      in_ready_q <= 1'b0;
+    end else begin
+      in_ready_q <= ~in_full_after;
+    end
+  end
+
+  // emu_in FIFO, core reads
+  logic [3:0]   in_read_pointer_q;
+  logic [3:0]   in_read_pointer_next;
+  logic [3:0]   in_write_gray_core;
+  logic [128:0] in_head;
+  logic         in_available;
+  logic         in_read;
+
+  ra_sync #(
+    .WIDTH (4)
+  ) sync_in_write_gray (
+    .clk      (clk_core),
+    .async_in (in_write_gray_q),
+    .sync_out (in_write_gray_core)
+  );
+
+  assign in_available = (in_read_gray_q != in_write_gray_core);
+  assign in_head = in_word_q[in_read_pointer_q[2:0]];
+  assign model_in_valid = rst_core_sync_n & ~core_halt & in_available;
+  assign model_in_data = in_head[127:0];
+  assign model_in_last = in_head[128];
+  assign in_read = model_in_valid & model_in_ready;
+  assign in_read_pointer_next = in_read_pointer_q + 4'd1;
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      in_read_pointer_q <= 4'd0;
+      in_read_gray_q <= 4'd0;
+    end else if (in_read) begin
+      in_read_pointer_q <= in_read_pointer_next;
+      in_read_gray_q <= in_read_pointer_next ^ (in_read_pointer_next >> 1);
+    end
+  end
+
+  // emu_out FIFO, core writes
+  logic [128:0] out_word_q [0:7];
+  logic [3:0]   out_write_pointer_q;
+  logic [3:0]   out_write_gray_q;
+  logic [3:0]   out_write_pointer_next;
+  logic [3:0]   out_read_gray_core;
+  logic [3:0]   out_read_gray_q;
+  logic         out_space;
+  logic         out_write;
+
+  ra_sync #(
+    .WIDTH (4)
+  ) sync_out_read_gray (
+    .clk      (clk_core),
+    .async_in (out_read_gray_q),
+    .sync_out (out_read_gray_core)
+  );
+
+  assign out_space = (out_write_gray_q != {~out_read_gray_core[3:2], out_read_gray_core[1:0]});
+  assign model_out_ready = rst_core_sync_n & ~core_halt & out_space;
+  assign out_write = model_out_valid & model_out_ready;
+  assign out_write_pointer_next = out_write_pointer_q + 4'd1;
+
+  always_ff @(posedge clk_core) begin
+    if (out_write) begin
+      out_word_q[out_write_pointer_q[2:0]] <= {model_out_last, model_out_data};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      out_write_pointer_q <= 4'd0;
+      out_write_gray_q <= 4'd0;
+    end else if (out_write) begin
+      out_write_pointer_q <= out_write_pointer_next;
+      out_write_gray_q <= out_write_pointer_next ^ (out_write_pointer_next >> 1);
+    end
+  end
+
+  // emu_out FIFO, emulator reads through an output register
+  logic [3:0]   out_read_pointer_q;
+  logic [3:0]   out_read_pointer_next;
+  logic [3:0]   out_write_gray_emu;
+  logic [128:0] out_head;
+  logic [127:0] out_data_q;
+  logic         out_last_q;
+  logic         out_valid_q;
+  logic         out_available;
+  logic         out_pop;
+  logic         out_load;
+
+  ra_sync #(
+    .WIDTH (4)
+  ) sync_out_write_gray (
+    .clk      (clk_emu),
+    .async_in (out_write_gray_q),
+    .sync_out (out_write_gray_emu)
+  );
+
+  assign out_available = (out_read_gray_q != out_write_gray_emu);
+  assign out_head = out_word_q[out_read_pointer_q[2:0]];
+  assign emu_out_valid = out_valid_q & rst_emu_sync_n;
+  assign emu_out_data = out_data_q;
+  assign emu_out_last = out_last_q;
+  assign out_pop = emu_out_valid & emu_out_ready;
+  assign out_load = ~emu_halt & out_available & (~out_valid_q | out_pop);
+  assign out_read_pointer_next = out_read_pointer_q + 4'd1;
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_halt) begin
+      out_valid_q <= 1'b0;
+    end else if (out_load) begin
+      out_valid_q <= 1'b1;
+    end else if (out_pop) begin
+      out_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_halt) begin
+      out_last_q <= 1'b0;
+    end else if (out_load) begin
+      out_last_q <= out_head[128];
+    end
+  end
+
+  always_ff @(posedge clk_emu) begin
+    if (out_load) begin
+      out_data_q <= out_head[127:0];
+    end
+  end
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_clear) begin
+      out_read_pointer_q <= 4'd0;
+      out_read_gray_q <= 4'd0;
+    end else if (out_load) begin
+      out_read_pointer_q <= out_read_pointer_next;
+      out_read_gray_q <= out_read_pointer_next ^ (out_read_pointer_next >> 1);
+    end
+  end
+
+  // Stop request to the emulator
+  logic stop_request_q;
+  logic stop_request_emu;
+  logic stop_req_q;
+
+  always_ff @(posedge clk_core) begin
+    if (core_reset) begin
+      stop_request_q <= 1'b0;
+    end else begin
+      stop_request_q <= stop_request;
+    end
+  end
+
+  ra_sync sync_stop_request (
+    .clk      (clk_emu),
+    .async_in (stop_request_q),
+    .sync_out (stop_request_emu)
+  );
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_halt) begin
+      stop_req_q <= 1'b0;
+    end else begin
+      stop_req_q <= stop_request_emu;
+    end
+  end
+
+  assign stop_req = stop_req_q & rst_emu_sync_n;
+
+  // Stop acknowledge to the core
+  logic stop_ack_q;
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_halt) begin
+      stop_ack_q <= 1'b0;
+    end else begin
+      stop_ack_q <= stop_ack;
+    end
+  end
+
+  ra_sync sync_stop_ack (
+    .clk      (clk_core),
+    .async_in (stop_ack_q),
+    .sync_out (stop_acknowledged)
+  );
+
+endmodule

@@ -1,0 +1,892 @@
+// Ruteng-RA model port
+
+module ra_model_port
+  import ra_pkg::*;
+#(
+  parameter int ENTRY_BITS = 6
+) (
+  input  logic                  clk,
+  input  logic                  rst_n,
+  input  logic                  scan_en,
+
+  // emulator bridge, core side
+  input  logic                  model_in_valid,
+  output logic                  model_in_ready,
+  input  logic [127:0]          model_in_data,
+  input  logic                  model_in_last,
+  output logic                  model_out_valid,
+  input  logic                  model_out_ready,
+  output logic [127:0]          model_out_data,
+  output logic                  model_out_last,
+  output logic                  stop_request,
+  input  logic                  stop_acknowledged,
+  input  logic                  emu_in_reset,
+
+  // directory slot and receive claim
+  input  logic                  sweep_done,
+  input  logic                  snoop_e0,
+  input  logic                  snoop_e1,
+  output logic                  model_claim,
+  output logic                  model_request,
+  output logic [37:0]           model_address,
+  input  logic                  model_grant,
+
+  // lookup result at E2
+  input  logic                  result_valid,
+  input  logic                  result_snoop,
+  input  logic [3:0]            result_hit,
+  input  logic [2:0]            result_state,
+  input  logic [3:0]            result_parity,
+  input  logic                  result_free_valid,
+  input  logic [1:0]            result_free_way,
+  input  logic                  result_victim_valid,
+  input  logic [1:0]            result_victim_way,
+  input  logic [2:0]            result_victim_state,
+  input  logic [29:0]           result_victim_tag,
+  input  logic                  result_replay,
+  input  logic                  match_valid,
+
+  // directory update at E3
+  output logic                  update_valid,
+  output logic [7:0]            update_set,
+  output logic [29:0]           update_tag,
+  output logic [2:0]            update_state,
+  output logic [3:0]            update_ways,
+  output logic [3:0]            update_invalidate,
+  output logic                  victim_taken,
+
+  // data array
+  output logic                  array_read_valid,
+  output logic [1:0]            array_read_way,
+  output logic [7:0]            array_read_set,
+  output logic                  array_write_valid,
+  output logic [1:0]            array_write_way,
+  output logic [7:0]            array_write_set,
+  output logic [511:0]          line,
+  input  logic [255:0]          station_data,
+
+  // pending table
+  output logic                  alloc_valid,
+  output logic [3:0]            alloc_opcode,
+  output logic [37:0]           alloc_address,
+  output logic [1:0]            alloc_way,
+  output logic [2:0]            alloc_state,
+  output logic [7:0]            alloc_tag,
+  input  logic [ENTRY_BITS-1:0] alloc_entry,
+  input  logic [ENTRY_BITS:0]   free_count,
+  input  logic [ENTRY_BITS:0]   reads_outstanding,
+  output logic                  buffered_valid,
+  output logic [ENTRY_BITS-1:0] buffered_entry,
+  input  logic                  delivery_valid,
+  input  logic [ENTRY_BITS-1:0] delivery_entry,
+  input  logic [37:0]           delivery_address,
+  input  logic [2:0]            delivery_state,
+  output logic                  deliver_select_valid,
+  output logic [ENTRY_BITS-1:0] deliver_select,
+  input  logic [7:0]            deliver_tag,
+  output logic                  deliver_done,
+
+  // line buffer
+  output logic [1:0]            buffer_write_request,
+  output logic [ENTRY_BITS-1:0] buffer_write_row,
+  input  logic [1:0]            buffer_write_grant,
+  output logic [1:0]            buffer_read_request,
+  output logic [ENTRY_BITS-1:0] buffer_read_row,
+  input  logic [1:0]            buffer_read_grant,
+  input  logic [1:0]            buffer_read_valid,
+  input  logic [255:0]          buffer_data_0,
+  input  logic [255:0]          buffer_data_1,
+
+  // snoop items registered at E3
+  input  logic                  notice_valid,
+  input  logic [37:0]           notice_address,
+  input  logic [2:0]            notice_state,
+  input  logic                  notice_release,
+  input  logic                  snoop_parity_valid,
+  input  logic [9:0]            snoop_parity_location,
+
+  // snoop credit reservation
+  input  logic                  credit_reserve_request,
+  output logic                  credit_reserve_grant,
+
+  // counter events
+  output logic                  parity_event,
+  output logic [9:0]            parity_location,
+  output logic                  notice_dropped
+);
+
+  localparam int QUEUE_DEPTH = 64;
+
+  localparam logic [3:0] OP_IDLE = 4'd0;
+  localparam logic [3:0] OP_COLLECT = 4'd1;
+  localparam logic [3:0] OP_DISCARD = 4'd2;
+  localparam logic [3:0] OP_RESERVE = 4'd3;
+  localparam logic [3:0] OP_CLAIM = 4'd4;
+  localparam logic [3:0] OP_LOOKUP = 4'd5;
+  localparam logic [3:0] OP_DECIDE = 4'd6;
+  localparam logic [3:0] OP_WAIT_FREE = 4'd7;
+  localparam logic [3:0] OP_WAIT_LINE = 4'd8;
+  localparam logic [3:0] OP_BUFFER = 4'd9;
+  localparam logic [3:0] OP_ACK = 4'd10;
+
+  // model queue storage and counts
+  logic [ITEM_WIDTH-1:0] queue_item [QUEUE_DEPTH];
+  logic [5:0]            queue_head;
+  logic [5:0]            queue_tail;
+  logic [6:0]            queue_count;
+  logic [3:0]            snoop_reserved;
+  logic                  op_reserved;
+  logic                  op_release_late;
+  logic [6:0]            queue_space;
+
+  assign queue_space = 7'(QUEUE_DEPTH) - queue_count - {3'd0, snoop_reserved} - {6'd0, op_reserved}
+                       - {6'd0, op_release_late} - 7'(reads_outstanding);
+
+  // operation state
+  logic [3:0]   op_state;
+  logic [3:0]   op_opcode;
+  logic [7:0]   op_tag;
+  logic [37:0]  op_address;
+  logic [1:0]   op_word;
+  logic         op_claimed;
+  logic [6:0]   free_snapshot;
+  logic         op_evict_ack;
+  logic [ENTRY_BITS-1:0] op_entry;
+  logic [1:0]   op_buffered;
+
+  // request intake
+  logic take_word;
+  logic line_sent;
+
+  assign model_in_ready = !emu_in_reset
+                          && ((op_state == OP_IDLE) || (op_state == OP_COLLECT) || (op_state == OP_DISCARD));
+  assign take_word = model_in_valid && model_in_ready;
+
+  // line register, one clock gate per part
+  logic [1:0] capture_stage;
+  logic       line_ready;
+
+  for (genvar p = 0; p < 4; p++) begin : part
+    logic collect_here;
+    logic capture_here;
+    logic part_clk;
+
+    assign collect_here = take_word && (op_state == OP_COLLECT) && (op_word == 2'(p));
+    assign capture_here = capture_stage[p / 2];
+
+    ra_clock_gate gate (
+      .clk         (clk),
+      .enable      (collect_here || capture_here),
+      .test_enable (scan_en),
+      .gated_clk   (part_clk)
+    );
+
+    logic [127:0] part_q;
+
+    always_ff @(posedge part_clk) begin
+      part_q <= capture_here ? station_data[128*(p%2) +: 128] : model_in_data;
+    end
+
+    assign line[128*p +: 128] = part_q;
+  end
+
+  // decision at E2
+  logic       decide;
+  logic       hit;
+  logic [1:0] hit_way;
+  logic       writable;
+  logic       dirty_victim;
+  logic       is_read;
+  logic       is_unique;
+  logic       is_write;
+  logic       is_evict;
+
+  assign decide = (op_state == OP_DECIDE) && result_valid && !result_snoop;
+  assign hit = |result_hit;
+  assign writable = (result_state == STATE_UC) || (result_state == STATE_UD);
+  assign dirty_victim = (result_victim_state == STATE_UD) || (result_victim_state == STATE_SD);
+  assign is_read = (op_opcode == MODEL_READ) || (op_opcode == MODEL_READ_UNIQUE);
+  assign is_unique = (op_opcode == MODEL_READ_UNIQUE);
+  assign is_write = (op_opcode == MODEL_WRITE);
+  assign is_evict = (op_opcode == MODEL_EVICT);
+
+  always_comb begin
+    hit_way = 2'd0;
+    for (int w = 0; w < 4; w++) begin
+      if (result_hit[w]) begin
+        hit_way = 2'(w);
+      end
+    end
+  end
+
+  // outcome of the lookup
+  typedef enum logic [3:0] {
+    ACT_REPLAY,
+    ACT_PARITY,
+    ACT_WAIT,
+    ACT_READ_HIT,
+    ACT_REFUSE,
+    ACT_RESERVE_WAY,
+    ACT_EVICT_VICTIM,
+    ACT_WRITE_HIT,
+    ACT_DROP,
+    ACT_NOT_HELD
+  } action_t;
+
+  action_t action;
+
+  always_comb begin
+    action = ACT_NOT_HELD;
+    if (result_replay) begin
+      action = ACT_REPLAY;
+    end else if (result_parity != 4'b0000) begin
+      action = ACT_PARITY;
+    end else if (match_valid) begin
+      action = ACT_WAIT;
+    end else if (is_read) begin
+      if (hit) begin
+        action = (is_unique && !writable) ? ACT_REFUSE : ACT_READ_HIT;
+      end else if (free_count == '0) begin
+        action = ACT_WAIT;
+      end else if (result_free_valid) begin
+        action = ACT_RESERVE_WAY;
+      end else if (result_victim_valid && (free_count >= 2)) begin
+        action = ACT_EVICT_VICTIM;
+      end else begin
+        action = ACT_WAIT;
+      end
+    end else if (is_write) begin
+      action = (hit && writable) ? ACT_WRITE_HIT : ACT_REFUSE;
+    end else if (is_evict) begin
+      if (!hit) begin
+        action = ACT_NOT_HELD;
+      end else if (free_count == '0) begin
+        action = ACT_WAIT;
+      end else begin
+        action = ACT_DROP;
+      end
+    end
+  end
+
+  logic act_evict;
+  logic act_copy_back;
+
+  assign act_evict = decide && ((action == ACT_EVICT_VICTIM) || (action == ACT_DROP));
+  assign act_copy_back = act_evict && ((action == ACT_EVICT_VICTIM) ? dirty_victim
+                                       : ((result_state == STATE_UD) || (result_state == STATE_SD)));
+
+  // directory update
+  assign update_set = op_address[7:0];
+  assign update_invalidate = (decide && (action == ACT_PARITY)) ? result_parity : 4'b0000;
+
+  always_comb begin
+    update_valid = 1'b0;
+    update_tag = op_address[37:8];
+    update_state = STATE_I;
+    update_ways = 4'b0000;
+    if (decide) begin
+      case (action)
+        ACT_PARITY: begin
+          update_valid = 1'b1;
+        end
+        ACT_RESERVE_WAY: begin
+          update_valid = 1'b1;
+          update_state = STATE_RESERVED;
+          update_ways = 4'b0001 << result_free_way;
+        end
+        ACT_EVICT_VICTIM: begin
+          update_valid = 1'b1;
+          update_tag = result_victim_tag;
+          update_ways = 4'b0001 << result_victim_way;
+        end
+        ACT_DROP: begin
+          update_valid = 1'b1;
+          update_ways = result_hit;
+        end
+        ACT_WRITE_HIT: begin
+          update_valid = (result_state == STATE_UC);
+          update_state = STATE_UD;
+          update_ways = result_hit;
+        end
+        default: begin
+          update_valid = 1'b0;
+        end
+      endcase
+    end
+  end
+
+  assign victim_taken = decide && (action == ACT_EVICT_VICTIM);
+
+  // data array access at E3
+  assign array_read_valid = decide && ((action == ACT_READ_HIT) || act_copy_back);
+  assign array_read_way = (action == ACT_EVICT_VICTIM) ? result_victim_way : hit_way;
+  assign array_read_set = op_address[7:0];
+  assign array_write_valid = decide && (action == ACT_WRITE_HIT);
+  assign array_write_way = hit_way;
+  assign array_write_set = op_address[7:0];
+
+  // entry allocation at E3
+  logic [37:0] victim_address;
+
+  assign victim_address = {result_victim_tag, op_address[7:0]};
+  assign alloc_valid = decide && ((action == ACT_RESERVE_WAY) || act_evict);
+  assign alloc_address = (action == ACT_EVICT_VICTIM) ? victim_address : op_address;
+  assign alloc_tag = op_tag;
+
+  always_comb begin
+    alloc_opcode = is_unique ? OP_READ_UNIQUE : OP_READ_SHARED;
+    alloc_way = result_free_way;
+    alloc_state = STATE_I;
+    if (act_evict) begin
+      alloc_opcode = act_copy_back ? OP_COPY_BACK : OP_EVICT;
+      alloc_way = (action == ACT_EVICT_VICTIM) ? result_victim_way : hit_way;
+      alloc_state = (action == ACT_EVICT_VICTIM) ? result_victim_state : result_state;
+    end
+  end
+
+  // line capture from the read-bus station, two and three edges after the read
+  logic read_issued;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_issued <= 1'b0;
+      capture_stage <= 2'b00;
+      line_ready <= 1'b0;
+    end else begin
+      read_issued <= array_read_valid;
+      capture_stage <= {capture_stage[0], read_issued};
+      if (array_read_valid) begin
+        line_ready <= 1'b0;
+      end else if (capture_stage[1]) begin
+        line_ready <= 1'b1;
+      end
+    end
+  end
+
+  // victim beats into the CopyBack's line-buffer row
+  assign buffer_write_request = ((op_state == OP_BUFFER) && line_ready) ? ~op_buffered : 2'b00;
+  assign buffer_write_row = op_entry;
+  assign buffered_valid = (op_state == OP_BUFFER) && ((op_buffered | buffer_write_grant) == 2'b11);
+  assign buffered_entry = op_entry;
+
+  // model item from the lookup
+  logic                  model_item_valid;
+  logic [ITEM_WIDTH-1:0] model_item;
+  logic [2:0]            model_item_kind;
+  logic [2:0]            model_item_state;
+  logic [1:0]            model_item_status;
+  logic [37:0]           model_item_address;
+
+  always_comb begin
+    model_item_valid = 1'b0;
+    model_item_kind = ITEM_ACK;
+    model_item_state = result_state;
+    model_item_status = 2'd0;
+    model_item_address = op_address;
+    if (decide) begin
+      case (action)
+        ACT_READ_HIT: begin
+          model_item_valid = 1'b1;
+          model_item_kind = ITEM_DATA_LINE;
+        end
+        ACT_REFUSE: begin
+          model_item_valid = 1'b1;
+          model_item_status = 2'd1;
+        end
+        ACT_EVICT_VICTIM: begin
+          model_item_valid = 1'b1;
+          model_item_kind = ITEM_NOTICE;
+          model_item_state = STATE_I;
+          model_item_address = victim_address;
+        end
+        ACT_WRITE_HIT: begin
+          model_item_valid = 1'b1;
+        end
+        ACT_DROP: begin
+          model_item_valid = !act_copy_back;
+        end
+        ACT_NOT_HELD: begin
+          model_item_valid = 1'b1;
+        end
+        default: begin
+          model_item_valid = 1'b0;
+        end
+      endcase
+    end
+    if (op_state == OP_ACK) begin
+      model_item_valid = !notice_valid;
+    end
+  end
+
+  assign model_item = {model_item_kind, model_item_state, model_item_status, op_tag, model_item_address};
+
+  // parity errors: one item held for the queue
+  logic            parity_held;
+  logic [9:0]      parity_held_location;
+  logic            model_parity;
+
+  assign model_parity = decide && (action == ACT_PARITY);
+  assign parity_event = snoop_parity_valid || model_parity;
+
+  always_comb begin
+    parity_location = snoop_parity_location;
+    if (model_parity) begin
+      parity_location[7:0] = op_address[7:0];
+      parity_location[9:8] = 2'd0;
+      for (int w = 3; w >= 0; w--) begin
+        if (result_parity[w]) begin
+          parity_location[9:8] = 2'(w);
+        end
+      end
+    end
+  end
+
+  // queue write ports: lookup side, then delivery
+  logic                  reset_all_pending;
+  logic                  port_a_valid;
+  logic [ITEM_WIDTH-1:0] port_a_item;
+  logic                  port_a_parity;
+  logic                  port_a_reset_all;
+  logic                  port_a_notice;
+  logic                  port_a_write;
+  logic                  port_c_write;
+  logic [ITEM_WIDTH-1:0] port_c_item;
+
+  always_comb begin
+    port_a_valid = 1'b1;
+    port_a_parity = 1'b0;
+    port_a_reset_all = 1'b0;
+    port_a_notice = 1'b0;
+    port_a_item = model_item;
+    if (notice_valid) begin
+      port_a_item = {ITEM_NOTICE, notice_state, 2'd0, 8'd0, notice_address};
+      port_a_notice = 1'b1;
+    end else if (model_item_valid) begin
+      port_a_notice = (model_item_kind == ITEM_NOTICE);
+    end else if (parity_held && (queue_space != 7'd0)) begin
+      port_a_item = {ITEM_PARITY, 3'd0, 2'd0, 8'd0, 28'd0, parity_held_location};
+      port_a_parity = 1'b1;
+      port_a_notice = 1'b1;
+    end else if (reset_all_pending && sweep_done) begin
+      port_a_item = {ITEM_RESET_ALL, 3'd0, 2'd0, 8'd0, 38'd0};
+      port_a_reset_all = 1'b1;
+      port_a_notice = 1'b1;
+    end else begin
+      port_a_valid = 1'b0;
+    end
+  end
+
+  assign port_a_write = port_a_valid && !emu_in_reset;
+  assign port_c_write = delivery_valid && !emu_in_reset;
+  assign port_c_item = {ITEM_DATA_ENTRY, delivery_state, 2'd0, 2'd0, 6'(delivery_entry), delivery_address};
+
+  // parity holding register; a second error while one waits is dropped
+  logic parity_dropped;
+
+  assign parity_dropped = parity_event && parity_held && !port_a_parity;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      parity_held <= 1'b0;
+      reset_all_pending <= 1'b1;
+    end else begin
+      if (parity_event) begin
+        parity_held <= 1'b1;
+      end else if (port_a_parity) begin
+        parity_held <= 1'b0;
+      end
+      if (port_a_reset_all) begin
+        reset_all_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (parity_event && (!parity_held || port_a_parity)) begin
+      parity_held_location <= parity_location;
+    end
+  end
+
+  assign notice_dropped = (port_a_valid && port_a_notice && emu_in_reset) || parity_dropped;
+
+  // queue rows with their own clock gates
+  logic [5:0] port_c_row;
+  logic       pop;
+
+  assign port_c_row = port_a_write ? queue_tail + 6'd1 : queue_tail;
+
+  for (genvar r = 0; r < QUEUE_DEPTH; r++) begin : row
+    logic row_clk;
+    logic write_a;
+    logic write_c;
+
+    assign write_a = port_a_write && (queue_tail == 6'(r));
+    assign write_c = port_c_write && (port_c_row == 6'(r));
+
+    ra_clock_gate gate (
+      .clk         (clk),
+      .enable      (write_a || write_c),
+      .test_enable (scan_en),
+      .gated_clk   (row_clk)
+    );
+
+    logic [ITEM_WIDTH-1:0] item_q;
+
+    always_ff @(posedge row_clk) begin
+      item_q <= write_a ? port_a_item : port_c_item;
+    end
+
+    assign queue_item[r] = item_q;
+  end
+
+  // reservations: snoop credits, the model operation, pending reads
+  logic model_reserve;
+  logic snoop_reserve_used;
+
+  assign credit_reserve_grant = (queue_space != 7'd0);
+  assign model_reserve = (op_state == OP_RESERVE) && !op_reserved
+                         && (queue_space > {6'd0, credit_reserve_request});
+  assign snoop_reserve_used = notice_valid || notice_release;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_head <= 6'd0;
+      queue_tail <= 6'd0;
+      queue_count <= 7'd0;
+      snoop_reserved <= 4'd0;
+    end else begin
+      if (emu_in_reset) begin
+        queue_head <= 6'd0;
+        queue_tail <= 6'd0;
+        queue_count <= 7'd0;
+      end else begin
+        queue_tail <= queue_tail + {5'd0, port_a_write} + {5'd0, port_c_write};
+        if (pop) begin
+          queue_head <= queue_head + 6'd1;
+        end
+        queue_count <= queue_count + {6'd0, port_a_write} + {6'd0, port_c_write} - {6'd0, pop};
+      end
+      snoop_reserved <= snoop_reserved + {3'd0, credit_reserve_request && credit_reserve_grant}
+                        - {3'd0, snoop_reserve_used};
+    end
+  end
+
+  // operation sequence
+  logic op_item_used;
+
+  assign op_item_used = model_item_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_state <= OP_IDLE;
+      op_word <= 2'd0;
+      op_claimed <= 1'b0;
+      op_reserved <= 1'b0;
+      op_release_late <= 1'b0;
+      op_buffered <= 2'b00;
+    end else begin
+      op_release_late <= 1'b0;
+      case (op_state)
+        OP_IDLE: begin
+          op_word <= 2'd0;
+          if (take_word) begin
+            if (model_in_data[3:0] == MODEL_WRITE) begin
+              op_state <= model_in_last ? OP_IDLE : OP_COLLECT;
+            end else if ((model_in_data[3:0] >= MODEL_READ) && (model_in_data[3:0] <= MODEL_EVICT)) begin
+              op_state <= model_in_last ? OP_RESERVE : OP_DISCARD;
+            end else begin
+              op_state <= model_in_last ? OP_IDLE : OP_DISCARD;
+            end
+          end
+        end
+        OP_COLLECT: begin
+          if (emu_in_reset) begin
+            op_state <= OP_IDLE;
+          end else if (take_word) begin
+            op_word <= op_word + 2'd1;
+            if (model_in_last) begin
+              op_state <= (op_word == 2'd3) ? OP_RESERVE : OP_IDLE;
+            end else if (op_word == 2'd3) begin
+              op_state <= OP_DISCARD;
+            end
+          end
+        end
+        OP_DISCARD: begin
+          if (emu_in_reset || (take_word && model_in_last)) begin
+            op_state <= OP_IDLE;
+          end
+        end
+        OP_RESERVE: begin
+          if (op_reserved || model_reserve) begin
+            op_reserved <= 1'b1;
+            op_state <= OP_CLAIM;
+          end
+        end
+        OP_CLAIM: begin
+          op_claimed <= 1'b1;
+          if (model_grant) begin
+            op_claimed <= 1'b0;
+            op_state <= OP_LOOKUP;
+          end
+        end
+        OP_LOOKUP: begin
+          op_state <= OP_DECIDE;
+        end
+        OP_DECIDE: begin
+          if (decide) begin
+            if (op_item_used) begin
+              op_reserved <= 1'b0;
+            end
+            case (action)
+              ACT_REPLAY, ACT_PARITY: begin
+                op_state <= OP_CLAIM;
+              end
+              ACT_WAIT: begin
+                op_state <= OP_WAIT_FREE;
+              end
+              ACT_READ_HIT: begin
+                op_state <= OP_WAIT_LINE;
+              end
+              ACT_RESERVE_WAY: begin
+                op_reserved <= 1'b0;
+                op_release_late <= 1'b1;
+                op_state <= OP_IDLE;
+              end
+              ACT_EVICT_VICTIM, ACT_DROP: begin
+                op_buffered <= 2'b00;
+                if (act_copy_back) begin
+                  op_state <= OP_BUFFER;
+                end else begin
+                  op_state <= is_evict ? OP_IDLE : OP_RESERVE;
+                end
+              end
+              default: begin
+                op_state <= OP_IDLE;
+              end
+            endcase
+          end
+        end
+        OP_WAIT_FREE: begin
+          if (7'(free_count) > free_snapshot) begin
+            op_state <= OP_CLAIM;
+          end
+        end
+        OP_WAIT_LINE: begin
+          if (line_sent || emu_in_reset) begin
+            op_state <= OP_IDLE;
+          end
+        end
+        OP_BUFFER: begin
+          op_buffered <= op_buffered | buffer_write_grant;
+          if (buffered_valid) begin
+            op_state <= op_evict_ack ? OP_ACK : OP_RESERVE;
+          end
+        end
+        OP_ACK: begin
+          if (model_item_valid) begin
+            op_reserved <= 1'b0;
+            op_state <= OP_IDLE;
+          end
+        end
+        default: begin
+          op_state <= OP_IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((op_state == OP_IDLE) && take_word) begin
+      op_opcode <= model_in_data[3:0];
+      op_tag <= model_in_data[EMU_TAG_LSB +: 8];
+      op_address <= model_in_data[EMU_ADDRESS_LSB +: 38];
+    end
+    if (decide) begin
+      free_snapshot <= 7'(free_count);
+      op_evict_ack <= is_evict;
+    end
+    if (alloc_valid) begin
+      op_entry <= alloc_entry;
+    end
+  end
+
+  // claim the receive port and the directory slot
+  assign model_claim = (op_state == OP_CLAIM) || ((op_state == OP_LOOKUP) && is_write);
+  assign model_request = (op_state == OP_CLAIM) && op_claimed && !snoop_e0 && !snoop_e1;
+  assign model_address = op_address;
+
+  // engine messages from the queue head
+  logic [ITEM_WIDTH-1:0] head_item;
+  logic [2:0]            head_kind;
+  logic                  head_present;
+  logic                  head_notice;
+  logic [2:0]            word_index;
+  logic [2:0]            entry_phase;
+  logic [7:0]            entry_tag;
+  logic [255:0]          entry_beat;
+  logic                  entry_beat_clk;
+  logic                  word_valid;
+  logic [127:0]          word_data;
+  logic                  word_last;
+  logic                  word_load;
+  logic                  out_free;
+  logic [1:0]            word_part;
+
+  assign head_item = queue_item[queue_head];
+  assign head_kind = head_item[ITEM_KIND_LSB +: 3];
+  assign head_present = (queue_count != 7'd0) && !emu_in_reset;
+  assign head_notice = head_present
+                       && ((head_kind == ITEM_NOTICE) || (head_kind == ITEM_RESET_ALL) || (head_kind == ITEM_PARITY));
+  assign out_free = !model_out_valid || model_out_ready;
+  assign word_part = word_index[1:0] - 2'd1;
+
+  // stop handshake
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stop_request <= 1'b0;
+    end else if (!head_notice) begin
+      stop_request <= 1'b0;
+    end else if (!stop_acknowledged) begin
+      stop_request <= 1'b1;
+    end
+  end
+
+  // delivery of a fill: payload read, then bank 0, then bank 1
+  localparam logic [2:0] ENTRY_START = 3'd0;
+  localparam logic [2:0] ENTRY_TAG = 3'd1;
+  localparam logic [2:0] ENTRY_READ0 = 3'd2;
+  localparam logic [2:0] ENTRY_WAIT0 = 3'd3;
+  localparam logic [2:0] ENTRY_SEND0 = 3'd4;
+  localparam logic [2:0] ENTRY_READ1 = 3'd5;
+  localparam logic [2:0] ENTRY_WAIT1 = 3'd6;
+  localparam logic [2:0] ENTRY_SEND1 = 3'd7;
+
+  logic head_entry;
+
+  assign head_entry = head_present && (head_kind == ITEM_DATA_ENTRY);
+  assign deliver_select = ENTRY_BITS'(head_item[ITEM_TAG_LSB +: 6]);
+  assign deliver_select_valid = head_entry && (entry_phase == ENTRY_START);
+  assign buffer_read_row = deliver_select;
+  assign buffer_read_request = {head_entry && (entry_phase == ENTRY_READ1),
+                                head_entry && (entry_phase == ENTRY_READ0)};
+
+  ra_clock_gate entry_gate (
+    .clk         (clk),
+    .enable      (|buffer_read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (entry_beat_clk)
+  );
+
+  always_ff @(posedge entry_beat_clk) begin
+    entry_beat <= buffer_read_valid[1] ? buffer_data_1 : buffer_data_0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (entry_phase == ENTRY_TAG) begin
+      entry_tag <= deliver_tag;
+    end
+  end
+
+  // message words
+  always_comb begin
+    word_valid = 1'b0;
+    word_last = 1'b0;
+    word_data = '0;
+    word_data[3:0] = MODEL_ACK;
+    word_data[EMU_TAG_LSB +: 8] = head_item[ITEM_TAG_LSB +: 8];
+    word_data[EMU_STATE_LSB +: 3] = head_item[ITEM_STATE_LSB +: 3];
+    word_data[EMU_STATUS_LSB +: 2] = head_item[ITEM_STATUS_LSB +: 2];
+    word_data[EMU_ADDRESS_LSB +: 38] = head_item[ITEM_ADDRESS_LSB +: 38];
+    if (head_present) begin
+      case (head_kind)
+        ITEM_DATA_LINE: begin
+          word_valid = line_ready;
+          word_last = (word_index == 3'd4);
+          if (word_index == 3'd0) begin
+            word_data[3:0] = MODEL_DATA;
+          end else begin
+            word_data = line[128*word_part +: 128];
+          end
+        end
+        ITEM_DATA_ENTRY: begin
+          word_valid = (entry_phase == ENTRY_SEND0) || (entry_phase == ENTRY_SEND1);
+          word_last = (word_index == 3'd4);
+          if (word_index == 3'd0) begin
+            word_data[3:0] = MODEL_DATA;
+            word_data[EMU_TAG_LSB +: 8] = entry_tag;
+          end else begin
+            word_data = word_index[0] ? entry_beat[127:0] : entry_beat[255:128];
+          end
+        end
+        ITEM_ACK: begin
+          word_valid = 1'b1;
+          word_last = 1'b1;
+        end
+        ITEM_NOTICE: begin
+          word_valid = stop_request && stop_acknowledged;
+          word_last = 1'b1;
+          word_data[3:0] = MODEL_NOTICE;
+          word_data[EMU_TAG_LSB +: 8] = 8'd0;
+        end
+        ITEM_RESET_ALL: begin
+          word_valid = stop_request && stop_acknowledged;
+          word_last = 1'b1;
+          word_data[3:0] = MODEL_RESET_ALL;
+        end
+        default: begin
+          word_valid = stop_request && stop_acknowledged;
+          word_last = 1'b1;
+          word_data[3:0] = MODEL_PARITY;
+        end
+      endcase
+    end
+  end
+
+  assign word_load = word_valid && out_free;
+  assign pop = word_load && word_last;
+  assign line_sent = pop && (head_kind == ITEM_DATA_LINE);
+  assign deliver_done = pop && (head_kind == ITEM_DATA_ENTRY);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || emu_in_reset) begin
+      word_index <= 3'd0;
+      entry_phase <= ENTRY_START;
+    end else begin
+      if (word_load) begin
+        word_index <= word_last ? 3'd0 : word_index + 3'd1;
+      end
+      if (head_entry) begin
+        case (entry_phase)
+          ENTRY_START: entry_phase <= ENTRY_TAG;
+          ENTRY_TAG: entry_phase <= ENTRY_READ0;
+          ENTRY_READ0: entry_phase <= buffer_read_grant[0] ? ENTRY_WAIT0 : ENTRY_READ0;
+          ENTRY_WAIT0: entry_phase <= ENTRY_SEND0;
+          ENTRY_SEND0: entry_phase <= (word_load && (word_index == 3'd2)) ? ENTRY_READ1 : ENTRY_SEND0;
+          ENTRY_READ1: entry_phase <= buffer_read_grant[1] ? ENTRY_WAIT1 : ENTRY_READ1;
+          ENTRY_WAIT1: entry_phase <= ENTRY_SEND1;
+          default: entry_phase <= pop ? ENTRY_START : ENTRY_SEND1;
+        endcase
+      end
+    end
+  end
+
+  // output word register toward the emulator-out FIFO
+  always_ff @(posedge clk) begin
+    if (!rst_n || emu_in_reset) begin
+      model_out_valid <= 1'b0;
+      model_out_last <= 1'b0;
+    end else if (word_load) begin
+      model_out_valid <= 1'b1;
+      model_out_last <= word_last;
+    end else if (model_out_ready) begin
+      model_out_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (word_load) begin
+      model_out_data <= word_data;
+    end
+  end
+
+endmodule

@@ -1,0 +1,22 @@
+// Line data SRAM wrapper
+
+module ra_sram_256x128 (
+  input  logic         clk,
+  input  logic         enable,
+  input  logic         write_enable,
+  input  logic [7:0]   address,
+  input  logic [127:0] write_data,
+  output logic [127:0] read_data
+);
+
+  // Read data is valid only in the cycle after an enabled read, because the macro drives an unknown value after an edge with enable low.
+  fakeram_256x128 macro (
+    .clk     (clk),
+    .ce_in   (enable),
+    .we_in   (write_enable),
+    .addr_in (address),
+    .wd_in   (write_data),
+    .rd_out  (read_data)
+  );
+
+endmodule

@@ -1,0 +1,22 @@
+// Two-flop synchronizer
+
+module ra_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic [WIDTH-1:0] async_in,
+  output logic [WIDTH-1:0] sync_out
+);
+
+  logic [WIDTH-1:0] meta_q;
+  logic [WIDTH-1:0] sync_q;
+
+  // Keep both stages free of reset, so that the first stage samples the foreign signal alone and the output follows it within two edges whatever this domain's reset does.
+  always_ff @(posedge clk) begin
+    meta_q <= async_in;
+    sync_q <= meta_q;
+  end
+
+  assign sync_out = sync_q;
+
+endmodule
