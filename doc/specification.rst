@@ -222,6 +222,11 @@ the cycles around it so that it never meets a snoop or a fill on a shared bus.
      - Read bus at L+3 and L+4, line-buffer writes after
      - As for a read lookup
 
+A model operation is issued at the first cycle in which no snoop was taken at the two edges before
+and the tag write queue is empty. A lookup that matches a queued write is replayed at once. A lookup
+whose line has an entry in the pending table waits until some entry is freed and is then replayed. A
+parity error on a model lookup invalidates the faulty ways, queues ``MParity`` and replays the lookup.
+
 A read hit's line is captured from the read-bus station into the model port's line register, and its
 delivery enters the model queue. The model port takes its next request once that line has been sent.
 An ``MWrite`` is collected into the same register before its lookup. A write hit writes
@@ -230,10 +235,22 @@ or makes the write fail (its lookup is earlier and the model lookup is replayed 
 
 A miss first needs a free way. If every way is valid, an eviction is made first: the victim's data
 (when dirty) is read into the line-buffer row of a new ``CopyBack`` entry, an ``Evict`` entry is made
-for a clean victim, the way is written invalid and the model gets ``MNotice`` I. The miss lookup is then
-made again, reserves the way (state code 5 with the new tag), and allocates a read entry. The read is
+for a clean victim, the way is written invalid and the model gets ``MNotice`` I. A miss on a full set goes ahead only when two entries are free. The
+victim's beats pass from the read-bus station through the model port's line register into the line
+buffer as low-priority writes. The miss lookup is then made again, once both beats are in the buffer,
+reserves the way (state code 5 with the new tag), and allocates a read entry. ``MEvict`` uses the same
+eviction without a notice, and its ``MAck`` is queued when the victim's beats are in the buffer. An
+``MWrite`` to a line already in UD writes the data and needs no tag write. The read is
 sent only after both beats of the victim's copyback are in the line buffer, so the fill can never
 overwrite the only copy of a dirty victim.
+
+Receive rules
+~~~~~~~~~~~~~
+
+A fill is taken beat by beat. Its first beat needs the named entry in Sent, and its last beat completes
+the fill. A protocol error is counted on the last beat of the offending message, and a REQ-class or
+class-3 message returns no credit. An RSP credit pulse is given in the second cycle after the edge that
+took the message's last beat. ``lnk_rx_ready`` falls after every SNP-class beat, malformed or not.
 
 Fill path and line rate
 -----------------------
@@ -291,11 +308,17 @@ Line buffer
 -----------
 
 Each bank is a single-port macro. The accesses of one bank are served in this order: a snoop read of a
-buffered ``CopyBack`` (at E3 for bank 0, E4 for bank 1), then writes, then reads for delivery to the
-model and for sending a ``CopyBack``. Each bank has a one-beat holding register. A write that loses its
-cycle waits there and is written in the bank's next cycle without a snoop read, and a read of the held
-row returns the held beat. Fills never write one bank in two consecutive cycles, so the holding
-register is always free again before the next fill beat.
+buffered ``CopyBack`` (at E3 for bank 0, E4 for bank 1), a held write, a fill write, a victim write, a
+delivery read to the model, and a read for sending a ``CopyBack``. Each bank has a one-beat holding
+register. A fill write that loses its cycle waits there and is written in the bank's next cycle
+without a snoop read. Reads other than the snoop's are granted only while nothing is held, so no read
+ever needs the held beat. Fills never write one bank in two consecutive cycles, so the holding register
+is always free again before the next fill beat.
+
+A ``CopyBack`` is sent from the line buffer. The request is taken from the send queue into the
+transmitter's header register, bank 0 is read so that the output register loads two edges later, and
+the load is made only when no snoop was taken one to four edges earlier and the response buffer is
+empty. A load that misses its edge is tried again, and beat 1 is read again until it loads.
 
 Pending table
 -------------
@@ -345,14 +368,18 @@ of events. When the head item is a notice, the engine raises ``stop_req`` and se
 The queue never overflows, because every item is reserved before the event that makes it: each SNP
 credit given to the controller, each pending read and each model operation reserves one item. An SNP
 credit is returned only if an item can be reserved for it. A snoop that needs no notice releases its
-item. A parity notice has no reservation, so it is dropped and counted in ``NOTICES_DROPPED`` when the
-queue is full.
+item. A parity notice has no reservation. It waits in a one-entry holding register until the queue can
+take it, and a second parity error found while one is held is dropped and counted in
+``NOTICES_DROPPED``. A delivery item carries the line address and granted state, so the payload macro
+holds only the model tag. A snoop whose message is malformed returns its credit at once and keeps its
+item.
 
 Resets
 ------
 
 Each domain's reset is asserted asynchronously and released through a two-stage synchronizer in its
-own domain. Every other flip-flop has a synchronous reset or none. In ``test_mode`` the synchronizers
+own domain. Every other flip-flop has a synchronous reset or none: control registers are reset, and
+wide data registers that are written before they are read are not. In ``test_mode`` the synchronizers
 are bypassed so that the tester controls the resets. Every handshake output is gated by its domain's
 asynchronously asserted reset.
 
@@ -370,8 +397,9 @@ asynchronously asserted reset.
        After the sweep the engine sends ``MResetAll``, because the model's lines and requests are gone.
    * - ``rst_emu_n``
      - Both halves of both emulator FIFOs and the stop handshake restart. The model port drops any
-       partly received message and every queued item, counting dropped notices. Pending entries with an
-       outstanding model request are marked orphaned. The directory and data copy stay, so the
+       partly received message and every queued item, counting dropped notices. Entries waiting to
+       deliver are freed, and reads still outstanding with the host are marked orphaned. An
+       ``MResetAll`` that falls due while the emulator side is in reset is dropped and counted. The directory and data copy stay, so the
        restarted model finds the engine's lines as hits.
    * - ``rst_cfg_n``
      - Both halves of the configuration handshake restart, and the registers return to their reset

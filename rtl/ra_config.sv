@@ -25,7 +25,9 @@ module ra_config #(
   input  logic [1:0]               parity_way,
   input  logic                     snoop_event,
   input  logic                     refusal_event,
-  input  logic                     notice_dropped_event
+  input  logic                     notice_dropped_event,
+  input  logic                     protocol_error_event,
+  input  logic                     emu_in_reset
 );
 
   localparam logic [31:0] IDENTITY = 32'h5241_0001;
@@ -39,7 +41,8 @@ module ra_config #(
   // asserts is performed again on the reset register file, because the cfg
   // side drops it and then accepts cfg_req anew. A write in flight when
   // rst_cfg_n asserts is never acknowledged, and takes effect only if it
-  // reached the core first.
+  // reached the core first. The registers take both resets, rst_cfg_n
+  // through its synchronizer.
 
   logic cfg_reset;
   logic cfg_flush_request_q;
@@ -58,6 +61,7 @@ module ra_config #(
   logic core_flush_q;
   logic core_halt;
   logic core_clear;
+  logic register_reset;
 
   // Request a flush from the cfg side
   assign cfg_reset = ~rst_cfg_sync_n;
@@ -105,7 +109,8 @@ module ra_config #(
     .sync_out (core_flush_request_echo)
   );
 
-  // Halt the cfg side for one cycle past the flush, so that the last toggle change from the core has passed its synchronizer.
+  // Halt the cfg side one cycle past the flush, so that the last toggle change
+  // from the core has passed its synchronizer.
   assign cfg_flush = cfg_flush_request_q | cfg_flush_request_echo | core_flush_request_seen;
 
   always_ff @(posedge clk_cfg) begin
@@ -132,6 +137,7 @@ module ra_config #(
 
   assign core_halt = core_reset | core_flush | core_flush_q;
   assign core_clear = core_flush_request_echo | cfg_flush_request_seen;
+  assign register_reset = core_reset | cfg_flush_request_seen;
 
   // Accept a request and hold it
   logic        request_we_q;
@@ -237,16 +243,25 @@ module ra_config #(
   logic [31:0]              snoops_q;
   logic [31:0]              refusals_q;
   logic [31:0]              notices_dropped_q;
+  logic [31:0]              protocol_errors_q;
   logic [31:0]              read_value;
   logic                     write_control;
   logic                     write_scratch;
-  logic                     write_parity_errors;
+  logic                     clear_parity_errors;
+  logic                     clear_snoops;
+  logic                     clear_refusals;
+  logic                     clear_notices_dropped;
+  logic                     clear_protocol_errors;
 
   always_comb begin
     read_value = 32'd0;
     write_control = 1'b0;
     write_scratch = 1'b0;
-    write_parity_errors = 1'b0;
+    clear_parity_errors = 1'b0;
+    clear_snoops = 1'b0;
+    clear_refusals = 1'b0;
+    clear_notices_dropped = 1'b0;
+    clear_protocol_errors = 1'b0;
     case (request_address_q)
       10'h000: read_value = IDENTITY;
       10'h001: begin
@@ -256,26 +271,41 @@ module ra_config #(
       10'h002: begin
         read_value[0] = sweep_done;
         read_value[13:8] = pending_in_use;
+        read_value[16] = emu_in_reset;
       end
       10'h003: begin
         read_value = parity_errors_q;
-        write_parity_errors = request_we_q;
+        clear_parity_errors = request_we_q;
       end
       10'h004: read_value[9:0] = parity_location_q;
-      10'h005: read_value = snoops_q;
-      10'h006: read_value = refusals_q;
-      10'h007: read_value = notices_dropped_q;
+      10'h005: begin
+        read_value = snoops_q;
+        clear_snoops = request_we_q;
+      end
+      10'h006: begin
+        read_value = refusals_q;
+        clear_refusals = request_we_q;
+      end
+      10'h007: begin
+        read_value = notices_dropped_q;
+        clear_notices_dropped = request_we_q;
+      end
       10'h008: begin
         read_value = scratch_q;
         write_scratch = request_we_q;
+      end
+      10'h009: begin
+        read_value = protocol_errors_q;
+        clear_protocol_errors = request_we_q;
       end
       default: read_value = 32'd0;
     endcase
   end
 
-  // Capture read data for the cfg side
+  // Capture read data for the cfg side, and keep it through a core reset until
+  // the cfg side holds, because an acknowledge already on its way still reads it.
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (core_clear) begin
       read_hold_q <= 32'd0;
     end else if (perform) begin
       read_hold_q <= request_we_q ? 32'd0 : read_value;
@@ -284,7 +314,7 @@ module ra_config #(
 
   // Write the RW registers
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (register_reset) begin
       control_q <= CONTROL_RESET[CONTROL_WIDTH-1:0];
     end else if (perform && write_control) begin
       control_q <= request_wdata_q[CONTROL_WIDTH-1:0];
@@ -292,7 +322,7 @@ module ra_config #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (register_reset) begin
       scratch_q <= 32'd0;
     end else if (perform && write_scratch) begin
       scratch_q <= request_wdata_q;
@@ -301,11 +331,20 @@ module ra_config #(
 
   assign control = control_q;
 
-  // Count parity errors, cleared by a write
+  // Record the last parity error
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (register_reset) begin
+      parity_location_q <= 10'd0;
+    end else if (parity_error) begin
+      parity_location_q <= {parity_way, parity_set};
+    end
+  end
+
+  // Count events, saturating, and restart a count from the event of the clearing cycle
+  always_ff @(posedge clk_core) begin
+    if (register_reset) begin
       parity_errors_q <= 32'd0;
-    end else if (perform && write_parity_errors) begin
+    end else if (perform && clear_parity_errors) begin
       parity_errors_q <= {31'd0, parity_error};
     end else if (parity_error && !(&parity_errors_q)) begin
       parity_errors_q <= parity_errors_q + 32'd1;
@@ -313,35 +352,42 @@ module ra_config #(
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
-      parity_location_q <= 10'd0;
-    end else if (parity_error) begin
-      parity_location_q <= {parity_way, parity_set};
-    end
-  end
-
-  // Count events, saturating
-  always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (register_reset) begin
       snoops_q <= 32'd0;
+    end else if (perform && clear_snoops) begin
+      snoops_q <= {31'd0, snoop_event};
     end else if (snoop_event && !(&snoops_q)) begin
       snoops_q <= snoops_q + 32'd1;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (register_reset) begin
       refusals_q <= 32'd0;
+    end else if (perform && clear_refusals) begin
+      refusals_q <= {31'd0, refusal_event};
     end else if (refusal_event && !(&refusals_q)) begin
       refusals_q <= refusals_q + 32'd1;
     end
   end
 
   always_ff @(posedge clk_core) begin
-    if (core_reset) begin
+    if (register_reset) begin
       notices_dropped_q <= 32'd0;
+    end else if (perform && clear_notices_dropped) begin
+      notices_dropped_q <= {31'd0, notice_dropped_event};
     end else if (notice_dropped_event && !(&notices_dropped_q)) begin
       notices_dropped_q <= notices_dropped_q + 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (register_reset) begin
+      protocol_errors_q <= 32'd0;
+    end else if (perform && clear_protocol_errors) begin
+      protocol_errors_q <= {31'd0, protocol_error_event};
+    end else if (protocol_error_event && !(&protocol_errors_q)) begin
+      protocol_errors_q <= protocol_errors_q + 32'd1;
     end
   end
 

@@ -110,7 +110,8 @@ module ra_emu_bridge (
     .sync_out (core_flush_request_echo)
   );
 
-  // Halt the emulator side for one cycle past the flush, so that the last pointer change from the core has passed its synchronizer.
+  // Halt the emulator side one cycle past the flush, so that the last pointer
+  // change from the core has passed its synchronizer.
   assign emu_flush = emu_flush_request_q | emu_flush_request_echo | core_flush_request_seen;
 
   always_ff @(posedge clk_emu) begin
@@ -140,7 +141,7 @@ module ra_emu_bridge (
 
   assign emu_in_reset = emu_flush_request_seen;
 
-  // emu_in FIFO, emulator writes
+  // Write emu_in from the emulator
   logic [128:0] in_word_q [0:7];
   logic [3:0]   in_write_pointer_q;
   logic [3:0]   in_write_gray_q;
@@ -194,7 +195,7 @@ module ra_emu_bridge (
     end
   end
 
-  // emu_in FIFO, core reads
+  // Read emu_in into the model port
   logic [3:0]   in_read_pointer_q;
   logic [3:0]   in_read_pointer_next;
   logic [3:0]   in_write_gray_core;
@@ -228,7 +229,7 @@ module ra_emu_bridge (
     end
   end
 
-  // emu_out FIFO, core writes
+  // Write emu_out from the model port
   logic [128:0] out_word_q [0:7];
   logic [3:0]   out_write_pointer_q;
   logic [3:0]   out_write_gray_q;
@@ -267,7 +268,7 @@ module ra_emu_bridge (
     end
   end
 
-  // emu_out FIFO, emulator reads through an output register
+  // Read emu_out through the output register
   logic [3:0]   out_read_pointer_q;
   logic [3:0]   out_read_pointer_next;
   logic [3:0]   out_write_gray_emu;
@@ -330,7 +331,7 @@ module ra_emu_bridge (
     end
   end
 
-  // Stop request to the emulator
+  // Pass the stop request to the emulator
   logic stop_request_q;
   logic stop_request_emu;
   logic stop_req_q;
@@ -359,7 +360,7 @@ module ra_emu_bridge (
 
   assign stop_req = stop_req_q & rst_emu_sync_n;
 
-  // Stop acknowledge to the core
+  // Return the stop acknowledge to the core
   logic stop_ack_q;
 
   always_ff @(posedge clk_emu) begin

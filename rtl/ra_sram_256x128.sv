@@ -9,7 +9,8 @@ module ra_sram_256x128 (
   output logic [127:0] read_data
 );
 
-  // Read data is valid only in the cycle after an enabled read, because the macro drives an unknown value after an edge with enable low.
+  // Take read data in the cycle after an enabled read only, because the macro
+  // model drives an unknown value after every edge with enable low.
   fakeram_256x128 macro (
     .clk     (clk),
     .ce_in   (enable),

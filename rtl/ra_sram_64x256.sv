@@ -9,7 +9,8 @@ module ra_sram_64x256 (
   output logic [255:0] read_data
 );
 
-  // Read data is valid only in the cycle after an enabled read, because the macro drives an unknown value after an edge with enable low.
+  // Take read data in the cycle after an enabled read only, because the macro
+  // model drives an unknown value after every edge with enable low.
   fakeram7_64x256 macro (
     .clk     (clk),
     .ce_in   (enable),

@@ -11,7 +11,8 @@ module ra_sync #(
   logic [WIDTH-1:0] meta_q;
   logic [WIDTH-1:0] sync_q;
 
-  // Keep both stages free of reset, so that the first stage samples the foreign signal alone and the output follows it within two edges whatever this domain's reset does.
+  // Leave both stages without reset, so that the first stage samples the foreign
+  // signal alone and the output follows it whatever this domain's reset does.
   always_ff @(posedge clk) begin
     meta_q <= async_in;
     sync_q <= meta_q;

@@ -679,7 +679,9 @@ module ruteng_ra #(
     .parity_way           (parity_location[9:8]),
     .snoop_event          (snoop_valid),
     .refusal_event        (retry_valid),
-    .notice_dropped_event (notice_dropped)
+    .notice_dropped_event (notice_dropped),
+    .protocol_error_event (protocol_error),
+    .emu_in_reset         (emu_in_reset)
   );
 
 endmodule

@@ -18,7 +18,8 @@ module fakeram7_256x34 (
     end
   end
 
-  // Drive unknown data after an idle edge, as the kit models do, so that a user who relies on held read data fails in simulation.
+  // Drive unknown data after an idle edge, as the kit models do, so that a
+  // user who relies on held read data fails in simulation.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       rd_out <= mem[addr_in];

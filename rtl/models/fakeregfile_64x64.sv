@@ -21,7 +21,7 @@ module fakeregfile_64x64 (
     end
   end
 
-  // Read the addressed row
+  // Read the addressed row, or drive unknown data after an idle edge
   always_ff @(posedge rclk) begin
     if (ren_in) begin
       rdata_out <= mem[raddr_in];
