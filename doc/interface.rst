@@ -338,7 +338,10 @@ one snoop every two cycles: ``lnk_rx_ready`` is low in the cycle after a snoop i
 Snoops
 ------
 
-A snoop is answered from the directory state of its line and from the pending table. The response
+A snoop is answered from the directory state of its line and from the pending table. The engine sends
+no completion acknowledge, so the controller must never deliver a snoop ahead of a ``CompData`` for the
+same line that the home sent before it. The link keeps order within a class, and the beats of one
+message are consecutive. The response
 leaves within the latency bounds of the specification whenever transmit credits and
 ``lnk_tx_ready`` are present.
 
@@ -373,13 +376,15 @@ leaves within the latency bounds of the specification whenever transmit credits 
 
 A snoop that finds its line in the pending table is answered as follows.
 
-- A read whose fill has not arrived: ``SnpResp`` I. The line is not held, and the fill that follows is
-  installed in the state it grants.
+- A read whose fill has not arrived: ``SnpResp`` I. Such a snoop was sent before the home granted the
+  read, and the fill that follows is installed in the state it grants.
 - A read whose fill is being installed: the install is in the tag write queue, so the snoop sees the
   granted state and is answered from it as in the table.
 - A ``CopyBack``: ``SnpRespData`` I with the line, from the data array if its beats are not yet in the
   line buffer and from the line buffer otherwise. A ``CopyBack`` that has not been sent, or that was
-  refused, is sent as an ``Evict`` instead. One already sent is completed as usual.
+  refused, is sent as an ``Evict`` instead. One already sent is completed as usual, and the home must
+  complete a ``CopyBack`` from an agent it no longer records as a holder with ``Comp`` and discard its
+  data.
 - An ``Evict``: ``SnpResp`` I.
 
 A tag parity error in the snooped set does not delay the response. The way with the error is treated
@@ -453,7 +458,7 @@ words are the line's parts 0 to 3 (bytes 0 to 15 first). ``last`` is high on the
      - ``MEvict``
      - 1
      - The line is dropped (``CopyBack`` if dirty, ``Evict`` if clean, nothing if not held), then
-       ``MAck`` done.
+       ``MAck`` done. No ``MNotice`` is sent.
 
 .. list-table:: Engine messages (``emu_out``)
    :header-rows: 1

@@ -240,9 +240,10 @@ victim's beats pass from the read-bus station through the model port's line regi
 buffer as low-priority writes. The miss lookup is then made again, once both beats are in the buffer,
 reserves the way (state code 5 with the new tag), and allocates a read entry. ``MEvict`` uses the same
 eviction without a notice, and its ``MAck`` is queued when the victim's beats are in the buffer. An
-``MWrite`` to a line already in UD writes the data and needs no tag write. The read is
-sent only after both beats of the victim's copyback are in the line buffer, so the fill can never
-overwrite the only copy of a dirty victim.
+``MWrite`` to a line already in UD writes the data and needs no tag write. A read is
+sent only after every ``CopyBack`` taken from its way, for this miss or by an earlier ``MEvict``, has
+both beats in the line buffer, so a fill can never overwrite the only copy of a dirty line. If every way
+of the set has a fill pending, the miss waits.
 
 Receive rules
 ~~~~~~~~~~~~~
@@ -256,8 +257,8 @@ Fill path and line rate
 -----------------------
 
 Each ``CompData`` beat is written from the receive register straight into the reserved way of the data
-array (beat 0 in the west quadrants, beat 1 in the east), and into its line-buffer row in passing. After
-the last beat the install (tag and granted state) enters the tag write queue, and a delivery of the line
+array (beat 0 in the west quadrants, beat 1 in the east), and into its line-buffer row in passing. In
+the cycle after the last beat the install (tag and granted state) enters the tag write queue, and a delivery of the line
 to the model enters the model queue. The model port then reads the line from the line buffer at the
 model's pace, and the entry is freed when the model has the line. A fill never competes with a read of
 its way, because a reserved way is never a hit or a victim, and model writes keep fills off the write
@@ -318,7 +319,9 @@ is always free again before the next fill beat.
 A ``CopyBack`` is sent from the line buffer. The request is taken from the send queue into the
 transmitter's header register, bank 0 is read so that the output register loads two edges later, and
 the load is made only when no snoop was taken one to four edges earlier and the response buffer is
-empty. A load that misses its edge is tried again, and beat 1 is read again until it loads.
+empty. A request sent from the line buffer has both beats read into the transmit side, in cycles when
+their banks are free, before its first beat loads the output register, so a stall between its beats
+never moves a read onto a fill's write.
 
 Pending table
 -------------
@@ -399,7 +402,9 @@ asynchronously asserted reset.
      - Both halves of both emulator FIFOs and the stop handshake restart. The model port drops any
        partly received message and every queued item, counting dropped notices. Entries waiting to
        deliver are freed, and reads still outstanding with the host are marked orphaned. An
-       ``MResetAll`` that falls due while the emulator side is in reset is dropped and counted. The directory and data copy stay, so the
+       ``MResetAll`` that falls due while the emulator side is in reset is dropped and counted. An
+       orphaned entry releases its model-queue item at the reset, and an orphaned read installs its
+       fill as granted and sends nothing to the model. The directory and data copy stay, so the
        restarted model finds the engine's lines as hits.
    * - ``rst_cfg_n``
      - Both halves of the configuration handshake restart, and the registers return to their reset

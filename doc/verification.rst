@@ -1,0 +1,247 @@
+Ruteng-RA verification
+======================
+
+The top-level testbench ``ruteng_ra_tb`` drives every functional port of ``ruteng_ra`` and checks what
+comes back against the specification. It was written from :doc:`specification` and :doc:`interface`
+alone. It is self-checking: each run ends with ``BENCH PASS`` or ``BENCH FAIL``, and every fault is
+printed as a ``BENCH ERROR`` line with the core cycle at which it was seen.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``tb/ruteng_ra_tb.sv``
+     - Clocks, resets, the design instance ``dut``, the command sequencer, the reset assertions at
+       every port, the watchdog and the figures
+   * - ``tb/ra_tb_host.sv``
+     - The link controller and home agent: memory, snoops, completions, refusals and grants,
+       credits of both directions, latency and line-rate measurement
+   * - ``tb/ra_tb_emulator.sv``
+     - The accelerator model: requests on ``emu_in``, responses and notices on ``emu_out``, the
+       stop handshake
+   * - ``tb/ra_tb_config.sv``
+     - The configuration driver: one access at a time, read data checked on ``cfg_ack``
+   * - ``tb/ra_tb_scoreboard.sv``
+     - Expected records by phase, matched against what the engine sends
+   * - ``tb/ra_tb_pkg.sv``
+     - Shared constants, line data patterns and the state handed between the agents
+   * - ``model/ruteng_ra_model.py``
+     - Transaction-level reference model: directory states, snoop outcomes, model request outcomes,
+       notices, refusal and replay order, the register map
+   * - ``model/make_cases.py``
+     - Builds each run from the reference model and writes ``tests/cases/NAME.stim.hex`` and
+       ``tests/cases/NAME.expect.hex``
+
+``clk_core`` runs at the period given by ``+period_ns`` (1.111 ns), ``clk_emu`` at 4.0 ns and
+``clk_cfg`` at 10 ns, with unrelated phases. The bench drives its inputs at the falling edge of each
+clock and samples the ports 50 ps before each rising edge, so it sees exactly what the design sees at
+that edge, on RTL and on a netlist alike.
+
+Each run is a list of commands in phases. Within a phase the host, the model and the configuration
+driver work at the same time, and the generator only puts operations together whose outcome does not
+depend on their timing (different lines, or both outcomes of a race listed). A phase ends when every
+expected record is matched and all ports have been quiet for a set number of cycles. Every engine
+request and every emulator message must match a record of the current phase. Messages about one line
+must arrive in the order of the reference model, and messages about different lines may come in any
+order, as the specification allows. Snoop responses are checked in the order the snoops were taken.
+A record may carry two outcomes, one for each order of a race, and every record of that race must then
+show the same order.
+
+Run ``make cases`` (``python3 model/make_cases.py``) after a change to the model or a case, and
+``make bench`` to build the bench with Verilator into ``build/bench`` and run every entry of
+``design.json``. ``make bench`` uses the macro models in ``rtl/models``, run-time copies of the kit's
+``fakeram_256x128`` and ``fakeram7_256x34`` models with their write corrected (the kit's model ORs a
+write into the old word), and the kit's sequential cell models for the clock gate. To look into a
+failure, run the program in ``build/bench/obj`` with ``+test=NAME +period_ns=1.111`` and add
+``+trace`` to print every transfer at the ports, or ``+error_limit=N`` to go on past the first twelve
+errors. All eleven runs take about one second on the RTL.
+
+Home agent and accelerator model
+--------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Behaviour
+     - Value
+   * - Request-to-response latency
+     - Set per run (12 to 24 cycles of ``clk_core``), printed at the start of the run
+   * - Granted state
+     - ``ReadUnique`` gets UC. ``ReadShared`` gets SC for an odd tag (address bit 14) and UC for an
+       even one
+   * - Line data
+     - Sixteen 32-bit words derived from a 32-bit seed. Memory starts with a seed per address and takes
+       the data of every ``CopyBack`` and of every ``SnpRespData`` in state I
+   * - Transmit credits
+     - Eight REQ and eight RSP credits, granted only after the engine's first receive credit pulse
+       after reset, and returned one cycle after each message unless a run withholds them
+   * - Refusals and grants
+     - A run refuses the next N requests with ``Retry`` and sends ``CreditGrant`` when its command says
+       so, including grants ahead of any refusal
+   * - Stop handshake
+     - ``stop_ack`` rises a set number of ``clk_emu`` cycles after ``stop_req`` (0 to 6) or is withheld,
+       and falls in the cycle after ``stop_req`` falls. ``emu_out_ready`` is high except in stall windows
+   * - Core reset
+     - The controller's port and credit counts restart with ``rst_core_n``
+
+Checks in every run
+-------------------
+
+- Every handshake output is low at every edge while its domain's reset is asserted, including the
+  first edge after an asynchronous assertion, and at the first two edges after release.
+  ``emu_in`` and ``emu_out`` take no word once ``rst_core_n`` has been low for three ``clk_emu`` edges.
+- No receive credit and no ``lnk_rx_ready`` comes earlier than 256 cycles after ``rst_core_n``
+  rises, and ``lnk_rx_ready`` is never high before the first receive credit.
+- ``lnk_rx_ready`` is low in the cycle after a snoop is taken.
+- The engine sends a message only while it holds a transmit credit of its class. The controller never
+  holds more SNP credits than six less the snoops still unanswered, so an SNP credit that returns
+  before its response has left is found. The RSP credits held never exceed eight.
+- Messages have the beats, ``last`` flags, repeated headers and zero reserved bits that the interface
+  defines, and a beat that is offered stays unchanged until it is taken, on ``lnk_tx`` and
+  ``emu_out``.
+- One request per line is outstanding at the home agent, a ``txn`` is not reused while outstanding,
+  and a refused request comes back only after a grant, in the order of refusal, with the same line,
+  opcode and data (a snooped ``CopyBack`` may return as an ``Evict``).
+- Every ``MData`` and ``MAck`` answers a request that the model has outstanding. ``MNotice``,
+  ``MResetAll`` and ``MParity`` arrive only while ``stop_ack`` is high, and ``stop_req`` rises only
+  after ``stop_ack`` has fallen.
+- Configuration accesses end with a one-cycle ``cfg_ack`` within 100 ``clk_cfg`` cycles, never
+  without an access.
+
+Latency and line rate
+---------------------
+
+The snoop latency counts rising edges of ``clk_core`` from the edge at which a snoop is taken at
+``lnk_rx`` to the edge at which the first beat of its response (matched by ``txn``) is taken at
+``lnk_tx``. A snoop is counted when the engine holds an RSP transmit credit and ``lnk_tx_ready`` is
+high at every edge of that interval, and every older snoop still unanswered was counted too. Every
+run that sends snoops prints ``FIGURE snoop_dataless_cycles`` and ``FIGURE snoop_data_cycles``, the
+worst over the counted snoops, and fails when a counted snoop exceeds 6 or 7 cycles or when no snoop
+of either kind was counted.
+
+``FIGURE rx_cycles_per_line`` is measured on a burst of 24 ``CompData`` messages for reads already
+pending, offered back to back. ``FIGURE tx_cycles_per_line`` is measured on 24 ``SnpShared`` that hit
+UD lines, offered back to back, at the first beat of each response. Both skip the first four and the
+last two lines, and the run fails above 2.0 cycles per line. Because the bench fails a run that breaks
+a bound, the gate-level runs on the routed netlist are held to the same bounds.
+
+Runs
+----
+
+The Covers column names the findings of :doc:`design_review` (R1 to R7 and C1 to C6) that each run
+tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 20 16
+
+   * - Run
+     - What it does
+     - Covers
+     - Figures
+   * - ``workload``
+     - Misses with dataless snoops, a fill burst, 24 lines made UD, a snoop-data burst, then eight
+       rounds of mixed model reads, writes, unique reads and evictions with snoops of every kind.
+       This run gives the activity for power
+     - R4, R5, line rate, snoop table
+     - rx, tx, latency
+   * - ``snoop_burst``
+     - State-changing snoops two cycles apart while eight ``CopyBack`` messages wait for REQ credits
+       that are granted mid-burst. Snoops offered back to back, SnpShared and SnpUnique on I, UC, UD,
+       SC and SD lines, with fourteen reads waiting. Back-to-back snoops among a stream of misses and
+       evictions
+     - R2, R3, transmit reservation
+     - latency
+   * - ``store_race``
+     - 64 trials of ``MWrite`` and a snoop to one UD line, the snoop offered 0 to 63 cycles after the
+       write's header word is taken. Both orders must appear, each outcome must be consistent (store
+       first: ``MAck`` done and the snoop returns the new data; snoop first: ``MAck`` refused and the old
+       data). Odd trials use ``SnpShared`` followed by ``SnpUnique``
+     - R1
+     - latency
+   * - ``refusal``
+     - Four reads refused and granted one, two and one at a time; grants ahead of refusals; a refused
+       ``CopyBack`` replayed from the line buffer; a request refused twice; refusals mixed with
+       ``CopyBack`` and ``Evict``; refusals during snoops; ``REFUSALS``
+     - Refusal and replay, grant before refusal
+     - latency
+   * - ``snoop_races``
+     - Snoops to a ``CopyBack`` not yet sent, sent and refused, and to an ``Evict``; snoops to pending
+       reads; snoops right after a fill's last beat; a forced victim (three ways reserved by held fills,
+       the fourth dirty) whose replacing read is filled one cycle after the home agent sees it; sixteen
+       fills released while eight evictions move their victims into the line buffer; model request
+       outcomes on every state; two requests to one line; four kinds of RSP protocol error and
+       ``PROTOCOL_ERRORS``
+     - Snoop versus copyback and pending read, fill being installed, victim notice, C4, C6
+     - latency
+   * - ``notices``
+     - Notices with ``stop_ack`` after 0, 1 and 6 cycles among ``MData``; ``emu_out`` stalls; 72
+       notices with ``stop_ack`` withheld, which must stop the snoops (the model queue holds 64 items)
+       and then arrive in order
+     - Stop handshake, bounded model queue, C1
+     - latency
+   * - ``credits``
+     - REQ credits exhausted with misses waiting; RSP credits exhausted with six snoop responses in
+       the response buffer; ``lnk_tx_ready`` low for 200 cycles with six data responses waiting;
+       a stall with requests waiting; credits counted when quiet
+     - Credit classes, response buffer, C3
+     - latency
+   * - ``config``
+     - Every register read at reset and written; the parity check switched off and on with snoops;
+       counters read and cleared; ``STATUS`` pending count with five held reads; reads during traffic
+     - Register map, parity-check enable
+     - latency
+   * - ``reset_core``
+     - ``rst_core_n`` asserted while a transmit beat is offered in mid-traffic; a snoop offered from
+       the first cycle after release, a model request offered through the reset, a ``STATUS`` read in
+       the first ``clk_cfg`` cycle; ``MResetAll`` before the model's next answer; credits after the
+       sweep
+     - R6, R7, C5, core-reset credit rule, sweep
+     - latency
+   * - ``reset_emu``
+     - ``rst_emu_n`` with requests backed up in the bridge; a request in the first cycle after
+       release; a read with tag 5 pending across the reset, and a new read with tag 5 after it, which
+       must receive its own line only; ten state changes while the emulator side is held in reset,
+       counted in ``NOTICES_DROPPED``; ``STATUS`` bit 16
+     - R6, R7, C2, orphaned entries, dropped notices
+     - latency
+   * - ``reset_cfg``
+     - ``rst_cfg_n`` asserted just after ``cfg_ack`` rises, with model traffic running; registers at
+       their reset values in the first access after release; core traffic unaffected
+     - R7, configuration reset
+     - latency
+
+The phases of a reset in mid-traffic are checked loosely: every message must still be well formed,
+answer an outstanding request, and carry the line as memory holds it (only clean lines are used
+there). The lines touched are then invalidated by ``SnpUnique`` before exact checking resumes.
+
+Not covered
+-----------
+
+- The tag parity error path cannot be reached from the ports, because the tag macros are inside the
+  block and only the engine writes them. The ``error`` bit of snoop responses, ``MParity``,
+  ``PARITY_ERRORS`` counting and ``PARITY_SET`` are therefore not tested; only the ``CONTROL`` enable
+  is. This path needs a test that can corrupt a tag word, such as a block-level bench of
+  ``ra_directory``.
+- A victim chosen among several valid ways depends on a round-robin pointer that the specification
+  does not fix, so only the forced case (one eligible way) is checked.
+- Whether a fill for an orphaned entry stays installed is left open by the specification; the bench
+  only checks that its data never reaches the restarted model.
+- The counter values across a core reset are left open, so the bench clears them after one. The
+  power-on reset is treated as a core reset, so every run expects ``MResetAll`` first.
+- Received messages of class 3 and of class REQ, and malformed snoops, are not sent, because the
+  credit rules give the controller no credit for them.
+- RSP receive credits are never exhausted, because the engine returns each one in the cycle after the
+  message and the controller cannot outrun that.
+- Counter saturation at 0xFFFF_FFFF, scan shift and ``test_mode``, and ``PENDING_ENTRIES`` other than
+  32 are not run.
+- The order of messages about different lines within a phase, the address field of ``MData`` and
+  ``MAck`` and the state field of requests other than ``CopyBack`` are not checked, because the
+  interface does not fix them.
+- Configuration accesses while the core is in reset are not made.
