@@ -1,0 +1,303 @@
+// Ruteng-RA bench accelerator model
+
+module ra_tb_emulator
+  import ra_tb_pkg::*;
+  import ra_tb_scoreboard::*;
+(
+  input  logic         clk_emu,
+  input  logic         emu_sample,
+  input  logic         rst_emu_n,
+  input  logic         rst_core_n,
+
+  output logic         emu_in_valid,
+  input  logic         emu_in_ready,
+  output logic [127:0] emu_in_data,
+  output logic         emu_in_last,
+
+  input  logic         emu_out_valid,
+  output logic         emu_out_ready,
+  input  logic [127:0] emu_out_data,
+  input  logic         emu_out_last,
+
+  input  logic         stop_req,
+  output logic         stop_ack
+);
+
+  // Request being sent
+  model_command_t request;
+  bit sending;
+  int word;
+  int words;
+  int gap_left;
+  bit gap_started;
+
+  // Requests the model waits on, by tag
+  bit          tag_busy [256];
+  bit          tag_old [256];
+  logic [3:0]  tag_opcode [256];
+  logic [37:0] tag_line [256];
+
+  // Message being received
+  int received;
+  logic [127:0] message_header;
+  logic [511:0] message_data;
+
+  // Output stability
+  bit out_pending;
+  logic [127:0] out_pending_data;
+  logic out_pending_last;
+
+  // Stop handshake
+  bit stop_req_before;
+  bit stop_ack_before;
+  int stop_wait;
+
+  function automatic void restart();
+    sending = 0;
+    word = 0;
+    gap_started = 0;
+    received = 0;
+    out_pending = 0;
+    stop_wait = 0;
+    stop_req_before = 0;
+    stop_ack_before = 0;
+    for (int tag = 0; tag < 256; tag++) begin
+      tag_busy[tag] = 0;
+      tag_old[tag] = 0;
+    end
+  endfunction
+
+  function automatic logic [127:0] request_word(model_command_t command, int index);
+    logic [127:0] value;
+    logic [511:0] line;
+    if (index == 0) begin
+      value = '0;
+      value[3:0] = command.opcode;
+      value[11:4] = command.tag;
+      value[55:18] = command.line;
+      return value;
+    end
+    line = line_data(command.seed);
+    return line[(index-1)*128 +: 128];
+  endfunction
+
+  // A complete message from the engine
+  function automatic void message_done();
+    logic [3:0] opcode;
+    logic [7:0] tag;
+    logic [2:0] state;
+    logic [1:0] status;
+    logic [37:0] line;
+    bit found;
+    opcode = message_header[3:0];
+    tag = message_header[11:4];
+    state = message_header[14:12];
+    status = message_header[17:16];
+    line = message_header[55:18];
+    model_last_activity = core_cycle;
+
+    // Requests and their answers
+    if (opcode == E_DATA || opcode == E_ACK) begin
+      if (!tag_busy[tag]) begin
+        fail($sformatf("%s with tag 0x%0h, for which the model has no request outstanding",
+                       opcode == E_DATA ? "MData" : "MAck", tag));
+        return;
+      end
+      if (opcode == E_DATA && tag_opcode[tag] != M_READ && tag_opcode[tag] != M_READ_UNIQUE)
+        fail($sformatf("MData answers tag 0x%0h, a request with opcode %0d", tag, tag_opcode[tag]));
+      if (opcode == E_DATA && (state < STATE_UC || state > STATE_SD))
+        fail($sformatf("MData with state %0d", state));
+      if (opcode == E_DATA && tag_opcode[tag] == M_READ_UNIQUE && state != STATE_UC && state != STATE_UD)
+        fail($sformatf("MData for MReadUnique tag 0x%0h grants %s", tag, state_name(state)));
+      if (opcode == E_ACK && status > 1)
+        fail($sformatf("MAck with status %0d", status));
+      line = tag_line[tag];
+      tag_busy[tag] = 0;
+    end
+    if (opcode == E_NOTICE && state != STATE_I && state != STATE_SC && state != STATE_SD)
+      fail($sformatf("MNotice for line 0x%0h with state %s", line, state_name(state)));
+    if (opcode == E_RESET_ALL) begin
+      for (int index = 0; index < 256; index++)
+        if (tag_old[index]) begin
+          tag_busy[index] = 0;
+          tag_old[index] = 0;
+        end
+    end
+    if (opcode < E_DATA || opcode > E_PARITY) begin
+      fail($sformatf("emulator message with opcode %0d", opcode));
+      return;
+    end
+
+    found = match_emulator(opcode, tag, state, status, line, message_data);
+    if (!found && loose && opcode == E_DATA && message_data != memory_read(line))
+      fail($sformatf("MData for tag 0x%0h (line 0x%0h) differs from memory", tag, line));
+    if (!found && loose && opcode == E_PARITY)
+      fail("MParity without a parity error");
+  endfunction
+
+  // Observe one rising edge of clk_emu
+  task automatic observe();
+    // Request words
+    if (sending && emu_in_valid && emu_in_ready) begin
+      model_last_activity = core_cycle;
+      if (trace)
+        $display("trace %0d emu_in %h last %0d", core_cycle, emu_in_data, emu_in_last);
+      if (word == 0) begin
+        tag_busy[request.tag] = request.opcode != 0;
+        tag_old[request.tag] = 0;
+        tag_opcode[request.tag] = request.opcode;
+        tag_line[request.tag] = request.line;
+        if ((request.flags & MODEL_RACE) != 0)
+          race_event_cycle = core_cycle;
+      end
+      if (word == words - 1) begin
+        sending = 0;
+        gap_started = 0;
+      end else begin
+        word++;
+      end
+    end
+
+    // Output stability
+    if (out_pending) begin
+      if (!emu_out_valid)
+        fail("emu_out_valid fell before its word was taken");
+      else if (emu_out_data != out_pending_data || emu_out_last != out_pending_last)
+        fail("emu_out word changed before it was taken");
+    end
+    out_pending = emu_out_valid && !emu_out_ready;
+    out_pending_data = emu_out_data;
+    out_pending_last = emu_out_last;
+
+    // Response and notice words
+    if (trace && emu_out_valid && emu_out_ready)
+      $display("trace %0d emu_out %h last %0d stop_req %0d stop_ack %0d", core_cycle, emu_out_data, emu_out_last,
+               stop_req, stop_ack);
+    if (trace && (stop_req != stop_req_before || stop_ack != stop_ack_before))
+      $display("trace %0d stop_req %0d stop_ack %0d", core_cycle, stop_req, stop_ack);
+    if (emu_out_valid && emu_out_ready) begin
+      if (!rst_core_n) begin
+        received = 0;
+      end else if (received == 0) begin
+        message_header = emu_out_data;
+        message_data = '0;
+        if (emu_out_data[127:56] != '0)
+          fail($sformatf("emu_out header reserved bits 0x%0h", emu_out_data[127:56]));
+        if (emu_out_data[3:0] >= E_NOTICE && emu_out_data[3:0] <= E_PARITY && !stop_ack)
+          fail($sformatf("notice opcode %0d (line 0x%0h) sent while stop_ack is low (stop_req %0d)",
+                         emu_out_data[3:0], emu_out_data[55:18], stop_req));
+        if (emu_out_data[3:0] == E_DATA) begin
+          if (emu_out_last)
+            fail("MData header marked last");
+          received = 1;
+        end else begin
+          if (!emu_out_last)
+            fail($sformatf("one-word message opcode %0d not marked last", emu_out_data[3:0]));
+          message_done();
+        end
+      end else begin
+        message_data[(received-1)*128 +: 128] = emu_out_data;
+        if (emu_out_last != (received == 4))
+          fail($sformatf("MData word %0d has last %0d", received, emu_out_last));
+        if (received == 4) begin
+          received = 0;
+          message_done();
+        end else begin
+          received++;
+        end
+      end
+    end
+
+    // Stop handshake rules
+    if (stop_req && !stop_req_before && stop_ack_before)
+      fail("stop_req rose again before stop_ack fell");
+    stop_req_before = stop_req;
+    stop_ack_before = stop_ack;
+  endtask
+
+  initial begin
+    emu_in_valid = 1'b0;
+    emu_in_data = '0;
+    emu_in_last = 1'b0;
+    emu_out_ready = 1'b1;
+    stop_ack = 1'b0;
+    words = 1;
+    restart();
+  end
+
+  // The model restarts with its side of the bridge
+  always @(negedge rst_emu_n) begin
+    restart();
+    model_commands.delete();
+    emu_in_valid = 1'b0;
+    emu_in_last = 1'b0;
+    stop_ack = 1'b0;
+  end
+
+  // Requests made before a core reset are gone once MResetAll arrives
+  always @(negedge rst_core_n) begin
+    for (int tag = 0; tag < 256; tag++)
+      if (tag_busy[tag])
+        tag_old[tag] = 1;
+    received = 0;
+  end
+
+  initial begin
+    forever begin
+      @(posedge emu_sample);
+      if (rst_emu_n)
+        observe();
+
+      @(negedge clk_emu);
+      if (!rst_emu_n) begin
+        emu_in_valid = 1'b0;
+        emu_in_last = 1'b0;
+        stop_ack = 1'b0;
+        model_idle = model_commands.size() == 0;
+        continue;
+      end
+
+      // Stop acknowledge
+      if (stop_req && !stop_ack && !model_stop_withhold) begin
+        if (stop_wait >= model_stop_delay)
+          stop_ack = 1'b1;
+        else
+          stop_wait++;
+      end
+      if (!stop_req && stop_ack) begin
+        stop_ack = 1'b0;
+        stop_wait = 0;
+      end
+
+      // Output ready
+      emu_out_ready = emu_cycle + 1 >= model_out_ready_low_until;
+
+      // Next request
+      if (!sending && model_commands.size() > 0) begin
+        if (!gap_started) begin
+          gap_left = model_commands[0].gap;
+          gap_started = 1;
+        end
+        if (gap_left > 0) begin
+          gap_left--;
+        end else begin
+          request = model_commands.pop_front();
+          sending = 1;
+          word = 0;
+          words = request.opcode == M_WRITE ? 5 : 1;
+        end
+      end
+      if (sending) begin
+        emu_in_valid = 1'b1;
+        emu_in_data = request_word(request, word);
+        emu_in_last = word == words - 1;
+      end else begin
+        emu_in_valid = 1'b0;
+        emu_in_data = '0;
+        emu_in_last = 1'b0;
+      end
+      model_idle = !sending && model_commands.size() == 0 && received == 0 && !stop_req && !stop_ack;
+    end
+  end
+
+endmodule
