@@ -26,6 +26,8 @@ module ra_emu_bridge (
   output logic         model_out_ready,
   input  logic [127:0] model_out_data,
   input  logic         model_out_last,
+  input  logic         model_out_notice,
+  output logic         notice_in_flight,
   input  logic         stop_request,
   output logic         stop_acknowledged,
   output logic         emu_in_reset
@@ -330,6 +332,58 @@ module ra_emu_bridge (
       out_read_gray_q <= out_read_pointer_next ^ (out_read_pointer_next >> 1);
     end
   end
+
+  // Count words taken at emu_out, for the notice drain on the core side
+  logic [3:0] out_taken_pointer_q;
+  logic [3:0] out_taken_gray_q;
+  logic [3:0] out_taken_pointer_next;
+
+  assign out_taken_pointer_next = out_taken_pointer_q + 4'd1;
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_clear) begin
+      out_taken_pointer_q <= 4'd0;
+      out_taken_gray_q <= 4'd0;
+    end else if (out_pop) begin
+      out_taken_pointer_q <= out_taken_pointer_next;
+      out_taken_gray_q <= out_taken_pointer_next ^ (out_taken_pointer_next >> 1);
+    end
+  end
+
+  // Track the last notice word written until the emulator has taken it
+  //
+  // The mark is the write pointer just past that word. The taken pointer trails
+  // the write pointer by at most eight words, so it first equals the mark when
+  // the notice word itself is taken.
+  logic [3:0] out_taken_gray_core;
+  logic [3:0] notice_mark_q;
+  logic       notice_pending_q;
+
+  ra_sync #(
+    .WIDTH (4)
+  ) sync_out_taken_gray (
+    .clk      (clk_core),
+    .async_in (out_taken_gray_q),
+    .sync_out (out_taken_gray_core)
+  );
+
+  always_ff @(posedge clk_core) begin
+    if (core_halt) begin
+      notice_pending_q <= 1'b0;
+    end else if (out_write && model_out_notice) begin
+      notice_pending_q <= 1'b1;
+    end else if (out_taken_gray_core == notice_mark_q) begin
+      notice_pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (out_write && model_out_notice) begin
+      notice_mark_q <= out_write_pointer_next ^ (out_write_pointer_next >> 1);
+    end
+  end
+
+  assign notice_in_flight = notice_pending_q;
 
   // Pass the stop request to the emulator
   logic stop_request_q;

@@ -29,7 +29,7 @@ module ra_line_buffer #(
   output logic [1:0]            model_read_grant,
   output logic [1:0]            model_read_valid,
 
-  // CopyBack reads for the transmitter; bank 1 is read at once after bank 0, so only bank 0 reports its grant
+  // CopyBack reads for the transmitter; bank 1 is read into a holding register first, so only bank 0 reports its grant
   input  logic [1:0]            tx_read_request,
   input  logic [ENTRY_BITS-1:0] tx_read_row,
   output logic                  tx_read_grant,

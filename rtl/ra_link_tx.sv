@@ -36,6 +36,12 @@ module ra_link_tx
   input  logic [2:0]            send_state,
   output logic                  send_pop,
 
+  // request taken into the output register, and snoop conversion of an unsent CopyBack
+  output logic                  sent_valid,
+  output logic [ENTRY_BITS-1:0] sent_entry,
+  input  logic                  convert_valid,
+  input  logic [ENTRY_BITS-1:0] convert_entry,
+
   // CopyBack beats from the line buffer
   output logic [1:0]            buffer_read_request,
   output logic [ENTRY_BITS-1:0] buffer_read_row,
@@ -178,6 +184,9 @@ module ra_link_tx
   logic                  request_second;
   logic                  request_armed;
   logic                  request_two_beats;
+  logic                  request_beat1_ready;
+  logic [255:0]          request_beat1;
+  logic                  request_beat1_clk;
   logic                  window_clear;
   logic                  arm_try;
   logic                  arm;
@@ -190,16 +199,31 @@ module ra_link_tx
   assign send_pop = send_valid && !request_valid;
   assign request_two_beats = (request_opcode == OP_COPY_BACK);
   assign window_clear = (snoop_age == 4'd0) && !head_valid && !response_valid;
-  assign arm_try = request_valid && !request_second && !request_armed && window_clear && (request_credits != 8'd0);
+  assign arm_try = request_valid && !request_second && !request_armed && window_clear && (request_credits != 8'd0)
+                   && (!request_two_beats || request_beat1_ready);
   assign arm = arm_try && (!request_two_beats || buffer_read_grant);
 
+  // Read beat 1 into its holding register before bank 0 is read for the load,
+  // so that a stall between the beats never needs bank 1 again.
   assign buffer_read_request[0] = arm_try && request_two_beats;
-  assign buffer_read_request[1] = (request_armed && request_two_beats) || (request_second && !load_request_second);
+  assign buffer_read_request[1] = request_valid && request_two_beats && !request_second && !request_beat1_ready
+                                  && !buffer_read_valid[1];
   assign buffer_read_row = request_entry;
+
+  ra_clock_gate beat1_gate (
+    .clk         (clk),
+    .enable      (buffer_read_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (request_beat1_clk)
+  );
+
+  always_ff @(posedge request_beat1_clk) begin
+    request_beat1 <= buffer_data_1;
+  end
 
   // load choice: second beats first, then the armed request, then responses
 
-  assign load_request_second = request_second && buffer_read_valid[1] && out_free;
+  assign load_request_second = request_second && out_free;
   assign load_response_second = response_middle && head_beat1 && out_free;
   assign load_request_first = request_armed && (!request_two_beats || buffer_read_valid[0]) && out_free
                               && !response_middle && !request_second;
@@ -221,7 +245,7 @@ module ra_link_tx
     if (load_request_second) begin
       load_class = CLASS_REQ;
       load_header = lnk_tx_hdr;
-      load_data = buffer_data_1;
+      load_data = request_beat1;
       load_last = 1'b1;
       load_response = 1'b0;
     end else if (load_response_second) begin
@@ -318,16 +342,33 @@ module ra_link_tx
   end
 
   // request staging
+  assign sent_valid = load_request_first;
+  assign sent_entry = request_entry;
+
+  // A staged request is not sent until its first beat loads, so a snoop may still turn it into an Evict
+  logic convert_staged;
+  logic convert_popped;
+
+  assign convert_staged = convert_valid && (convert_entry == request_entry) && request_valid && !request_second
+                          && !load_request_first;
+  assign convert_popped = convert_valid && (convert_entry == send_entry);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_valid <= 1'b0;
       request_second <= 1'b0;
       request_armed <= 1'b0;
+      request_beat1_ready <= 1'b0;
     end else begin
       if (send_pop) begin
         request_valid <= 1'b1;
       end else if ((load_request_first && !request_two_beats) || load_request_second) begin
         request_valid <= 1'b0;
+      end
+      if (send_pop || load_request_second) begin
+        request_beat1_ready <= 1'b0;
+      end else if (buffer_read_valid[1]) begin
+        request_beat1_ready <= 1'b1;
       end
       request_armed <= arm;
       if (load_request_first && request_two_beats) begin
@@ -341,9 +382,11 @@ module ra_link_tx
   always_ff @(posedge clk) begin
     if (send_pop) begin
       request_entry <= send_entry;
-      request_opcode <= send_opcode;
+      request_opcode <= (convert_popped && (send_opcode == OP_COPY_BACK)) ? OP_EVICT : send_opcode;
       request_address <= send_address;
       request_state <= send_state;
+    end else if (convert_staged && (request_opcode == OP_COPY_BACK)) begin
+      request_opcode <= OP_EVICT;
     end
   end
 

@@ -18,6 +18,8 @@ module ra_model_port
   input  logic                  model_out_ready,
   output logic [127:0]          model_out_data,
   output logic                  model_out_last,
+  output logic                  model_out_notice,
+  input  logic                  notice_in_flight,
   output logic                  stop_request,
   input  logic                  stop_acknowledged,
   input  logic                  emu_in_reset,
@@ -711,7 +713,11 @@ module ra_model_port
   end
 
   // claim the receive port and the directory slot
-  assign model_claim = (op_state == OP_CLAIM) || ((op_state == OP_LOOKUP) && is_write);
+  //
+  // Hold lnk_rx_ready low through the lookup for every operation, not just for
+  // MWrite. A fill beat taken at L+1 or L+2 would write the same macros in the
+  // edge a hit or victim read latches them, since each macro serves every set.
+  assign model_claim = (op_state == OP_CLAIM) || (op_state == OP_LOOKUP);
   assign model_request = (op_state == OP_CLAIM) && op_claimed && !snoop_e0 && !snoop_e1;
   assign model_address = op_address;
 
@@ -741,12 +747,29 @@ module ra_model_port
   assign word_part = word_index[1:0] - 2'd1;
 
   // stop handshake
+  //
+  // Close the stop phase once the next message is no longer a notice, and keep
+  // stop_request up until every notice word has been taken at emu_out, because
+  // the model resumes as soon as it sees stop_req fall.
+  logic notice_draining;
+  logic stop_closing;
+  logic notice_allowed;
+
+  assign notice_draining = (model_out_valid && model_out_notice) || notice_in_flight;
+  assign notice_allowed = stop_request && stop_acknowledged && !stop_closing;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       stop_request <= 1'b0;
-    end else if (!head_notice) begin
-      stop_request <= 1'b0;
-    end else if (!stop_acknowledged) begin
+      stop_closing <= 1'b0;
+    end else if (stop_request) begin
+      if ((stop_closing || !head_notice) && !notice_draining) begin
+        stop_request <= 1'b0;
+        stop_closing <= 1'b0;
+      end else if (!head_notice) begin
+        stop_closing <= 1'b1;
+      end
+    end else if (head_notice && !stop_acknowledged) begin
       stop_request <= 1'b1;
     end
   end
@@ -823,18 +846,18 @@ module ra_model_port
           word_last = 1'b1;
         end
         ITEM_NOTICE: begin
-          word_valid = stop_request && stop_acknowledged;
+          word_valid = notice_allowed;
           word_last = 1'b1;
           word_data[3:0] = MODEL_NOTICE;
           word_data[EMU_TAG_LSB +: 8] = 8'd0;
         end
         ITEM_RESET_ALL: begin
-          word_valid = stop_request && stop_acknowledged;
+          word_valid = notice_allowed;
           word_last = 1'b1;
           word_data[3:0] = MODEL_RESET_ALL;
         end
         default: begin
-          word_valid = stop_request && stop_acknowledged;
+          word_valid = notice_allowed;
           word_last = 1'b1;
           word_data[3:0] = MODEL_PARITY;
         end
@@ -875,9 +898,11 @@ module ra_model_port
     if (!rst_n || emu_in_reset) begin
       model_out_valid <= 1'b0;
       model_out_last <= 1'b0;
+      model_out_notice <= 1'b0;
     end else if (word_load) begin
       model_out_valid <= 1'b1;
       model_out_last <= word_last;
+      model_out_notice <= head_notice;
     end else if (model_out_ready) begin
       model_out_valid <= 1'b0;
     end

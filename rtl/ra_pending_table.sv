@@ -76,7 +76,11 @@ module ra_pending_table
   output logic [3:0]            send_opcode,
   output logic [37:0]           send_address,
   output logic [2:0]            send_state,
-  input  logic                  send_pop
+  input  logic                  send_pop,
+
+  // first beat taken into the transmit output register
+  input  logic                  sent_valid,
+  input  logic [ENTRY_BITS-1:0] sent_entry
 );
 
   // entry control state in flip-flops
@@ -111,10 +115,17 @@ module ra_pending_table
     end
   end
 
-  // reads that will still need a model queue item; orphaned reads stay counted until their fill
-  logic read_allocated;
+  // reads that will still need a model queue item; an orphaned read releases its item at once
+  logic [ENTRY_BITS:0] reads_next;
 
-  assign read_allocated = alloc_valid && ((alloc_opcode == OP_READ_SHARED) || (alloc_opcode == OP_READ_UNIQUE));
+  always_comb begin
+    reads_next = '0;
+    for (int e = 0; e < PENDING_ENTRIES; e++) begin
+      reads_next = reads_next + {{ENTRY_BITS{1'b0}}, (entry_state[e] != ENTRY_FREE) && (entry_state[e] != ENTRY_DELIVERING)
+                                 && !entry_orphan[e]
+                                 && ((entry_opcode[e] == OP_READ_SHARED) || (entry_opcode[e] == OP_READ_UNIQUE))};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -124,8 +135,7 @@ module ra_pending_table
     end else begin
       used_count <= used_next;
       free_count <= (ENTRY_BITS+1)'(PENDING_ENTRIES) - used_next;
-      reads_outstanding <= reads_outstanding + {{ENTRY_BITS{1'b0}}, read_allocated}
-                           - {{ENTRY_BITS{1'b0}}, fill_valid && fill_last};
+      reads_outstanding <= reads_next;
     end
   end
 
@@ -366,7 +376,7 @@ module ra_pending_table
         if (replay && (refused_slot[refused_head] == ENTRY_BITS'(e))) begin
           entry_state[e] <= ENTRY_READY;
         end
-        if (send_pop && (send_entry == ENTRY_BITS'(e))) begin
+        if (sent_valid && (sent_entry == ENTRY_BITS'(e))) begin
           entry_state[e] <= ENTRY_SENT;
         end
         if (completion_entry == ENTRY_BITS'(e)) begin
@@ -411,8 +421,9 @@ module ra_pending_table
         entry_way[e] <= alloc_way;
         entry_granted[e] <= alloc_state;
       end
-      if (convert_valid && (convert_entry == ENTRY_BITS'(e)) && !(send_pop && (send_entry == ENTRY_BITS'(e)))
-          && (entry_opcode[e] == OP_COPY_BACK)) begin
+      if (convert_valid && (convert_entry == ENTRY_BITS'(e)) && (entry_opcode[e] == OP_COPY_BACK)
+          && ((entry_state[e] != ENTRY_SENT) || (retry_valid && (completion_entry == ENTRY_BITS'(e))))
+          && !(sent_valid && (sent_entry == ENTRY_BITS'(e)))) begin
         entry_opcode[e] <= OP_EVICT;
       end
       if (fill_valid && fill_last && (completion_entry == ENTRY_BITS'(e))) begin

@@ -22,6 +22,10 @@ module ra_reset_sync (
   end
 
   // Hand the reset to the tester in test mode
-  assign rst_sync_n = test_mode ? rst_n : sync_q;
+  //
+  // Also gate the output with rst_n itself, so that reset holds from the first
+  // instant even when the flip-flops power up high and no falling edge of rst_n
+  // ever reaches their clear input.
+  assign rst_sync_n = test_mode ? rst_n : (sync_q && rst_n);
 
 endmodule

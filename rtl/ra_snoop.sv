@@ -161,8 +161,8 @@ module ra_snoop
   assign buffer_read_valid = active && copy_back && (match_state != ENTRY_BUFFERING);
   assign buffer_read_row = match_entry;
 
-  // CopyBack not yet sent
-  assign convert_valid = active && copy_back && (match_state != ENTRY_SENT);
+  // CopyBack not yet sent; the table and the transmitter check whether it has gone
+  assign convert_valid = active && copy_back;
   assign convert_entry = match_entry;
 
   // E3 registers

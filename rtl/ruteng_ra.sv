@@ -217,6 +217,8 @@ module ruteng_ra #(
   logic [37:0]           send_address;
   logic [2:0]            send_state;
   logic                  send_pop;
+  logic                  sent_valid;
+  logic [ENTRY_BITS-1:0] sent_entry;
 
   logic [255:0]          station_data;
   logic                  model_read_valid;
@@ -249,6 +251,8 @@ module ruteng_ra #(
   logic                  model_out_ready;
   logic [127:0]          model_out_data;
   logic                  model_out_last;
+  logic                  model_out_notice;
+  logic                  notice_in_flight;
   logic                  stop_request;
   logic                  stop_acknowledged;
   logic                  emu_in_reset;
@@ -324,6 +328,10 @@ module ruteng_ra #(
     .send_address        (send_address),
     .send_state          (send_state),
     .send_pop            (send_pop),
+    .sent_valid          (sent_valid),
+    .sent_entry          (sent_entry),
+    .convert_valid       (convert_valid),
+    .convert_entry       (convert_entry),
     .buffer_read_request (tx_buffer_read_request),
     .buffer_read_row     (tx_buffer_read_row),
     .buffer_read_grant   (tx_buffer_read_grant),
@@ -431,7 +439,9 @@ module ruteng_ra #(
     .send_opcode          (send_opcode),
     .send_address         (send_address),
     .send_state           (send_state),
-    .send_pop             (send_pop)
+    .send_pop             (send_pop),
+    .sent_valid           (sent_valid),
+    .sent_entry           (sent_entry)
   );
 
   // snoop responder
@@ -549,6 +559,8 @@ module ruteng_ra #(
     .model_out_ready        (model_out_ready),
     .model_out_data         (model_out_data),
     .model_out_last         (model_out_last),
+    .model_out_notice       (model_out_notice),
+    .notice_in_flight       (notice_in_flight),
     .stop_request           (stop_request),
     .stop_acknowledged      (stop_acknowledged),
     .emu_in_reset           (emu_in_reset),
@@ -652,6 +664,8 @@ module ruteng_ra #(
     .model_out_ready   (model_out_ready),
     .model_out_data    (model_out_data),
     .model_out_last    (model_out_last),
+    .model_out_notice  (model_out_notice),
+    .notice_in_flight  (notice_in_flight),
     .stop_request      (stop_request),
     .stop_acknowledged (stop_acknowledged),
     .emu_in_reset      (emu_in_reset)
