@@ -152,3 +152,38 @@ Second set of cases
      - A fill overwrites a dirty victim whose copyback has not been read.
      - The read is sent only after both victim beats are in the line buffer.
      - Protocol model; bench run ``snoop_races``
+
+Later findings
+--------------
+
+These were found while the RTL was brought up, and changed the plan, so they had the same review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - critical
+     - Every data macro serves all 256 sets. A snoop that hits with data in way w of set B reads at E3
+       and E4, while a ``CompData`` beat for set A, reserved in way w and taken two cycles after the
+       snoop, writes the same macro in the same cycle. The snoop returns the fill's data.
+     - A one-beat holding register per half of the data array. The snoop's read wins and the fill beat
+       is written in the next cycle, which is always free because snoops are two cycles apart.
+     - Bench run ``snoop_races`` (fill beats at both offsets after a data snoop to the same way)
+   * - L2
+     - serious
+     - A victim read for ``MEvict`` meets a fill beat of another set in the same way, so the copyback
+       takes the fill's data.
+     - Every model lookup holds ``lnk_rx_ready`` low at edges L, L+1 and L+2.
+     - Bench run ``snoop_races`` (copyback unsent section)
+   * - L3
+     - serious
+     - Notice words still in the emulator-out FIFO leave after ``stop_req`` has fallen.
+     - A stop phase closes when the next message is no longer a notice, and ``stop_req`` stays high
+       until every notice word of the phase has been taken.
+     - Bench port assertion in every run

@@ -381,8 +381,8 @@ A snoop that finds its line in the pending table is answered as follows.
 - A read whose fill is being installed: the install is in the tag write queue, so the snoop sees the
   granted state and is answered from it as in the table.
 - A ``CopyBack``: ``SnpRespData`` I with the line, from the data array if its beats are not yet in the
-  line buffer and from the line buffer otherwise. A ``CopyBack`` that has not been sent, or that was
-  refused, is sent as an ``Evict`` instead. One already sent is completed as usual, and the home must
+  line buffer and from the line buffer otherwise. A ``CopyBack`` that has not been sent (its first beat
+  not yet loaded for ``lnk_tx``), or that was refused, is sent as an ``Evict`` instead. One already sent is completed as usual, and the home must
   complete a ``CopyBack`` from an agent it no longer records as a holder with ``Comp`` and discard its
   data.
 - An ``Evict``: ``SnpResp`` I.
@@ -507,9 +507,10 @@ Stop handshake
 ``stop_req`` and ``stop_ack`` form a four-phase handshake. The engine raises ``stop_req`` when the
 next message for the model is a notice (``MNotice``, ``MResetAll`` or ``MParity``). The model raises
 ``stop_ack`` once it has stopped, and it must keep taking words on ``emu_out`` while stopped. The
-engine sends notices only while ``stop_ack`` is high, and lowers ``stop_req`` when the next message is
-no longer a notice. The model then lowers ``stop_ack`` and resumes, and ``stop_req`` rises again only
-after ``stop_ack`` has fallen. ``MData`` and ``MAck`` are sent whether or not the model is stopped.
+engine sends notices only while ``stop_ack`` is high. When the next message is no longer a notice, the
+stop phase closes: no further notice is sent in it, and ``stop_req`` falls once every notice word of
+the phase has been taken at ``emu_out``. The model then lowers ``stop_ack`` and resumes, and
+``stop_req`` rises again only after ``stop_ack`` has fallen. ``MData`` and ``MAck`` are sent whether or not the model is stopped.
 
 Configuration port
 ------------------

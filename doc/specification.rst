@@ -214,7 +214,7 @@ the cycles around it so that it never meets a snoop or a fill on a shared bus.
      - Claims
    * - Lookup for ``MRead`` or ``MReadUnique``
      - Read bus at L+3 and L+4 on a hit
-     - No snoop taken at L-2 or L-1; ``lnk_rx_ready`` low at edge L
+     - No snoop taken at L-2 or L-1; ``lnk_rx_ready`` low at edges L, L+1 and L+2
    * - Lookup for ``MWrite``
      - Write bus at L+2 and L+3 on a hit
      - No snoop taken at L-2 or L-1; ``lnk_rx_ready`` low at edges L, L+1 and L+2
@@ -260,9 +260,16 @@ Each ``CompData`` beat is written from the receive register straight into the re
 array (beat 0 in the west quadrants, beat 1 in the east), and into its line-buffer row in passing. In
 the cycle after the last beat the install (tag and granted state) enters the tag write queue, and a delivery of the line
 to the model enters the model queue. The model port then reads the line from the line buffer at the
-model's pace, and the entry is freed when the model has the line. A fill never competes with a read of
-its way, because a reserved way is never a hit or a victim, and model writes keep fills off the write
-bus by their ready claim.
+model's pace, and the entry is freed when the model has the line.
+
+Each data macro serves all 256 sets, so a fill beat can meet a read of the same way in another set.
+Model operations keep fills away by their ready claim. A snoop cannot, because holding
+``lnk_rx_ready`` low for it would halve the snoop intake, so the snoop's read wins and the fill beat
+waits one cycle in the holding register of its half of the array (west for beat 0, east for beat 1).
+A snoop reads the west half at E3 and the east half at E4, and snoops are at least two cycles apart,
+so the held beat always finds its half free in the next cycle. A reserved way is never a hit, so no
+read ever needs a held beat, and the install that makes the line visible is queued after both beats are
+written.
 
 The line rate is one line every two cycles in each direction (28.8 GB/s at 900 MHz).
 
@@ -339,9 +346,11 @@ An entry holds one host request.
    * - Buffering
      - ``CopyBack`` whose victim beats are not both in the line buffer yet
    * - Ready
-     - In the send queue, waiting for a REQ transmit credit and a free transmit edge
+     - In the send queue or the transmitter's header register, waiting for a REQ transmit credit and a
+       free transmit edge
    * - Sent
-     - Waiting for ``CompData``, ``Comp`` or ``Retry``
+     - First beat loaded into the transmit output register, waiting for ``CompData``, ``Comp`` or
+       ``Retry``
    * - Refused
      - In the refusal queue, waiting for a ``CreditGrant``
    * - Filling
