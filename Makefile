@@ -28,3 +28,14 @@ ci: bench signoff-ci
 
 clean:
 	rm -rf build/*
+
+# Four-state reset check in Icarus: no control output is unknown after reset
+XCHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+xcheck:
+	mkdir -p build/xcheck
+	iverilog -g2012 -o build/xcheck/sim -s reset_xcheck_tb rtl/ra_pkg.sv rtl/models/*.sv $(XCHECK_CELLS) \
+	  $(filter-out rtl/ra_pkg.sv,$(wildcard rtl/ra_*.sv)) rtl/ruteng_ra.sv tests/xcheck/reset_xcheck_tb.sv \
+	  2> >(grep -v "sorry:" >&2)
+	vvp -n build/xcheck/sim | tee build/xcheck/run.log
+	grep -q "^XCHECK PASS$$" build/xcheck/run.log

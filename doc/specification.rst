@@ -79,9 +79,11 @@ Parameters
      - Value
      - Reason
    * - ``PENDING_ENTRIES``
-     - 32
-     - Covers a 64-cycle round trip at one line every two cycles. It may be set from 24 to 40 after
-       the first synthesis, and the number of outstanding host requests equals it.
+     - 24
+     - The plan's 32 covers a 64-cycle round trip at one line every two cycles. The first synthesis
+       gave 82,487 cells at 32 and 80,091 at 24, both far above the planned 50,000, so the smallest
+       accepted setting was chosen. It covers a 48-cycle round trip at the line rate, and the model's
+       own miss rate needs far less. The number of outstanding host requests equals it.
    * - SNP receive credits
      - 6
      - A credit returns about ten cycles after its snoop is taken, so six keep one snoop every two
@@ -267,9 +269,11 @@ Model operations keep fills away by their ready claim. A snoop cannot, because h
 ``lnk_rx_ready`` low for it would halve the snoop intake, so the snoop's read wins and the fill beat
 waits one cycle in the holding register of its half of the array (west for beat 0, east for beat 1).
 A snoop reads the west half at E3 and the east half at E4, and snoops are at least two cycles apart,
-so the held beat always finds its half free in the next cycle. A reserved way is never a hit, so no
-read ever needs a held beat, and the install that makes the line visible is queued after both beats are
-written.
+and the beats of one message are never interleaved with another, so the held beat always finds its
+half free in the next cycle. A reserved way is never a hit, so no read ever needs a held beat. The
+install is queued at the edge after the last beat, and a held beat is written by the edge after that.
+A model lookup that sees the install is replayed, and a snoop that sees it is taken at that edge or
+later, so its reads come three and four edges after it, when the held beat is already in the macro.
 
 The line rate is one line every two cycles in each direction (28.8 GB/s at 900 MHz).
 

@@ -99,6 +99,81 @@ module ra_data_array (
     end
   end
 
+  // requests by half: west (parts 0 and 1) then east (parts 2 and 3)
+  logic       half_read [2];
+  logic [1:0] half_read_way [2];
+  logic [7:0] half_read_set [2];
+  logic       half_write [2];
+  logic [1:0] half_write_way [2];
+  logic [7:0] half_write_set [2];
+
+  assign half_read[0] = read_valid && !read_from_buffer;
+  assign half_read_way[0] = read_way;
+  assign half_read_set[0] = read_set;
+  assign half_write[0] = model_write_valid;
+  assign half_write_way[0] = model_write_way;
+  assign half_write_set[0] = model_write_set;
+
+  assign half_read[1] = first_valid && !first_buffer;
+  assign half_read_way[1] = first_way;
+  assign half_read_set[1] = first_set;
+  assign half_write[1] = write_second;
+  assign half_write_way[1] = write_second_way;
+  assign half_write_set[1] = write_second_set;
+
+  // fill holding register per half
+  //
+  // A snoop read of the fill's way in another set takes the macro, and the
+  // beat is written at the next edge instead, which never carries a read or a
+  // fill of the same half. The install is queued at the edge after the last
+  // beat, so no lookup that sees the line reads its way before the held beat
+  // is written.
+  logic         held_valid [2];
+  logic [1:0]   held_way [2];
+  logic [7:0]   held_set [2];
+  logic [255:0] held_data [2];
+
+  for (genvar b = 0; b < 2; b++) begin : hold
+    logic         fill_here;
+    logic         fill_waits;
+    logic         held_waits;
+    logic         held_clk;
+    logic         valid_q;
+    logic [1:0]   way_q;
+    logic [7:0]   set_q;
+    logic [255:0] data_q;
+
+    assign fill_here = fill_valid && (fill_last == 1'(b));
+    assign fill_waits = fill_here && half_read[b] && (half_read_way[b] == fill_way);
+    assign held_waits = valid_q && half_read[b] && (half_read_way[b] == way_q);
+
+    ra_clock_gate gate (
+      .clk         (clk),
+      .enable      (fill_waits),
+      .test_enable (scan_en),
+      .gated_clk   (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      way_q <= fill_way;
+      set_q <= fill_set;
+      data_q <= fill_data;
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        valid_q <= 1'b0;
+      end else begin
+        valid_q <= fill_waits || held_waits;
+      end
+    end
+
+    assign held_valid[b] = valid_q;
+    assign held_way[b] = way_q;
+    assign held_set[b] = set_q;
+    assign held_data[b] = data_q;
+  end
+
   // macro field: part p of way w
   logic [127:0] part_data [4][4];
   logic [127:0] part_selected [4];
@@ -109,6 +184,7 @@ module ra_data_array (
 
     for (genvar w = 0; w < 4; w++) begin : way
       logic         read_here;
+      logic         held_here;
       logic         fill_here;
       logic         model_here;
       logic         enable;
@@ -116,21 +192,28 @@ module ra_data_array (
       logic [7:0]   address;
       logic [127:0] write_data;
 
-      if (BEAT == 0) begin : beat0
-        assign read_here = read_valid && !read_from_buffer && (read_way == 2'(w));
-        assign fill_here = fill_valid && !fill_last && (fill_way == 2'(w));
-        assign model_here = model_write_valid && (model_write_way == 2'(w));
-        assign address = fill_here ? fill_set : (model_here ? model_write_set : read_set);
-      end else begin : beat1
-        assign read_here = first_valid && !first_buffer && (first_way == 2'(w));
-        assign fill_here = fill_valid && fill_last && (fill_way == 2'(w));
-        assign model_here = write_second && (write_second_way == 2'(w));
-        assign address = fill_here ? fill_set : (model_here ? write_second_set : first_set);
+      // order per macro: read, held beat, fill beat, model write
+      assign read_here = half_read[BEAT] && (half_read_way[BEAT] == 2'(w));
+      assign held_here = held_valid[BEAT] && (held_way[BEAT] == 2'(w)) && !read_here;
+      assign fill_here = fill_valid && (fill_last == 1'(BEAT)) && (fill_way == 2'(w)) && !read_here;
+      assign model_here = half_write[BEAT] && (half_write_way[BEAT] == 2'(w)) && !read_here;
+
+      always_comb begin
+        address = half_write_set[BEAT];
+        write_data = model_line[128*p +: 128];
+        if (read_here) begin
+          address = half_read_set[BEAT];
+        end else if (held_here) begin
+          address = held_set[BEAT];
+          write_data = held_data[BEAT][128*HALF +: 128];
+        end else if (fill_here) begin
+          address = fill_set;
+          write_data = fill_data[128*HALF +: 128];
+        end
       end
 
-      assign write_enable = fill_here || model_here;
+      assign write_enable = held_here || fill_here || model_here;
       assign enable = read_here || write_enable;
-      assign write_data = fill_here ? fill_data[128*HALF +: 128] : model_line[128*p +: 128];
 
       ra_sram_256x128 sram (
         .clk          (clk),

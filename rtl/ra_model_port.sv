@@ -246,8 +246,10 @@ module ra_model_port
     end else if (match_valid) begin
       action = ACT_WAIT;
     end else if (is_read) begin
-      if (hit) begin
-        action = (is_unique && !writable) ? ACT_REFUSE : ACT_READ_HIT;
+      if (hit && is_unique && !writable) begin
+        action = ACT_REFUSE;
+      end else if (hit) begin
+        action = ACT_READ_HIT;
       end else if (free_count == '0) begin
         action = ACT_WAIT;
       end else if (result_free_valid) begin
@@ -257,8 +259,10 @@ module ra_model_port
       end else begin
         action = ACT_WAIT;
       end
+    end else if (is_write && hit && writable) begin
+      action = ACT_WRITE_HIT;
     end else if (is_write) begin
-      action = (hit && writable) ? ACT_WRITE_HIT : ACT_REFUSE;
+      action = ACT_REFUSE;
     end else if (is_evict) begin
       if (!hit) begin
         action = ACT_NOT_HELD;

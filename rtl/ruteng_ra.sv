@@ -1,7 +1,7 @@
 // Ruteng-RA top level
 
 module ruteng_ra #(
-  parameter int PENDING_ENTRIES = 32,
+  parameter int PENDING_ENTRIES = 24,
   parameter int SCAN_CHAINS = 8
 ) (
   // clocks and resets
