@@ -109,10 +109,19 @@ Checks in every run
   and a refused request comes back only after a grant, in the order of refusal, with the same line,
   opcode and data (a snooped ``CopyBack`` may return as an ``Evict``).
 - Every ``MData`` and ``MAck`` answers a request that the model has outstanding. ``MNotice``,
-  ``MResetAll`` and ``MParity`` arrive only while ``stop_ack`` is high, and ``stop_req`` rises only
-  after ``stop_ack`` has fallen.
+  ``MResetAll`` and ``MParity`` arrive only while ``stop_ack`` and ``stop_req`` are both high, and
+  ``stop_req`` rises only after ``stop_ack`` has fallen.
+- A stop phase (``stop_req`` high) sends at least one notice, unless a core reset falls inside it.
+  Once a non-notice message follows a notice in the phase, the phase is closed and no further notice
+  may arrive in it. A phase that ends with no further message stays open, because the interface does
+  not say whether an empty model queue closes it.
+- The data bus of ``lnk_rx`` carries a changing pattern whenever it is don't-care (dataless messages
+  and idle cycles), so that no dataless message is taken as data.
 - Configuration accesses end with a one-cycle ``cfg_ack`` within 100 ``clk_cfg`` cycles, never
   without an access.
+- Every wait of the sequencer is bounded and fails the run with a message that names what did not
+  happen. A reset asserted in a cycle that offers a transfer waits at most a stated number of cycles
+  for that transfer.
 
 Latency and line rate
 ---------------------
@@ -168,17 +177,21 @@ tests.
    * - ``refusal``
      - Four reads refused and granted one, two and one at a time; grants ahead of refusals; a refused
        ``CopyBack`` replayed from the line buffer; a request refused twice; refusals mixed with
-       ``CopyBack`` and ``Evict``; refusals during snoops; ``REFUSALS``
+       ``CopyBack`` and ``Evict``; refusals during snoops; sixteen ``CopyBack`` entries held at once,
+       eight from UD and eight from SD lines, each checked for its state field; ``REFUSALS``
      - Refusal and replay, grant before refusal
      - latency
    * - ``snoop_races``
-     - Snoops to a ``CopyBack`` not yet sent, sent and refused, and to an ``Evict``; snoops to pending
-       reads; snoops right after a fill's last beat; a forced victim (three ways reserved by held fills,
-       the fourth dirty) whose replacing read is filled one cycle after the home agent sees it; sixteen
-       fills released while eight evictions move their victims into the line buffer; model request
-       outcomes on every state; two requests to one line; four kinds of RSP protocol error and
+     - Snoops to a ``CopyBack`` not yet sent, sent and refused, and to an ``Evict``; a ``CopyBack``
+       whose load is held off by a snoop every two cycles, then snooped, which must leave as an
+       ``Evict``; snoops to pending reads; snoops to UD lines whose address differs from a pending
+       read's in bit 0, in the set's tag bit or in the top bit; snoops right after a fill's last beat;
+       the fill and snoop section below; a forced victim (three ways reserved by held fills, the fourth
+       dirty) whose replacing read is filled one cycle after the home agent sees it; sixteen fills
+       released while eight evictions move their victims into the line buffer; model request outcomes
+       on every state; two requests to one line; four kinds of RSP protocol error and
        ``PROTOCOL_ERRORS``
-     - Snoop versus copyback and pending read, fill being installed, victim notice, C4, C6
+     - Snoop versus copyback and pending read, fill being installed, victim notice, C4, C6, L1, L2
      - latency
    * - ``notices``
      - Notices with ``stop_ack`` after 0, 1 and 6 cycles among ``MData``; ``emu_out`` stalls; 72
@@ -198,7 +211,9 @@ tests.
      - Register map, parity-check enable
      - latency
    * - ``reset_core``
-     - ``rst_core_n`` asserted while a transmit beat is offered in mid-traffic; a snoop offered from
+     - ``rst_core_n`` asserted 300 ps after the third edge of a transmit backlog: six snoop responses
+       are held behind ``lnk_tx_ready`` low for 60 cycles, the stall is released, and the reset falls
+       while beats are offered and taken; a snoop offered from
        the first cycle after release, a model request offered through the reset, a ``STATUS`` read in
        the first ``clk_cfg`` cycle; ``MResetAll`` before the model's next answer; credits after the
        sweep
@@ -217,20 +232,92 @@ tests.
      - R7, configuration reset
      - latency
 
+Fill beats against snoop reads
+------------------------------
+
+Every data macro serves all 256 sets, so a fill beat for set A can be due in the same cycle as a
+snoop's read of the same way in set B. The ``snoop_races`` run makes this happen on purpose. Each trial
+puts a UD line in way w of set B and holds the fill of a read whose miss reserved way w of set A (the
+first invalid way, after w valid lines). The home agent takes the snoop at edge t and releases the held
+fill so that its beat 0 is taken at t+2 and beat 1 at t+3, which puts the beat-0 write on the snoop's
+west read (E3) and the beat-1 write on its east read (E4). The bench fails the run if beat 0 is not
+taken at the planned edge, so the collision cannot be lost silently.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 30 38
+
+   * - Way
+     - Snoop
+     - Fill beat 0 taken at
+     - Purpose
+   * - 0
+     - ``SnpShared`` (UD to SD)
+     - t+2
+     - Both beats on the snoop's reads
+   * - 1
+     - ``SnpUnique`` (UD to I)
+     - t+2
+     - Same, with the line invalidated
+   * - 2
+     - ``SnpShared``
+     - t+3
+     - Beat 0 written while only the east half is read
+   * - 3
+     - ``SnpShared``
+     - t+2, and a second fill to way 3 at t+4
+     - A held beat followed at once by the next fill's beats
+
+The snoop response must carry set B's line, every filled line is read back afterwards by the model
+(``MRead`` hits, served from the data array), the snooped lines still held are read by the model and
+then snooped with ``SnpUnique`` for their data.
+
 The phases of a reset in mid-traffic are checked loosely: every message must still be well formed,
 answer an outstanding request, and carry the line as memory holds it (only clean lines are used
 there). The lines touched are then invalidated by ``SnpUnique`` before exact checking resumes.
 
+Mutants and coverage
+--------------------
+
+``signoff run signoff/ruteng_ra.toml --only bench,mutants`` drew 30 mutants over all modules and 20 in
+control logic against the bench as it stood before the fill and snoop section and the tests below. It
+caught 19 of 30 (the bar is 85%) and 18 of 20 in control logic. The surviving mutants were rerun on the
+present bench, which now catches four more: a stuck model-write way select and an inverted write-data
+bit, both in way 2 of part 0 (the way-2 trial of the fill and snoop section), the state field of a
+``CopyBack`` read from another entry (the held ``CopyBack`` entries of ``refusal``), and the transmit
+class register loaded while a beat waits (the transmit backlog of ``reset_core``). Nine still survive:
+an orphan flag that misses ``ReadShared`` entries, the configuration access enable, the
+``CompData`` test of the receive data path, the write-queue bypass from its second entry, the
+emulator reset synchronizer's first stage without reset, a line-buffer holding register ignored by
+victim writes, bit 5 of the model port's free-entry count, bit 0 of the CAM's stored address, and the
+victim pointer that never advances.
+
+``signoff run signoff/ruteng_ra.toml --only coverage`` on the present bench and RTL reaches 95.5% of
+lines (1,175 of 1,230) and 93.7% of branches (562 of 600). The lines not reached are the tag parity
+path in the directory, the snoop responder, the model port and the register file, malformed model
+requests (an unknown opcode or a wrong word count), the write queue with both entries full and its
+bypass from the second entry, the line buffer's held write, and the conversion to ``Evict`` of a
+``CopyBack`` already taken into the transmitter's header register. The ``CopyBack`` held off by the
+snoop stream in ``snoop_races`` is converted while it is still in the send queue.
+
 Not covered
 -----------
+
+- The write queue is not driven full on purpose, so the bypass from its second entry and the
+  ``lnk_rx_ready`` drop for a full queue are not reached.
+- A snoop to a ``CopyBack`` that waits in the transmitter's header register is not reached, because
+  the bench cannot see when the request leaves the send queue.
+- Malformed model requests are not sent, because the interface does not say how the engine treats
+  them.
 
 - The tag parity error path cannot be reached from the ports, because the tag macros are inside the
   block and only the engine writes them. The ``error`` bit of snoop responses, ``MParity``,
   ``PARITY_ERRORS`` counting and ``PARITY_SET`` are therefore not tested; only the ``CONTROL`` enable
   is. This path needs a test that can corrupt a tag word, such as a block-level bench of
   ``ra_directory``.
-- A victim chosen among several valid ways depends on a round-robin pointer that the specification
-  does not fix, so only the forced case (one eligible way) is checked.
+- A victim chosen among several valid ways depends on a round-robin pointer whose starting value the
+  specification does not fix, so only the forced case (one eligible way) is checked. A pointer that
+  never advances is therefore not found.
 - Whether a fill for an orphaned entry stays installed is left open by the specification; the bench
   only checks that its data never reaches the restarted model.
 - The counter values across a core reset are left open, so the bench clears them after one. The

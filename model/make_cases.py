@@ -46,6 +46,7 @@ CMD_RESET_RELEASE = 0x61
 CMD_LOOSE = 0x70
 CMD_RACE_SUMMARY = 0x71
 CMD_SNOOP_STALL_CHECK = 0x72
+CMD_FILL_AFTER_SNOOP = 0x73
 
 # Snoop flags
 SNOOP_LOOSE = 1
@@ -53,6 +54,7 @@ SNOOP_RACE = 2
 SNOOP_BURST = 4
 SNOOP_EARLY = 8
 SNOOP_AFTER_FILL = 16
+SNOOP_FILL_AFTER = 32
 
 # Model request flags
 MODEL_RACE = 1
@@ -180,6 +182,19 @@ class Case:
             lines.append(line)
         if len(lines) < count:
             raise ra.ScenarioError("no room for fresh lines")
+        return lines
+
+    def lines_in_set(self, index, count):
+        """Unused lines of one set"""
+        lines = []
+        tag = self.next_tag_by_set.get(index, 1)
+        while len(lines) < count:
+            line = (tag << 8) | index
+            tag += 1
+            if line not in self.lines_used:
+                self.lines_used.add(line)
+                lines.append(line)
+        self.next_tag_by_set[index] = tag
         return lines
 
     # Expectations from model events
@@ -439,6 +454,86 @@ def race_pair(case, store_line, snoop_opcode, offset):
     return group
 
 
+def way_of(case, line):
+    for way, (tag, state) in enumerate(case.system.engine.ways[ra.set_of(line)]):
+        if tag == ra.tag_of(line) and state != ra.STATE_I:
+            return way
+    raise ra.ScenarioError(f"line {line:#x} holds no way")
+
+
+def fill_meets_snoop(case):
+    """A data snoop to way w of one set, with CompData beats for way w of another set right behind it"""
+    case.label("L1 fill and snoop")
+    engine = case.system.engine
+
+    # Trials: way, snoop opcode, offsets of the fills behind the snoop (beat 0 at snoop + offset)
+    trials = [(0, ra.SNP_SHARED, (2,)), (1, ra.SNP_UNIQUE, (2,)), (2, ra.SNP_SHARED, (3,)),
+              (3, ra.SNP_SHARED, (2, 4))]
+
+    # Take distinct empty sets, then put each snooped line in way w after w lines in the lower ways
+    count = sum(1 + len(offsets) for _, _, offsets in trials)
+    empty = [ra.set_of(line) for line in case.fresh_lines(count)]
+    snooped = []
+    for way, _, _ in trials:
+        index = empty.pop(0)
+        lines = case.lines_in_set(index, way + 1)
+        for line in lines[:-1]:
+            case.model(ra.M_READ_UNIQUE, line)
+        case.model(ra.M_READ_UNIQUE, lines[-1])
+        case.model(ra.M_WRITE, lines[-1])
+        snooped.append(lines[-1])
+    case.phase_end()
+
+    # Fill the lower ways of the sets whose next miss reserves way w, the first invalid way
+    fill_sets = []
+    for way, _, offsets in trials:
+        sets = []
+        for _ in offsets:
+            index = empty.pop(0)
+            for line in case.lines_in_set(index, way):
+                case.model(ra.M_READ_UNIQUE, line)
+            sets.append(index)
+        fill_sets.append(sets)
+    case.phase_end()
+
+    filled = []
+    for (way, opcode, offsets), snoop_line, sets in zip(trials, snooped, fill_sets):
+        if way_of(case, snoop_line) != way or engine.state_of(snoop_line) != ra.STATE_UD:
+            raise ra.ScenarioError(f"line {snoop_line:#x} is not UD in way {way}")
+        case.hold(True, count=len(offsets))
+        lines = []
+        for index in sets:
+            line = case.lines_in_set(index, 1)[0]
+            case.model(ra.M_READ, line)
+            if way_of(case, line) != way:
+                raise ra.ScenarioError(f"miss to line {line:#x} does not reserve way {way}")
+            lines.append(line)
+        case.wait_held()
+        case.wait(20)
+
+        # The snoop reads way w at E3 and E4 while the fill beats write way w of the other set
+        events = case.system.snoop(opcode, snoop_line)
+        index = case.snoop_record(events)
+        for line, offset in zip(lines, offsets):
+            held = case.system.host.held.pop(0)
+            case.expect(case.system.run(lambda fill=held: case.system.engine.fill(*fill)))
+            case.command(CMD_FILL_AFTER_SNOOP, a=offset, line=line)
+        case.command(CMD_SNOOP, a=opcode, b=2, c=SNOOP_FILL_AFTER, d=index, line=snoop_line)
+        case.phase_end()
+        filled += lines
+
+    # Read the filled lines and the snooped lines still held back from the data array
+    for line in filled + [line for line in snooped if engine.find(line) is not None]:
+        case.model(ra.M_READ, line)
+    case.phase_end()
+
+    # Snoop each snooped line still held, for its data
+    for line in snooped:
+        if engine.find(line) is not None:
+            case.snoop(ra.SNP_UNIQUE, line, delta=2)
+    case.phase_end()
+
+
 # Runs
 def case_workload():
     case = Case("workload", watchdog_cycles=60000)
@@ -687,6 +782,19 @@ def case_refusal():
     case.grant(2)
     case.phase_end()
 
+    # CopyBack state field from sixteen entries held at once, eight UD and then eight SD
+    case.label("copyback states")
+    unique_dirty = case.make_lines(8, ra.STATE_UD)
+    shared_dirty = case.make_lines(8, ra.STATE_SD)
+    case.phase_end()
+    case.hold_comp(True)
+    for line in unique_dirty + shared_dirty:
+        case.model(ra.M_EVICT, line)
+    case.command(CMD_WAIT_REQUESTS, a=case.requests)
+    case.wait(20)
+    case.release_comps()
+    case.phase_end()
+
     case.latency_probe(case.make_lines(1, ra.STATE_SD)[0])
     case.phase_end()
     case.check_registers([ra.REG_REFUSALS, ra.REG_SNOOPS, ra.REG_STATUS])
@@ -740,6 +848,19 @@ def case_snoop_races():
     case.grant(1)
     case.phase_end()
 
+    # Keep the transmitter's load blocked by a snoop every two cycles, so the CopyBack is never loaded
+    # before the snoop to its line turns it into an Evict
+    case.label("copyback not loaded")
+    stream = case.fresh_lines(40)
+    case.system.engine.request_credits = 0
+    case.model(ra.M_EVICT, dirty[6])
+    for number, line in enumerate(stream):
+        case.snoop(ra.SNP_SHARED, line, delta=1)
+        if number == 30:
+            case.snoop(ra.SNP_UNIQUE, dirty[6], delta=1)
+    case.expect(case.system.grant_request_credits(None))
+    case.phase_end()
+
     case.label("pending read")
     case.hold(True)
     pending = case.fresh_lines(3)
@@ -754,6 +875,37 @@ def case_snoop_races():
     case.release_fills()
     case.phase_end()
     case.snoop(ra.SNP_SHARED, pending[1], delta=2)
+    case.phase_end()
+
+    # Snoop UD lines whose addresses differ from pending reads in one bit, which must not match the CAM
+    case.label("CAM neighbours")
+    pending = []
+    neighbours = []
+    for line in case.fresh_lines(24):
+        if len(pending) == 3:
+            break
+        if not line & 1:
+            line |= 1
+            if line in case.lines_used:
+                continue
+        others = [line ^ 0x1, line ^ 0x100, line ^ (1 << 37)]
+        if any(other in case.lines_used or case.system.engine.find(other) is not None for other in others):
+            continue
+        case.lines_used.update(others + [line])
+        pending.append(line)
+        neighbours += others
+    for line in neighbours:
+        case.model(ra.M_READ_UNIQUE, line)
+        case.model(ra.M_WRITE, line)
+    case.phase_end()
+    case.hold(True)
+    for line in pending:
+        case.model(ra.M_READ, line)
+    case.wait_held()
+    for number, line in enumerate(neighbours):
+        case.snoop(ra.SNP_SHARED if number % 2 else ra.SNP_UNIQUE, line, delta=2)
+    case.command(CMD_WAIT_SNOOPS)
+    case.release_fills()
     case.phase_end()
 
     case.label("fill installing")
@@ -772,6 +924,8 @@ def case_snoop_races():
         index = case.snoop_record(events)
         case.command(CMD_SNOOP, a=opcode, b=1, c=SNOOP_AFTER_FILL, d=index, line=line)
     case.phase_end()
+
+    fill_meets_snoop(case)
 
     case.label("victim choice")
     victim = case.fresh_lines(1)[0]
@@ -1061,13 +1215,21 @@ def case_reset_core():
 
     case.label("core reset")
     case.command(CMD_LOOSE, a=1)
+
     for number in range(16):
         case.command(CMD_MODEL, a=ra.M_READ, b=0x80 + number, line=case.fresh_lines(1)[0])
         if number < len(clean):
             case.command(CMD_SNOOP, a=ra.SNP_SHARED, b=3, c=SNOOP_LOOSE, d=0xFFFF, line=clean[number])
     case.command(CMD_WAIT_MODEL)
-    case.wait(20)
-    case.command(CMD_RESET_ASSERT, a=DOMAIN_CORE, b=300, d=1)
+
+    # Stall the transmitter so that snoop responses back up, then release it and reset into the backlog
+    case.command(CMD_HOST_TX_READY, a=0, b=1000)
+    for line in case.fresh_lines(6):
+        case.command(CMD_SNOOP, a=ra.SNP_SHARED, b=2, c=SNOOP_LOOSE, d=0xFFFF, line=line)
+    case.wait(60)
+    case.command(CMD_HOST_TX_READY, a=0, b=0)
+    case.wait(3)
+    case.command(CMD_RESET_ASSERT, a=DOMAIN_CORE, b=300, c=4, d=1)
     case.wait(30)
     case.command(CMD_LOOSE, a=0)
     case.phase_end(timeout=1000, quiet=8)
@@ -1235,7 +1397,7 @@ def case_reset_cfg():
     case.command(CMD_WAIT_SNOOPS)
     case.command(CMD_CFG_READ, a=ra.REG_IDENTITY, b=READ_ANY)
     case.wait(30)
-    case.command(CMD_RESET_ASSERT, a=DOMAIN_CFG, b=1000, d=1)
+    case.command(CMD_RESET_ASSERT, a=DOMAIN_CFG, b=1000, c=200, d=1)
     for line in misses[8:]:
         case.model(ra.M_READ, line)
     case.wait(60)

@@ -47,10 +47,13 @@ module ra_tb_emulator
   logic [127:0] out_pending_data;
   logic out_pending_last;
 
-  // Stop handshake
+  // Stop handshake and the current stop phase
   bit stop_req_before;
   bit stop_ack_before;
   int stop_wait;
+  bit phase_notices;
+  bit phase_closed;
+  bit phase_reset;
 
   function automatic void restart();
     sending = 0;
@@ -61,6 +64,9 @@ module ra_tb_emulator
     stop_wait = 0;
     stop_req_before = 0;
     stop_ack_before = 0;
+    phase_notices = 0;
+    phase_closed = 0;
+    phase_reset = 0;
     for (int tag = 0; tag < 256; tag++) begin
       tag_busy[tag] = 0;
       tag_old[tag] = 0;
@@ -183,9 +189,20 @@ module ra_tb_emulator
         message_data = '0;
         if (emu_out_data[127:56] != '0)
           fail($sformatf("emu_out header reserved bits 0x%0h", emu_out_data[127:56]));
-        if (emu_out_data[3:0] >= E_NOTICE && emu_out_data[3:0] <= E_PARITY && !stop_ack)
-          fail($sformatf("notice opcode %0d (line 0x%0h) sent while stop_ack is low (stop_req %0d)",
-                         emu_out_data[3:0], emu_out_data[55:18], stop_req));
+        if (emu_out_data[3:0] >= E_NOTICE && emu_out_data[3:0] <= E_PARITY) begin
+          if (!stop_ack)
+            fail($sformatf("notice opcode %0d (line 0x%0h) sent while stop_ack is low (stop_req %0d)",
+                           emu_out_data[3:0], emu_out_data[55:18], stop_req));
+          else if (!stop_req)
+            fail($sformatf("notice opcode %0d (line 0x%0h) taken after stop_req fell", emu_out_data[3:0],
+                           emu_out_data[55:18]));
+          if (phase_closed)
+            fail($sformatf("notice opcode %0d (line 0x%0h) sent after its stop phase closed on a non-notice message",
+                           emu_out_data[3:0], emu_out_data[55:18]));
+          phase_notices = 1;
+        end else if (stop_req && phase_notices) begin
+          phase_closed = 1;
+        end
         if (emu_out_data[3:0] == E_DATA) begin
           if (emu_out_last)
             fail("MData header marked last");
@@ -211,6 +228,17 @@ module ra_tb_emulator
     // Stop handshake rules
     if (stop_req && !stop_req_before && stop_ack_before)
       fail("stop_req rose again before stop_ack fell");
+    if (!rst_core_n)
+      phase_reset = 1;
+    if (!stop_req && stop_req_before) begin
+      if (!phase_notices && !phase_reset)
+        fail("stop_req fell after a stop phase that sent no notice");
+      phase_notices = 0;
+      phase_closed = 0;
+      phase_reset = 0;
+    end
+    if (stop_req && !stop_req_before)
+      phase_reset = !rst_core_n;
     stop_req_before = stop_req;
     stop_ack_before = stop_ack;
   endtask

@@ -41,6 +41,7 @@ module ra_tb_host
     int           snoop_index;
     int           snoop_flags;
     logic [3:0]   snoop_opcode;
+    longint       take_at;
   } item_t;
 
   // A snoop taken and not yet answered
@@ -69,6 +70,8 @@ module ra_tb_host
   item_t responses[$];
   item_t after_fill[$];
   item_t urgent[$];
+  item_t timed[$];
+  timed_fill_t armed[$];
   snoop_command_t snoops_queued[$];
   outstanding_t outstanding[$];
 
@@ -111,6 +114,8 @@ module ra_tb_host
     responses.delete();
     after_fill.delete();
     urgent.delete();
+    timed.delete();
+    armed.delete();
     snoops_queued.delete();
     outstanding.delete();
     sending = 0;
@@ -162,6 +167,7 @@ module ra_tb_host
     item.snoop_index = 0;
     item.snoop_flags = 0;
     item.snoop_opcode = 0;
+    item.take_at = 0;
     return item;
   endfunction
 
@@ -357,6 +363,8 @@ module ra_tb_host
         outstanding.push_back(snoop);
         host_snoops_taken++;
         host_last_snoop_take = core_cycle;
+        if ((item.snoop_flags & SNOOP_FILL_AFTER) != 0)
+          release_armed();
       end
       ITEM_COMP_DATA: begin
         txn_status[item.header[9:4]] = TXN_FREE;
@@ -397,6 +405,31 @@ module ra_tb_host
     endcase
   endfunction
 
+  // Time the armed fills from the snoop just taken, so their beats meet its data-array reads
+  function automatic void release_armed();
+    if (armed.size() == 0)
+      fail("snoop flagged to release a fill, but no fill is armed");
+    foreach (armed[number]) begin
+      bit found;
+      found = 0;
+      foreach (responses[index])
+        if (!found && responses[index].held && responses[index].kind == ITEM_COMP_DATA
+            && responses[index].line == armed[number].line) begin
+          item_t item;
+          item = responses[index];
+          responses.delete(index);
+          item.held = 0;
+          item.take_at = core_cycle + armed[number].offset;
+          item.ready_at = item.take_at - 1;
+          timed.push_back(item);
+          found = 1;
+        end
+      if (!found)
+        fail($sformatf("no fill for line 0x%0h is held when its snoop is taken", armed[number].line));
+    end
+    armed.delete();
+  endfunction
+
   function automatic item_t snoop_item(snoop_command_t command);
     item_t item;
     logic [5:0] txn;
@@ -421,6 +454,7 @@ module ra_tb_host
     item.snoop_index = command.index;
     item.snoop_flags = command.flags;
     item.snoop_opcode = command.opcode;
+    item.take_at = 0;
     return item;
   endfunction
 
@@ -437,6 +471,19 @@ module ra_tb_host
 
   // Pick the next message for lnk_rx
   function automatic bit choose_next(output item_t item);
+    // Fill timed against a snoop, with the port idle until it is due
+    if (timed.size() > 0) begin
+      if (timed[0].ready_at > core_cycle)
+        return 0;
+      if (rsp_credits == 0) begin
+        fail($sformatf("no RSP receive credit for the fill of line 0x%0h timed against a snoop", timed[0].line));
+        return 0;
+      end
+      item = timed.pop_front();
+      rsp_credits--;
+      return 1;
+    end
+
     // Snoop due right after its fill
     if (urgent.size() > 0 && snp_credits > 0) begin
       item = urgent.pop_front();
@@ -497,11 +544,21 @@ module ra_tb_host
     return 0;
   endfunction
 
+  // Drive a changing pattern where the data bus is don't-care, so that no dataless message is read as data
+  function automatic logic [255:0] filler();
+    logic [511:0] pattern;
+    pattern = line_data(32'(core_cycle) ^ 32'hD1CE0000);
+    return pattern[255:0];
+  endfunction
+
   function automatic void drive_beat();
     lnk_rx_valid = 1'b1;
     lnk_rx_class = current.class_id;
     lnk_rx_hdr = current.header;
-    lnk_rx_data = beat == 0 ? current.data[255:0] : current.data[511:256];
+    if (current.kind == ITEM_COMP_DATA || (current.kind == ITEM_BAD && current.beats == 2))
+      lnk_rx_data = beat == 0 ? current.data[255:0] : current.data[511:256];
+    else
+      lnk_rx_data = filler();
     lnk_rx_last = beat == current.beats - 1;
   endfunction
 
@@ -509,7 +566,7 @@ module ra_tb_host
     lnk_rx_valid = 1'b0;
     lnk_rx_class = 2'd0;
     lnk_rx_hdr = '0;
-    lnk_rx_data = '0;
+    lnk_rx_data = filler();
     lnk_rx_last = 1'b0;
   endfunction
 
@@ -560,6 +617,14 @@ module ra_tb_host
         $display("trace %0d lnk_rx class %0d hdr %h last %0d", core_cycle, lnk_rx_class, lnk_rx_hdr, lnk_rx_last);
       if (current.kind == ITEM_COMP_DATA && current.burst && beat == 0)
         burst_fill_cycles.push_back(core_cycle);
+      if (current.take_at != 0 && beat == 0) begin
+        if (core_cycle != current.take_at)
+          fail($sformatf("fill of line 0x%0h: beat 0 taken at snoop + %0d, planned snoop + %0d, so it missed the snoop's reads",
+                         current.line, core_cycle - host_last_snoop_take, current.take_at - host_last_snoop_take));
+        else
+          $display("bench: %0d: fill of line 0x%0h beat 0 taken %0d cycles after the snoop", core_cycle, current.line,
+                   core_cycle - host_last_snoop_take);
+      end
       if (beat == current.beats - 1) begin
         sending = 0;
         if (current.kind == ITEM_COMP_DATA && current.burst) begin
@@ -653,6 +718,8 @@ module ra_tb_host
 
   // Act on the sequencer's requests
   function automatic void take_settings();
+    while (fill_commands.size() > 0)
+      armed.push_back(fill_commands.pop_front());
     while (snoop_commands.size() > 0) begin
       snoop_command_t command;
       command = snoop_commands.pop_front();
@@ -697,7 +764,7 @@ module ra_tb_host
     bit active;
     held = 0;
     active = sending || tx_in_message || outstanding.size() > 0 || snoops_queued.size() > 0
-             || urgent.size() > 0 || after_fill.size() > 0 || bad_messages.size() > 0 || snoop_commands.size() > 0;
+             || urgent.size() > 0 || after_fill.size() > 0 || timed.size() > 0 || armed.size() > 0 || bad_messages.size() > 0 || snoop_commands.size() > 0;
     foreach (responses[index]) begin
       if (responses[index].held)
         held++;

@@ -39,6 +39,7 @@ package ra_tb_pkg;
   localparam logic [7:0] CMD_LOOSE             = 8'h70;
   localparam logic [7:0] CMD_RACE_SUMMARY      = 8'h71;
   localparam logic [7:0] CMD_SNOOP_STALL_CHECK = 8'h72;
+  localparam logic [7:0] CMD_FILL_AFTER_SNOOP  = 8'h73;
 
   // Snoop and model-request flags
   localparam int SNOOP_LOOSE      = 1;
@@ -46,6 +47,7 @@ package ra_tb_pkg;
   localparam int SNOOP_BURST      = 4;
   localparam int SNOOP_EARLY      = 8;
   localparam int SNOOP_AFTER_FILL = 16;
+  localparam int SNOOP_FILL_AFTER = 32;
   localparam int MODEL_RACE       = 1;
   localparam int NO_RECORD        = 16'hFFFF;
 
@@ -111,6 +113,12 @@ package ra_tb_pkg;
     logic [31:0] seed;
   } model_command_t;
 
+  // A held fill released by the next snoop that carries SNOOP_FILL_AFTER
+  typedef struct {
+    logic [37:0] line;
+    int          offset;
+  } timed_fill_t;
+
   typedef struct {
     logic        write;
     logic [9:0]  address;
@@ -172,6 +180,7 @@ package ra_tb_pkg;
   snoop_command_t snoop_commands[$];
   model_command_t model_commands[$];
   cfg_command_t   cfg_commands[$];
+  timed_fill_t    fill_commands[$];
   int bad_messages[$];
 
   // Host settings

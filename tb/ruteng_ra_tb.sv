@@ -311,6 +311,31 @@ module ruteng_ra_tb;
     return domain == 0 ? "rst_core_n" : domain == 1 ? "rst_emu_n" : "rst_cfg_n";
   endfunction
 
+  function automatic string offer_name(int domain);
+    return domain == 0 ? "lnk_tx_valid" : domain == 1 ? "emu_out_valid" : "cfg_ack";
+  endfunction
+
+  function automatic logic offer(int domain);
+    return domain == 0 ? lnk_tx_valid : domain == 1 ? emu_out_valid : cfg_ack;
+  endfunction
+
+  // Wait for the domain's transfer signal to rise or to be high at a sample, at most limit samples
+  task automatic wait_offer(int domain, int limit, output bit seen);
+    int samples;
+    samples = 0;
+    seen = 0;
+    while (!seen && samples <= limit) begin
+      case (domain)
+        0: @(posedge lnk_tx_valid or posedge core_sample);
+        1: @(posedge emu_out_valid or posedge emu_sample);
+        default: @(posedge cfg_ack or posedge cfg_sample);
+      endcase
+      seen = offer(domain);
+      if (domain == 0 ? core_sample : domain == 1 ? emu_sample : cfg_sample)
+        samples++;
+    end
+  endtask
+
   task automatic execute(logic [143:0] word, output bit stop);
     logic [7:0] code;
     int a;
@@ -551,13 +576,17 @@ module ruteng_ra_tb;
         end
       end
       CMD_RESET_ASSERT: begin
-        // Assert in the cycle that a transfer is offered, so a gate on the clock would leave it taken
+        // Assert in a cycle that offers a transfer, so a gate on the clock would leave it taken
         if (d[0]) begin
-          case (a)
-            0: @(posedge lnk_tx_valid);
-            1: @(posedge emu_out_valid);
-            default: @(posedge cfg_ack);
-          endcase
+          bit offered;
+          int limit;
+          limit = c > 0 ? c : 2000;
+          wait_offer(a, limit, offered);
+          if (!offered) begin
+            fail($sformatf("%s not asserted: %s was not high within %0d cycles of its clock", domain_name(a),
+                           offer_name(a), limit));
+            finish_run();
+          end
         end else begin
           @(posedge core_sample);
         end
@@ -575,6 +604,12 @@ module ruteng_ra_tb;
       end
       CMD_RACE_SUMMARY: begin
         race_summary(a, b);
+      end
+      CMD_FILL_AFTER_SNOOP: begin
+        timed_fill_t command;
+        command.line = line[37:0];
+        command.offset = a;
+        fill_commands.push_back(command);
       end
       default: begin
         fail($sformatf("unknown command 0x%02h", code));
