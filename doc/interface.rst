@@ -326,7 +326,7 @@ transmit credit, and the engine sends a message of class c only while it holds o
      - When the snoop's response has left ``lnk_tx`` and the model queue can take one more notice
    * - RSP
      - 8
-     - In the cycle after the message's last beat is taken
+     - In the second cycle after the edge that took the message's last beat
 
 After a core reset the engine holds no transmit credits and the controller holds none of the engine's
 receive credits. The engine returns its receive credits only when the directory sweep has ended, and
@@ -498,7 +498,8 @@ the model leaves in the order of the event that caused it, so ``MData`` for a li
 later ``MNotice`` for the same line.
 
 A miss that needs a way of a full set evicts a victim first. The victim is the first invalid way, or
-else the next way in round-robin order that has no fill pending. The model receives ``MNotice`` I for
+else the next way in round-robin order that has no fill pending. The round-robin pointer is shared
+by all sets, starts at way 0 after a core reset, and moves to the way after each victim taken. The model receives ``MNotice`` I for
 the victim.
 
 Stop handshake

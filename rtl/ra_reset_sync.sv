@@ -4,7 +4,8 @@ module ra_reset_sync (
   input  logic clk,
   input  logic rst_n,
   input  logic test_mode,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  output logic rst_gate_n
 );
 
   logic meta_q;
@@ -22,10 +23,13 @@ module ra_reset_sync (
   end
 
   // Hand the reset to the tester in test mode
+  assign rst_sync_n = test_mode ? rst_n : sync_q;
+
+  // Gate handshake outputs with the raw reset too
   //
-  // Also gate the output with rst_n itself, so that reset holds from the first
-  // instant even when the flip-flops power up high and no falling edge of rst_n
-  // ever reaches their clear input.
-  assign rst_sync_n = test_mode ? rst_n : (sync_q && rst_n);
+  // This holds them low from the first instant even when the flip-flops power up
+  // high before a clock edge has cleared them. The raw reset reaches only these
+  // gates, so it never becomes a timed path into the synchronous reset tree.
+  assign rst_gate_n = test_mode ? rst_n : (sync_q && rst_n);
 
 endmodule

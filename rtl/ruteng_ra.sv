@@ -67,27 +67,42 @@ module ruteng_ra #(
   logic rst_core_sync_n;
   logic rst_emu_sync_n;
   logic rst_cfg_sync_n;
+  logic rst_core_gate_n;
+  logic rst_emu_gate_n;
+  logic rst_cfg_gate_n;
 
   ra_reset_sync core_reset (
     .clk        (clk_core),
     .rst_n      (rst_core_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_core_sync_n)
+    .rst_sync_n (rst_core_sync_n),
+    .rst_gate_n (rst_core_gate_n)
   );
 
   ra_reset_sync emu_reset (
     .clk        (clk_emu),
     .rst_n      (rst_emu_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_emu_sync_n)
+    .rst_sync_n (rst_emu_sync_n),
+    .rst_gate_n (rst_emu_gate_n)
   );
 
   ra_reset_sync cfg_reset (
     .clk        (clk_cfg),
     .rst_n      (rst_cfg_n),
     .test_mode  (test_mode),
-    .rst_sync_n (rst_cfg_sync_n)
+    .rst_sync_n (rst_cfg_sync_n),
+    .rst_gate_n (rst_cfg_gate_n)
   );
+
+  // handshake outputs before the raw-reset gate
+  logic        lnk_rx_ready_unit;
+  logic [2:0]  lnk_rx_credit_unit;
+  logic        lnk_tx_valid_unit;
+  logic        emu_in_ready_unit;
+  logic        emu_out_valid_unit;
+  logic        stop_req_unit;
+  logic        cfg_ack_unit;
 
   // scan chains are stitched by the flow
   assign scan_out = '0;
@@ -268,12 +283,12 @@ module ruteng_ra #(
     .clk                    (clk_core),
     .rst_n                  (rst_core_sync_n),
     .lnk_rx_valid           (lnk_rx_valid),
-    .lnk_rx_ready           (lnk_rx_ready),
+    .lnk_rx_ready           (lnk_rx_ready_unit),
     .lnk_rx_class           (lnk_rx_class),
     .lnk_rx_hdr             (lnk_rx_hdr),
     .lnk_rx_data            (lnk_rx_data),
     .lnk_rx_last            (lnk_rx_last),
-    .lnk_rx_credit          (lnk_rx_credit),
+    .lnk_rx_credit          (lnk_rx_credit_unit),
     .sweep_done             (sweep_done),
     .queue_full_next        (queue_full_next),
     .model_claim            (model_claim),
@@ -309,7 +324,7 @@ module ruteng_ra #(
     .clk                 (clk_core),
     .rst_n               (rst_core_sync_n),
     .scan_en             (scan_en),
-    .lnk_tx_valid        (lnk_tx_valid),
+    .lnk_tx_valid        (lnk_tx_valid_unit),
     .lnk_tx_ready        (lnk_tx_ready),
     .lnk_tx_class        (lnk_tx_class),
     .lnk_tx_hdr          (lnk_tx_hdr),
@@ -645,14 +660,14 @@ module ruteng_ra #(
     .clk_emu           (clk_emu),
     .rst_emu_sync_n    (rst_emu_sync_n),
     .emu_in_valid      (emu_in_valid),
-    .emu_in_ready      (emu_in_ready),
+    .emu_in_ready      (emu_in_ready_unit),
     .emu_in_data       (emu_in_data),
     .emu_in_last       (emu_in_last),
-    .emu_out_valid     (emu_out_valid),
+    .emu_out_valid     (emu_out_valid_unit),
     .emu_out_ready     (emu_out_ready),
     .emu_out_data      (emu_out_data),
     .emu_out_last      (emu_out_last),
-    .stop_req          (stop_req),
+    .stop_req          (stop_req_unit),
     .stop_ack          (stop_ack),
     .clk_core          (clk_core),
     .rst_core_sync_n   (rst_core_sync_n),
@@ -681,7 +696,7 @@ module ruteng_ra #(
     .cfg_we               (cfg_we),
     .cfg_addr             (cfg_addr),
     .cfg_wdata            (cfg_wdata),
-    .cfg_ack              (cfg_ack),
+    .cfg_ack              (cfg_ack_unit),
     .cfg_rdata            (cfg_rdata),
     .clk_core             (clk_core),
     .rst_core_sync_n      (rst_core_sync_n),
@@ -697,5 +712,14 @@ module ruteng_ra #(
     .protocol_error_event (protocol_error),
     .emu_in_reset         (emu_in_reset)
   );
+
+  // gate handshake outputs with the raw resets
+  assign lnk_rx_ready = lnk_rx_ready_unit && rst_core_gate_n;
+  assign lnk_rx_credit = lnk_rx_credit_unit & {3{rst_core_gate_n}};
+  assign lnk_tx_valid = lnk_tx_valid_unit && rst_core_gate_n;
+  assign emu_in_ready = emu_in_ready_unit && rst_emu_gate_n;
+  assign emu_out_valid = emu_out_valid_unit && rst_emu_gate_n;
+  assign stop_req = stop_req_unit && rst_emu_gate_n;
+  assign cfg_ack = cfg_ack_unit && rst_cfg_gate_n;
 
 endmodule
