@@ -188,10 +188,15 @@ tests.
        read's in bit 0, in the set's tag bit or in the top bit; snoops right after a fill's last beat;
        the fill and snoop section below; a forced victim (three ways reserved by held fills, the fourth
        dirty) whose replacing read is filled one cycle after the home agent sees it; sixteen fills
-       released while eight evictions move their victims into the line buffer; model request outcomes
-       on every state; two requests to one line; four kinds of RSP protocol error and
-       ``PROTOCOL_ERRORS``
-     - Snoop versus copyback and pending read, fill being installed, victim notice, C4, C6, L1, L2
+       released while eight evictions move their victims into the line buffer; a snoop of a sent
+       ``CopyBack`` whose fill beats behind it are both held in the line buffer, the fill then delivered
+       from there; six misses in turn on
+       two full sets, whose victims must follow the shared round-robin pointer; the CAM sweep below;
+       model request outcomes on every state; two requests to one line; five kinds of RSP protocol
+       error, one of them a two-beat message with an unlisted opcode aimed at a read whose fill is held,
+       which must still fill normally; ``PROTOCOL_ERRORS``
+     - Snoop versus copyback and pending read, fill being installed, victim notice and pointer, C4, C6,
+       L1, L2
      - latency
    * - ``notices``
      - Notices with ``stop_ack`` after 0, 1 and 6 cycles among ``MData``; ``emu_out`` stalls; 72
@@ -207,7 +212,9 @@ tests.
      - latency
    * - ``config``
      - Every register read at reset and written; the parity check switched off and on with snoops;
-       counters read and cleared; ``STATUS`` pending count with five held reads; reads during traffic
+       counters read and cleared; ``STATUS`` pending count with five held reads; ``SNOOPS`` cleared and
+       then counting six snoops, twice, with an odd number of accesses between so that the clear falls
+       on both phases of the port's request toggle; reads during traffic
      - Register map, parity-check enable
      - latency
    * - ``reset_core``
@@ -222,8 +229,10 @@ tests.
    * - ``reset_emu``
      - ``rst_emu_n`` with requests backed up in the bridge; a request in the first cycle after
        release; a read with tag 5 pending across the reset, and a new read with tag 5 after it, which
-       must receive its own line only; ten state changes while the emulator side is held in reset,
-       counted in ``NOTICES_DROPPED``; ``STATUS`` bit 16
+       must receive its own line only; every pending entry holding a read across an emulator reset,
+       twice, with ``ReadShared`` in the even entries and then in the odd ones, after which no
+       ``MData`` may arrive for any of them; ten state changes while the emulator side is held in
+       reset, counted in ``NOTICES_DROPPED``; ``STATUS`` bit 16
      - R6, R7, C2, orphaned entries, dropped notices
      - latency
    * - ``reset_cfg``
@@ -272,6 +281,18 @@ The snoop response must carry set B's line, every filled line is read back after
 (``MRead`` hits, served from the data array), the snooped lines still held are read by the model and
 then snooped with ``SnpUnique`` for their data.
 
+Pending-table CAM sweep
+-----------------------
+
+The snoop responder acts on a CAM match only when the matched entry is a ``CopyBack``, so the sweep in
+``snoop_races`` fills every one of the 24 entries with a sent ``CopyBack`` whose ``Comp`` the home agent
+holds back. Entry e holds the e-th ``CopyBack``, because all entries are free before the sweep and the
+lowest free one is taken. Each line is then snooped and must return ``SnpRespData`` I with its data.
+After the completions the same lines are snooped again and must return ``SnpResp`` I, so a freed
+entry never matches. The sweep runs twice, the second time on the bitwise complements of the first
+24 addresses, so every address bit of every entry is compared both as 0 and as 1. The addresses come
+from a fixed pseudo-random draw, each in a set with a free way.
+
 The phases of a reset in mid-traffic are checked loosely: every message must still be well formed,
 answer an outstanding request, and carry the line as memory holds it (only clean lines are used
 there). The lines touched are then invalidated by ``SnpUnique`` before exact checking resumes.
@@ -279,32 +300,47 @@ there). The lines touched are then invalidated by ``SnpUnique`` before exact che
 Mutants and coverage
 --------------------
 
-``signoff run signoff/ruteng_ra.toml --only bench,mutants`` drew 30 mutants over all modules and 20 in
-control logic against the bench as it stood before the fill and snoop section and the tests below. It
-caught 19 of 30 (the bar is 85%) and 18 of 20 in control logic. The surviving mutants were rerun on the
-present bench, which now catches four more: a stuck model-write way select and an inverted write-data
-bit, both in way 2 of part 0 (the way-2 trial of the fill and snoop section), the state field of a
-``CopyBack`` read from another entry (the held ``CopyBack`` entries of ``refusal``), and the transmit
-class register loaded while a beat waits (the transmit backlog of ``reset_core``). Nine still survive:
-an orphan flag that misses ``ReadShared`` entries, the configuration access enable, the
-``CompData`` test of the receive data path, the write-queue bypass from its second entry, the
-emulator reset synchronizer's first stage without reset, a line-buffer holding register ignored by
-victim writes, bit 5 of the model port's free-entry count, bit 0 of the CAM's stored address, and the
-victim pointer that never advances.
+``signoff run signoff/ruteng_ra.toml --only bench,mutants`` draws 30 mutants over all modules and 20 in
+control logic. On the present bench and RTL it catches 27 of 30 (the bar is 26) and all 20 in control
+logic, after one mutant of each draw was proved equivalent and replaced. Five survivors of the
+previous bench are caught by sections added for them: the orphan flag of one entry that misses
+``ReadShared`` (the orphaned reads of ``reset_emu``), the configuration handshake's perform enable
+inverted, which repeats the last access in every idle cycle (the ``SNOOPS`` clear of ``config``), the
+``CompData`` opcode test of the receive path stuck at true (the two-beat malformed message of
+``snoop_races``), and a stored and a looked-up address bit of one CAM entry (the CAM sweep).
 
-``signoff run signoff/ruteng_ra.toml --only coverage`` on the present bench and RTL reaches 95.5% of
-lines (1,175 of 1,230) and 93.7% of branches (562 of 600). The lines not reached are the tag parity
+Three mutants survive, and no stimulus that the interface allows shows them at the ports:
+
+- Bit 2 of the state forwarded from the second entry of the tag write queue. The queue never holds
+  two writes. A snoop's write enters at its E3 and an install at the edge after the fill's last beat,
+  and a write drains in any cycle without a snoop lookup. Because snoops are at least two edges apart,
+  the beats of a fill are consecutive and no beat is taken at the edge after a snoop, no two writes
+  enter at one edge, and a write held for one cycle by a snoop lookup drains before the next write can
+  enter. Model operations are issued only while the queue is empty.
+- A victim write granted on bank 1 of the line buffer in the cycle that writes a held beat. Beat 1 of
+  a fill is held only when it is taken at t+3 for a snoop of a buffered ``CopyBack`` taken at t, so
+  bank 1 is free at t+2.
+  A victim's write request starts at L+5 for a model lookup at L, and no snoop is taken at L, L+1 or
+  L+2, so the request is either granted by t+2 or starts after the held beat has been written.
+- The first stage of the emulator-side reset synchronizer without reset. The emulator side then leaves
+  reset one ``clk_emu`` edge early after a long ``rst_emu_n`` pulse, and at the same edge as before
+  after a pulse shorter than about one period. The flush handshake between the bridge halves holds every
+  emulator-side output low for several cycles past either edge, and the specification gives no cycle
+  count for the release beyond the two synchronizer stages, which the bench checks.
+
+``signoff run signoff/ruteng_ra.toml --only coverage`` on the present bench and RTL reaches 96.2% of
+lines (1,183 of 1,230) and 94.0% of branches (564 of 600). The lines not reached are the tag parity
 path in the directory, the snoop responder, the model port and the register file, malformed model
 requests (an unknown opcode or a wrong word count), the write queue with both entries full and its
-bypass from the second entry, the line buffer's held write, and the conversion to ``Evict`` of a
-``CopyBack`` already taken into the transmitter's header register. The ``CopyBack`` held off by the
-snoop stream in ``snoop_races`` is converted while it is still in the send queue.
+bypass from the second entry, the ``test_mode`` bypass of the reset synchronizers, and the conversion
+to ``Evict`` of a ``CopyBack`` already taken into the transmitter's header register. The ``CopyBack``
+held off by the snoop stream in ``snoop_races`` is converted while it is still in the send queue.
 
 Not covered
 -----------
 
-- The write queue is not driven full on purpose, so the bypass from its second entry and the
-  ``lnk_rx_ready`` drop for a full queue are not reached.
+- The write queue never holds two writes under the interface's rules (see Mutants and coverage), so
+  the bypass from its second entry and the ``lnk_rx_ready`` drop for a full queue are not reached.
 - A snoop to a ``CopyBack`` that waits in the transmitter's header register is not reached, because
   the bench cannot see when the request leaves the send queue.
 - Malformed model requests are not sent, because the interface does not say how the engine treats
@@ -315,11 +351,8 @@ Not covered
   ``PARITY_ERRORS`` counting and ``PARITY_SET`` are therefore not tested; only the ``CONTROL`` enable
   is. This path needs a test that can corrupt a tag word, such as a block-level bench of
   ``ra_directory``.
-- A victim chosen among several valid ways depends on a round-robin pointer whose starting value the
-  specification does not fix, so only the forced case (one eligible way) is checked. A pointer that
-  never advances is therefore not found.
-- Whether a fill for an orphaned entry stays installed is left open by the specification; the bench
-  only checks that its data never reaches the restarted model.
+- A fill for an orphaned entry is installed as granted, but the bench only checks that its data never
+  reaches the restarted model, and invalidates these lines with ``SnpUnique`` under loose checking.
 - The counter values across a core reset are left open, so the bench clears them after one. The
   power-on reset is treated as a core reset, so every run expects ``MResetAll`` first.
 - Received messages of class 3 and of class REQ, and malformed snoops, are not sent, because the
@@ -327,7 +360,7 @@ Not covered
 - RSP receive credits are never exhausted, because the engine returns each one in the cycle after the
   message and the controller cannot outrun that.
 - Counter saturation at 0xFFFF_FFFF, scan shift and ``test_mode``, and ``PENDING_ENTRIES`` other than
-  32 are not run.
+  24 are not run.
 - The order of messages about different lines within a phase, the address field of ``MData`` and
   ``MAck`` and the state field of requests other than ``CopyBack`` are not checked, because the
   interface does not fix them.

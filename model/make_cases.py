@@ -3,6 +3,7 @@
 
 import argparse
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
@@ -534,6 +535,55 @@ def fill_meets_snoop(case):
     case.phase_end()
 
 
+def cam_sweep(case):
+    """A sent CopyBack in every pending entry, snooped at its own line, in two rounds of complementary addresses"""
+    case.label("CAM sweep")
+    engine = case.system.engine
+    generator = random.Random(0xCA4)
+    address_mask = (1 << 38) - 1
+
+    # Pick line pairs whose addresses are complements, each in a set with a free way
+    first = []
+    while len(first) < ra.PENDING_ENTRIES:
+        line = generator.getrandbits(38)
+        complement = line ^ address_mask
+        sets = {ra.set_of(other) for other in first} | {ra.set_of(other ^ address_mask) for other in first}
+        if ra.set_of(line) in sets or ra.set_of(complement) in sets:
+            continue
+        if line in case.lines_used or complement in case.lines_used:
+            continue
+        if any(sum(1 for _, state in engine.ways[ra.set_of(other)] if state != ra.STATE_I) > 2
+               for other in (line, complement)):
+            continue
+        first.append(line)
+    rounds = [first, [line ^ address_mask for line in first]]
+    case.lines_used.update(rounds[0] + rounds[1])
+
+    for lines in rounds:
+        for line in lines:
+            case.model(ra.M_READ_UNIQUE, line)
+        for line in lines:
+            case.model(ra.M_WRITE, line)
+        case.phase_end()
+
+        # Entry e holds the e-th CopyBack, because every entry is free and the lowest free one is taken
+        case.hold_comp(True)
+        for line in lines:
+            case.model(ra.M_EVICT, line)
+        case.command(CMD_WAIT_REQUESTS, a=case.requests)
+        case.wait(20)
+        for number, line in enumerate(lines):
+            case.snoop(ra.SNP_SHARED if number % 2 else ra.SNP_UNIQUE, line, delta=2)
+        case.command(CMD_WAIT_SNOOPS)
+        case.release_comps()
+        case.phase_end()
+
+        # Freed entries keep their addresses and must no longer match
+        for line in lines:
+            case.snoop(ra.SNP_SHARED, line, delta=2)
+        case.phase_end()
+
+
 # Runs
 def case_workload():
     case = Case("workload", watchdog_cycles=60000)
@@ -908,6 +958,28 @@ def case_snoop_races():
     case.release_fills()
     case.phase_end()
 
+    cam_sweep(case)
+
+    # Snoop a sent CopyBack while a fill's beats arrive on the line-buffer banks it reads, so both beats are held
+    case.label("buffer hold")
+    dirty_line = case.make_lines(1, ra.STATE_UD)[0]
+    case.hold_comp(True)
+    case.model(ra.M_EVICT, dirty_line)
+    case.command(CMD_WAIT_REQUESTS, a=case.requests)
+    case.hold(True, count=1)
+    fill_line = case.fresh_lines(1)[0]
+    case.model(ra.M_READ, fill_line)
+    case.wait_held()
+    case.wait(20)
+    index = case.snoop_record(case.system.snoop(ra.SNP_UNIQUE, dirty_line))
+    held = case.system.host.held.pop(0)
+    case.expect(case.system.run(lambda: case.system.engine.fill(*held)))
+    case.command(CMD_FILL_AFTER_SNOOP, a=2, line=fill_line)
+    case.command(CMD_SNOOP, a=ra.SNP_UNIQUE, b=2, c=SNOOP_FILL_AFTER, d=index, line=dirty_line)
+    case.command(CMD_WAIT_SNOOPS)
+    case.release_comps()
+    case.phase_end()
+
     case.label("fill installing")
     case.hold(True)
     installing = case.fresh_lines(4)
@@ -956,6 +1028,26 @@ def case_snoop_races():
     case.release_fills()
     case.phase_end()
 
+    # Miss in turn on two full sets, whose victims follow the one shared round-robin pointer
+    case.label("victim pointer")
+    engine = case.system.engine
+    full_sets = [index for index in range(ra.SETS)
+                 if all(state == ra.STATE_I for _, state in engine.ways[index])][:2]
+    for index in full_sets:
+        residents = case.lines_in_set(index, ra.WAYS)
+        for line in residents:
+            case.model(ra.M_READ_UNIQUE, line)
+        for line in residents[::2]:
+            case.model(ra.M_WRITE, line)
+    case.phase_end()
+    for number in range(6):
+        pointer = engine.victim_pointer
+        line = case.lines_in_set(full_sets[number % 2], 1)[0]
+        case.model(ra.M_READ, line)
+        if way_of(case, line) != pointer:
+            raise ra.ScenarioError(f"miss to line {line:#x} does not take way {pointer}")
+        case.phase_end()
+
     case.label("fills and victims")
     evicted = case.make_lines(8, ra.STATE_UD)
     case.hold(True)
@@ -988,11 +1080,16 @@ def case_snoop_races():
     case.model(ra.M_READ, twice)
     case.phase_end()
 
+    # Kind 4 is a two-beat message with an unlisted opcode aimed at the held read, which must still fill normally
     case.label("protocol errors")
-    for kind in range(4):
+    case.hold(True, count=1)
+    case.model(ra.M_READ, case.fresh_lines(1)[0])
+    case.wait_held()
+    for kind in range(5):
         case.command(CMD_HOST_BAD, a=kind)
         case.system.engine.protocol_error()
     case.wait(40)
+    case.release_fills()
     case.latency_probe(dirty[5])
     case.phase_end()
     case.check_registers([ra.REG_PROTOCOL_ERRORS, ra.REG_SNOOPS, ra.REG_REFUSALS, ra.REG_STATUS])
@@ -1186,6 +1283,20 @@ def case_config():
     case.cfg_read(ra.REG_STATUS)
     case.cfg_wait()
 
+    # The clear must act once, so snoops after it are counted. An odd number of accesses between the two
+    # rounds puts the clear on both phases of the port's request toggle.
+    for round_number in range(2):
+        case.label("count after clear")
+        case.cfg_write(ra.REG_SNOOPS, 0)
+        case.cfg_wait()
+        for line in case.fresh_lines(6):
+            case.snoop(ra.SNP_SHARED, line, delta=3)
+        case.phase_end()
+        case.cfg_read(ra.REG_SNOOPS)
+        if round_number == 0:
+            case.cfg_read(ra.REG_IDENTITY)
+        case.cfg_wait()
+
     case.label("reads under traffic")
     before = case.system.engine.read_register(ra.REG_SNOOPS)
     lines = case.fresh_lines(12)
@@ -1349,6 +1460,33 @@ def case_reset_emu():
     case.retired.add(orphan_line)
     case.model(ra.M_READ, new_line)
     case.phase_end()
+
+    # Every entry holds a read across the reset, ReadShared in the even entries and then in the odd ones
+    for parity in range(2):
+        case.label("orphaned reads")
+        case.hold(True)
+        orphans = case.fresh_lines(ra.PENDING_ENTRIES)
+        for number, line in enumerate(orphans):
+            case.model(ra.M_READ if number % 2 == parity else ra.M_READ_UNIQUE, line)
+        case.wait_held()
+        case.command(CMD_RESET_ASSERT, a=DOMAIN_EMU, b=300)
+        case.system.engine.emulator_reset_begin()
+        case.busy_tags.clear()
+        case.wait(30)
+        case.command(CMD_RESET_RELEASE, a=DOMAIN_EMU, b=700)
+        case.system.engine.emulator_reset_end()
+        case.wait(40)
+        case.release_fills()
+        case.phase_end()
+        case.command(CMD_LOOSE, a=1)
+        for line in orphans:
+            case.command(CMD_SNOOP, a=ra.SNP_UNIQUE, b=2, c=SNOOP_LOOSE, d=0xFFFF, line=line)
+            case.system.engine.count(ra.REG_SNOOPS)
+            case.system.engine.forget(line)
+            case.retired.add(line)
+        case.command(CMD_WAIT_SNOOPS)
+        case.phase_end(quiet=150)
+        case.command(CMD_LOOSE, a=0)
 
     case.label("notices dropped")
     targets = case.make_lines(10, ra.STATE_UC)

@@ -67,6 +67,7 @@ WAYS = 4
 SNP_CREDITS = 6
 RSP_CREDITS = 8
 MODEL_QUEUE_ITEMS = 64
+PENDING_ENTRIES = 24
 
 MASK32 = 0xFFFFFFFF
 
@@ -157,7 +158,7 @@ class Event:
 class Engine:
     """The engine as its ports and registers show it, one event at a time"""
 
-    def __init__(self, entries=32):
+    def __init__(self, entries=PENDING_ENTRIES):
         self.entry_count = entries
         self.ways = [[[0, STATE_I] for _ in range(WAYS)] for _ in range(SETS)]
         self.data = {}
@@ -169,6 +170,7 @@ class Engine:
         self.request_credits = None
         self.send_queue = deque()
         self.unknown = set()
+        self.victim_pointer = 0
         self.registers = {}
         self.reset_registers()
         self.events = []
@@ -285,17 +287,19 @@ class Engine:
         return entry
 
     def reserve_way(self, line):
-        """Way for a miss: the first invalid way, else the only victim the rules allow"""
+        """Way for a miss: the first invalid way, else the next valid way from the shared round-robin pointer"""
         ways = self.ways[set_of(line)]
         victim_entry = None
         for way, (_, state) in enumerate(ways):
             if state == STATE_I:
                 break
         else:
-            candidates = [way for way, (_, state) in enumerate(ways) if STATE_UC <= state <= STATE_SD]
-            if len(candidates) != 1:
-                raise ScenarioError(f"victim of set {set_of(line):#x} depends on the round-robin pointer")
+            order = [(self.victim_pointer + step) % WAYS for step in range(WAYS)]
+            candidates = [way for way in order if STATE_UC <= ways[way][1] <= STATE_SD]
+            if not candidates:
+                raise ScenarioError(f"every way of set {set_of(line):#x} has a fill pending")
             way = candidates[0]
+            self.victim_pointer = (way + 1) % WAYS
             victim_line = (ways[way][0] << 8) | set_of(line)
             victim_entry = self.evict_way(victim_line, way, notify=True)
         ways[way] = [tag_of(line), STATE_RESERVED]
@@ -472,7 +476,7 @@ class Host:
 class System:
     """Engine and home agent joined, with the host answering requests as the bench does"""
 
-    def __init__(self, entries=32):
+    def __init__(self, entries=PENDING_ENTRIES):
         self.engine = Engine(entries)
         self.host = Host()
 

@@ -28,6 +28,7 @@ $(BENCH_DIR)/models/%.v: $(BENCH_KIT)/%.v
 bench-build: $(BENCH_PROGRAM)
 
 $(BENCH_PROGRAM): design.json $(BENCH_RTL) $(BENCH_TB) $(BENCH_MACROS)
+	mkdir -p $(BENCH_DIR)
 	verilator --binary --timing -j $(BENCH_THREADS) --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
 	  --top-module $(BENCH_TOP) -Mdir $(BENCH_DIR)/obj -o $(BENCH_TOP) \
 	  $(BENCH_MACROS) $(BENCH_CELLS) $(BENCH_RTL) $(BENCH_TB)

@@ -464,7 +464,21 @@ module ra_tb_host
       0: item = response(ITEM_BAD, 4'd5, 6'd0, 38'h0, STATE_I, '0, 1, 0);
       1: item = response(ITEM_BAD, OP_COMP, 6'd63, 38'h1234, STATE_I, '0, 1, 0);
       2: item = response(ITEM_BAD, OP_COMP_DATA, 6'd62, 38'h2345, STATE_UC, line_data(32'hBAD0), 2, 0);
-      default: item = response(ITEM_BAD, OP_COMP_DATA, 6'd61, 38'h3456, STATE_UD, line_data(32'hBAD1), 2, 0);
+      3: item = response(ITEM_BAD, OP_COMP_DATA, 6'd61, 38'h3456, STATE_UD, line_data(32'hBAD1), 2, 0);
+      default: begin
+        // Unlisted opcode with two beats and a fill's fields, named at a read whose fill is held
+        bit found;
+        found = 0;
+        item = response(ITEM_BAD, 4'd5, 6'd0, 38'h0, STATE_UC, line_data(32'hBAD2), 2, 0);
+        foreach (responses[index])
+          if (!found && responses[index].held && responses[index].kind == ITEM_COMP_DATA) begin
+            item = response(ITEM_BAD, 4'd5, responses[index].header[9:4], responses[index].line, STATE_UC,
+                            line_data(32'hBAD2), 2, 0);
+            found = 1;
+          end
+        if (!found)
+          fail("no held fill to aim the two-beat malformed message at");
+      end
     endcase
     return item;
   endfunction
