@@ -1,0 +1,12 @@
+Runs
+====
+
+One row per run of the flow that decided something. Slack is in ps at SS (setup) and FF (hold), from
+the placement parasitics estimate unless the stage says otherwise. Each run's record is named in the
+last column.
+
+| Date | Commit | Stage reached | WNS (ps) | TNS (ns) | Hold WNS (ps) | Overflow | DRC | Cells | Std-cell area (um2) | Record |
+|---|---|---|---|---|---|---|---|---|---|---|
+| 2026-12-22 | 242afb7 | synthesis | | | | | | 82,487 | 10,495 | [synth-pending-entries](2026-12-22-synth-pending-entries.rst) |
+| 2026-12-22 | 303bb53 | synthesis, 24 entries | | | | | | 80,091 | 10,102 | [synth-pending-entries](2026-12-22-synth-pending-entries.rst) |
+| 2026-12-22 | 351220f | placement, 32 entries | -363 (flow report), -186 (clk_core, re-timed) | -226 | 5 | | | 99,519 | 39,989 with macros | [first-placement](2026-12-22-first-placement.rst) |
