@@ -1,0 +1,83 @@
+# Physical flow: synthesis to placement
+
+FLOW_BUILD ?= build/flow
+FLOW_RTL ?= design.json $(wildcard rtl/*.sv)
+FLOW_OVERRIDES ?=
+export FLOW_BUILD
+ifneq ($(strip $(FLOW_OVERRIDES)),)
+export FLOW_OVERRIDES
+endif
+
+FLOW_OPENROAD = openroad -no_init -no_splash -exit
+FLOW_YOSYS = yosys -c
+FLOW_CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOW_COMMON = flow/settings/common.tcl $(FLOW_OVERRIDES)
+
+flow_inputs_synth = flow/synth.tcl flow/settings/synth.tcl $(FLOW_COMMON) $(FLOW_RTL)
+flow_inputs_floorplan = flow/floorplan.tcl flow/open.tcl flow/scan.tcl flow/settings/floorplan.tcl $(FLOW_COMMON) \
+  $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reset_syncs.txt
+flow_inputs_pdn = flow/pdn.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl $(FLOW_COMMON) \
+  $(FLOW_BUILD)/floorplan.odb
+flow_inputs_global_place = flow/global_place.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
+  flow/settings/global_place.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/pdn.odb
+flow_inputs_place = flow/place.tcl flow/open.tcl flow/scan.tcl flow/image.py flow/settings/floorplan.tcl \
+  flow/settings/pdn.tcl flow/settings/global_place.tcl flow/settings/place.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) \
+  $(FLOW_BUILD)/global_place.odb $(FLOW_BUILD)/reset_syncs.txt
+
+# Run one stage with its log in the build folder, and print its time
+define flow_run
+	@echo "== $(1)"
+	@start=$$(date +%s); \
+	$(2) > $(FLOW_BUILD)/$(1).log 2>&1 || { tail -40 $(FLOW_BUILD)/$(1).log; echo "== $(1) FAILED, see $(FLOW_BUILD)/$(1).log"; exit 1; }; \
+	echo "== $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: synth floorplan global_place place check-floorplan test-check-floorplan flow-force
+
+synth: $(FLOW_BUILD)/synth.v
+floorplan: $(FLOW_BUILD)/pdn.odb
+global_place: $(FLOW_BUILD)/global_place.odb
+place: $(FLOW_BUILD)/place.odb
+
+# Renew a stage's digest only when its inputs' content changed. The stage hangs on the digest, not on the
+# files, so that it runs again for a changed script, setting, constraint, RTL file or earlier checkpoint,
+# and not for a file that was only touched.
+flow-force:
+
+$(FLOW_BUILD)/%.inputs: flow-force
+	@mkdir -p $(@D)
+	@sha256sum $(flow_inputs_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "== $* inputs changed"; fi
+
+$(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.v
+$(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/floorplan.odb
+$(FLOW_BUILD)/global_place.inputs: $(FLOW_BUILD)/pdn.odb
+$(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/global_place.odb
+
+$(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
+	$(call flow_run,synth,$(FLOW_YOSYS) flow/synth.tcl)
+	@cat $(FLOW_BUILD)/synth_cells.rpt
+
+$(FLOW_BUILD)/reset_syncs.txt: $(FLOW_BUILD)/synth.v
+
+$(FLOW_BUILD)/floorplan.odb: $(FLOW_BUILD)/floorplan.inputs
+	$(call flow_run,floorplan,$(FLOW_OPENROAD) flow/floorplan.tcl)
+	@grep -E "^(core_um|utilization_pct)" $(FLOW_BUILD)/floorplan.rpt
+
+$(FLOW_BUILD)/pdn.odb: $(FLOW_BUILD)/pdn.inputs
+	$(call flow_run,pdn,$(FLOW_OPENROAD) flow/pdn.tcl)
+
+$(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.inputs
+	$(call flow_run,global_place,$(FLOW_OPENROAD) flow/global_place.tcl)
+
+$(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
+	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
+	@head -4 $(FLOW_BUILD)/place_timing.rpt
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan: $(FLOW_BUILD)/place.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb
+
+# Show that the check fails on each damaged copy of the placed design
+test-check-floorplan: $(FLOW_BUILD)/place.odb
+	tests/check_floorplan_faults.sh $(FLOW_BUILD)
