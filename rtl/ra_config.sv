@@ -331,12 +331,42 @@ module ra_config #(
 
   assign control = control_q;
 
+  // Register the event pulses, so that each counter starts from a flip-flop
+  logic       parity_event_q;
+  logic [9:0] parity_event_location_q;
+  logic       snoop_event_q;
+  logic       refusal_event_q;
+  logic       notice_dropped_event_q;
+  logic       protocol_error_event_q;
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_core_sync_n) begin
+      parity_event_q <= 1'b0;
+      snoop_event_q <= 1'b0;
+      refusal_event_q <= 1'b0;
+      notice_dropped_event_q <= 1'b0;
+      protocol_error_event_q <= 1'b0;
+    end else begin
+      parity_event_q <= parity_error;
+      snoop_event_q <= snoop_event;
+      refusal_event_q <= refusal_event;
+      notice_dropped_event_q <= notice_dropped_event;
+      protocol_error_event_q <= protocol_error_event;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (parity_error) begin
+      parity_event_location_q <= {parity_way, parity_set};
+    end
+  end
+
   // Record the last parity error
   always_ff @(posedge clk_core) begin
     if (register_reset) begin
       parity_location_q <= 10'd0;
-    end else if (parity_error) begin
-      parity_location_q <= {parity_way, parity_set};
+    end else if (parity_event_q) begin
+      parity_location_q <= parity_event_location_q;
     end
   end
 
@@ -345,8 +375,8 @@ module ra_config #(
     if (register_reset) begin
       parity_errors_q <= 32'd0;
     end else if (perform && clear_parity_errors) begin
-      parity_errors_q <= {31'd0, parity_error};
-    end else if (parity_error && !(&parity_errors_q)) begin
+      parity_errors_q <= {31'd0, parity_event_q};
+    end else if (parity_event_q && !(&parity_errors_q)) begin
       parity_errors_q <= parity_errors_q + 32'd1;
     end
   end
@@ -355,8 +385,8 @@ module ra_config #(
     if (register_reset) begin
       snoops_q <= 32'd0;
     end else if (perform && clear_snoops) begin
-      snoops_q <= {31'd0, snoop_event};
-    end else if (snoop_event && !(&snoops_q)) begin
+      snoops_q <= {31'd0, snoop_event_q};
+    end else if (snoop_event_q && !(&snoops_q)) begin
       snoops_q <= snoops_q + 32'd1;
     end
   end
@@ -365,8 +395,8 @@ module ra_config #(
     if (register_reset) begin
       refusals_q <= 32'd0;
     end else if (perform && clear_refusals) begin
-      refusals_q <= {31'd0, refusal_event};
-    end else if (refusal_event && !(&refusals_q)) begin
+      refusals_q <= {31'd0, refusal_event_q};
+    end else if (refusal_event_q && !(&refusals_q)) begin
       refusals_q <= refusals_q + 32'd1;
     end
   end
@@ -375,8 +405,8 @@ module ra_config #(
     if (register_reset) begin
       notices_dropped_q <= 32'd0;
     end else if (perform && clear_notices_dropped) begin
-      notices_dropped_q <= {31'd0, notice_dropped_event};
-    end else if (notice_dropped_event && !(&notices_dropped_q)) begin
+      notices_dropped_q <= {31'd0, notice_dropped_event_q};
+    end else if (notice_dropped_event_q && !(&notices_dropped_q)) begin
       notices_dropped_q <= notices_dropped_q + 32'd1;
     end
   end
@@ -385,8 +415,8 @@ module ra_config #(
     if (register_reset) begin
       protocol_errors_q <= 32'd0;
     end else if (perform && clear_protocol_errors) begin
-      protocol_errors_q <= {31'd0, protocol_error_event};
-    end else if (protocol_error_event && !(&protocol_errors_q)) begin
+      protocol_errors_q <= {31'd0, protocol_error_event_q};
+    end else if (protocol_error_event_q && !(&protocol_errors_q)) begin
       protocol_errors_q <= protocol_errors_q + 32'd1;
     end
   end

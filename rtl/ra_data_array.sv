@@ -187,33 +187,41 @@ module ra_data_array (
       logic         held_here;
       logic         fill_here;
       logic         model_here;
+      logic         write_here;
       logic         enable;
       logic         write_enable;
+      logic [7:0]   write_address;
       logic [7:0]   address;
       logic [127:0] write_data;
 
       // order per macro: read, held beat, fill beat, model write
+      //
+      // Form the write side without the read request, which comes from the
+      // lookup decision late in the cycle and only selects at the end.
       assign read_here = half_read[BEAT] && (half_read_way[BEAT] == 2'(w));
-      assign held_here = held_valid[BEAT] && (held_way[BEAT] == 2'(w)) && !read_here;
-      assign fill_here = fill_valid && (fill_last == 1'(BEAT)) && (fill_way == 2'(w)) && !read_here;
-      assign model_here = half_write[BEAT] && (half_write_way[BEAT] == 2'(w)) && !read_here;
+      assign held_here = held_valid[BEAT] && (held_way[BEAT] == 2'(w));
+      assign fill_here = fill_valid && (fill_last == 1'(BEAT)) && (fill_way == 2'(w));
+      assign model_here = half_write[BEAT] && (half_write_way[BEAT] == 2'(w));
+      assign write_here = held_here || fill_here || model_here;
 
+      // A model write never meets a fill beat, because the model's receive
+      // claim keeps the link idle around it, so the fill is the default and
+      // its late entry check only enables the write.
       always_comb begin
-        address = half_write_set[BEAT];
-        write_data = model_line[128*p +: 128];
-        if (read_here) begin
-          address = half_read_set[BEAT];
-        end else if (held_here) begin
-          address = held_set[BEAT];
+        write_address = fill_set;
+        write_data = fill_data[128*HALF +: 128];
+        if (held_here) begin
+          write_address = held_set[BEAT];
           write_data = held_data[BEAT][128*HALF +: 128];
-        end else if (fill_here) begin
-          address = fill_set;
-          write_data = fill_data[128*HALF +: 128];
+        end else if (half_write[BEAT]) begin
+          write_address = half_write_set[BEAT];
+          write_data = model_line[128*p +: 128];
         end
       end
 
-      assign write_enable = held_here || fill_here || model_here;
-      assign enable = read_here || write_enable;
+      assign address = read_here ? half_read_set[BEAT] : write_address;
+      assign write_enable = write_here && !read_here;
+      assign enable = read_here || write_here;
 
       ra_sram_256x128 sram (
         .clk          (clk),

@@ -172,16 +172,25 @@ module ra_directory
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [ENTRY_WIDTH-1:0] queue_next [2];
+
+  always_comb begin
+    queue_next[0] = queue_entry[0];
+    queue_next[1] = queue_entry[1];
     if (kept_count == 2'd0) begin
-      queue_entry[0] <= first_new;
-      queue_entry[1] <= install_entry;
+      queue_next[0] = first_new;
+      queue_next[1] = install_entry;
     end else if (kept_count == 2'd1) begin
       if (drain) begin
-        queue_entry[0] <= queue_entry[1];
+        queue_next[0] = queue_entry[1];
       end
-      queue_entry[1] <= first_new;
+      queue_next[1] = first_new;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    queue_entry[0] <= queue_next[0];
+    queue_entry[1] <= queue_next[1];
   end
 
   // stage-1 register
@@ -195,29 +204,55 @@ module ra_directory
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (snoop_valid || model_lookup) begin
-      stage1_address <= snoop_valid ? snoop_address : model_address;
+  logic [37:0] stage1_next;
+
+  always_comb begin
+    stage1_next = stage1_address;
+    if (snoop_valid) begin
+      stage1_next = snoop_address;
+    end else if (model_lookup) begin
+      stage1_next = model_address;
     end
   end
 
-  // bypass from the queued writes, newest first
-  logic [7:0]  lookup_set;
-  logic [29:0] lookup_tag;
-  logic        older_match;
-  logic        newer_match;
+  always_ff @(posedge clk) begin
+    stage1_address <= stage1_next;
+  end
 
-  assign lookup_set = stage1_address[7:0];
+  // Compare the queued writes with the stage-1 address one cycle early, from
+  // the values both registers take at the next edge, so that only the macro
+  // tag compare and the final select remain after the read.
+  logic older_match;
+  logic newer_match;
+  logic older_tag_match;
+  logic newer_tag_match;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      older_match <= 1'b0;
+      newer_match <= 1'b0;
+    end else begin
+      older_match <= (count_next != 2'd0) && (queue_next[0][7:0] == stage1_next[7:0]);
+      newer_match <= (count_next == 2'd2) && (queue_next[1][7:0] == stage1_next[7:0]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    older_tag_match <= (queue_next[0][37:8] == stage1_next[37:8]);
+    newer_tag_match <= (queue_next[1][37:8] == stage1_next[37:8]);
+  end
+
+  // bypass from the queued writes, newest first
+  logic [29:0] lookup_tag;
+
   assign lookup_tag = stage1_address[37:8];
-  assign older_match = (queue_count != 2'd0) && (queue_entry[0][7:0] == lookup_set);
-  assign newer_match = (queue_count == 2'd2) && (queue_entry[1][7:0] == lookup_set);
 
   logic [2:0]  way_state [4];
-  logic [29:0] way_tag [4];
   logic [3:0]  way_error;
   logic [3:0]  way_valid;
   logic [3:0]  way_free;
   logic [3:0]  way_hit;
+  logic [3:0]  tag_match;
 
   always_comb begin
     for (int w = 0; w < 4; w++) begin
@@ -227,20 +262,20 @@ module ra_directory
       older_hit = older_match && (queue_entry[0][41+w] || queue_entry[0][45+w]);
       if (newer_hit) begin
         way_state[w] = queue_entry[1][41+w] ? queue_entry[1][40:38] : STATE_I;
-        way_tag[w] = queue_entry[1][37:8];
+        tag_match[w] = newer_tag_match;
         way_error[w] = 1'b0;
       end else if (older_hit) begin
         way_state[w] = queue_entry[0][41+w] ? queue_entry[0][40:38] : STATE_I;
-        way_tag[w] = queue_entry[0][37:8];
+        tag_match[w] = older_tag_match;
         way_error[w] = 1'b0;
       end else begin
         way_state[w] = macro_rdata[w][32:30];
-        way_tag[w] = macro_rdata[w][29:0];
+        tag_match[w] = (macro_rdata[w][29:0] == lookup_tag);
         way_error[w] = parity_enable && ((^macro_rdata[w]) || (macro_rdata[w][32:31] == 2'b11));
       end
       way_valid[w] = !way_error[w] && (way_state[w] >= STATE_UC) && (way_state[w] <= STATE_SD);
       way_free[w] = way_error[w] || (way_state[w] == STATE_I) || (way_state[w] > STATE_RESERVED);
-      way_hit[w] = way_valid[w] && (way_tag[w] == lookup_tag);
+      way_hit[w] = way_valid[w] && tag_match[w];
     end
   end
 
@@ -272,9 +307,20 @@ module ra_directory
   end
 
   // round-robin victim among valid ways
+  //
+  // Choose the victim from the macro words alone. A lookup that takes the
+  // queue bypass is replayed and one with a parity error is repaired first,
+  // so neither can evict, and the choice stays clear of both.
   logic [1:0] victim_pointer;
   logic       victim_valid;
   logic [1:0] victim_way;
+  logic [3:0] stored_valid;
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      stored_valid[w] = (macro_rdata[w][32:30] >= STATE_UC) && (macro_rdata[w][32:30] <= STATE_SD);
+    end
+  end
 
   always_comb begin
     victim_valid = 1'b0;
@@ -282,7 +328,7 @@ module ra_directory
     for (int step = 3; step >= 0; step--) begin
       logic [1:0] candidate;
       candidate = victim_pointer + 2'(step);
-      if (way_valid[candidate]) begin
+      if (stored_valid[candidate]) begin
         victim_valid = 1'b1;
         victim_way = candidate;
       end
@@ -318,8 +364,8 @@ module ra_directory
       result_free_way <= free_way;
       result_victim_valid <= victim_valid;
       result_victim_way <= victim_way;
-      result_victim_state <= way_state[victim_way];
-      result_victim_tag <= way_tag[victim_way];
+      result_victim_state <= macro_rdata[victim_way][32:30];
+      result_victim_tag <= macro_rdata[victim_way][29:0];
       result_replay <= older_match || newer_match;
     end
   end

@@ -3,6 +3,7 @@
 module ra_link_rx
   import ra_pkg::*;
 #(
+  parameter int PENDING_ENTRIES = 32,
   parameter int ENTRY_BITS = 6
 ) (
   input  logic                  clk,
@@ -23,7 +24,7 @@ module ra_link_rx
   input  logic                  model_claim,
 
   // entry lookup by the arriving identifier
-  output logic [5:0]            lookup_txn,
+  output logic [PENDING_ENTRIES-1:0] lookup_select,
   input  logic [2:0]            lookup_state,
   input  logic [3:0]            lookup_opcode,
   input  logic [1:0]            lookup_way,
@@ -69,13 +70,8 @@ module ra_link_rx
   logic [50:0]  rx_hdr;
   logic [255:0] rx_data;
   logic         rx_last;
-  logic [2:0]   rx_entry_state;
-  logic [3:0]   rx_entry_opcode;
-  logic [1:0]   rx_entry_way;
-  logic [7:0]   rx_entry_set;
 
   assign take = lnk_rx_valid && ready_q;
-  assign lookup_txn = lnk_rx_hdr[HDR_TXN_LSB +: 6];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -85,18 +81,38 @@ module ra_link_rx
     end
   end
 
+  // Decode the identifier at the pins into one select bit per entry, so that
+  // the entry lookup after the register is a plain AND-OR.
+  logic [PENDING_ENTRIES-1:0] txn_select;
+
+  always_comb begin
+    for (int e = 0; e < PENDING_ENTRIES; e++) begin
+      txn_select[e] = (lnk_rx_hdr[HDR_TXN_LSB +: 6] == 6'(e));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (take) begin
+      lookup_select <= txn_select;
       rx_class <= lnk_rx_class;
       rx_hdr <= lnk_rx_hdr[50:0];
       rx_data <= lnk_rx_data;
       rx_last <= lnk_rx_last;
-      rx_entry_state <= lookup_state;
-      rx_entry_opcode <= lookup_opcode;
-      rx_entry_way <= lookup_way;
-      rx_entry_set <= lookup_set;
     end
   end
+
+  // Look the entry up from the registered select, so that no table mux sits
+  // between the link pins and the receive register. The fields are read in
+  // the cycle after the take and reach the data macros at the next edge.
+  logic [2:0] rx_entry_state;
+  logic [3:0] rx_entry_opcode;
+  logic [1:0] rx_entry_way;
+  logic [7:0] rx_entry_set;
+
+  assign rx_entry_state = lookup_state;
+  assign rx_entry_opcode = lookup_opcode;
+  assign rx_entry_way = lookup_way;
+  assign rx_entry_set = lookup_set;
 
   // ready: low after a snoop, while the write queue is full, during the sweep and model claims
   logic ready_next;
@@ -118,8 +134,7 @@ module ra_link_rx
   logic       is_snoop_class;
   logic       is_response_class;
   logic       entry_read;
-  logic       fill_started;
-  logic [5:0] fill_started_txn;
+  logic [5:0] fill_txn;
   logic       data_ok;
   logic       comp_ok;
   logic       retry_ok;
@@ -133,28 +148,24 @@ module ra_link_rx
 
   assign snoop_ok = is_snoop_class && ((opcode == OP_SNP_SHARED) || (opcode == OP_SNP_UNIQUE));
 
-  // the previous beat's Filling transition is not yet in the looked-up state
+  // The last beat must name the entry of the first beat, because the install
+  // takes the line address that the table registered at the first beat.
   assign data_ok = is_response_class && (opcode == OP_COMP_DATA) && entry_read
                    && ((rx_hdr[HDR_STATE_LSB +: 3] == STATE_UC) || (rx_hdr[HDR_STATE_LSB +: 3] == STATE_SC))
-                   && (rx_last ? ((rx_entry_state == ENTRY_FILLING)
-                                  || ((rx_entry_state == ENTRY_SENT) && fill_started
-                                      && (fill_started_txn == rx_hdr[HDR_TXN_LSB +: 6])))
+                   && (rx_last ? ((rx_entry_state == ENTRY_FILLING) && (fill_txn == rx_hdr[HDR_TXN_LSB +: 6]))
                                : (rx_entry_state == ENTRY_SENT));
   assign comp_ok = is_response_class && (opcode == OP_COMP) && (rx_entry_state == ENTRY_SENT)
                    && ((rx_entry_opcode == OP_COPY_BACK) || (rx_entry_opcode == OP_EVICT));
   assign retry_ok = is_response_class && (opcode == OP_RETRY) && (rx_entry_state == ENTRY_SENT);
   assign grant_ok = is_response_class && (opcode == OP_CREDIT_GRANT);
 
+  // identifier of the fill in progress
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      fill_started <= 1'b0;
-    end else begin
-      fill_started <= data_ok && !rx_last;
+      fill_txn <= 6'd0;
+    end else if (data_ok && !rx_last) begin
+      fill_txn <= rx_hdr[HDR_TXN_LSB +: 6];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    fill_started_txn <= rx_hdr[HDR_TXN_LSB +: 6];
   end
 
   // a message counts as an error on its last beat

@@ -60,13 +60,20 @@ module ra_link_tx
   logic       request_spend;
   logic       response_spend;
 
+  // Form both counts ahead, so that a spend selects the result last
+  logic [7:0] request_credits_kept;
+  logic [7:0] response_credits_kept;
+
+  assign request_credits_kept = request_credits + {7'd0, lnk_tx_credit[CLASS_REQ]};
+  assign response_credits_kept = response_credits + {7'd0, lnk_tx_credit[CLASS_RSP]};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       request_credits <= 8'd0;
       response_credits <= 8'd0;
     end else begin
-      request_credits <= request_credits + {7'd0, lnk_tx_credit[CLASS_REQ]} - {7'd0, request_spend};
-      response_credits <= response_credits + {7'd0, lnk_tx_credit[CLASS_RSP]} - {7'd0, response_spend};
+      request_credits <= request_spend ? request_credits_kept - 8'd1 : request_credits_kept;
+      response_credits <= response_spend ? response_credits_kept - 8'd1 : response_credits_kept;
     end
   end
 
@@ -194,6 +201,11 @@ module ra_link_tx
   logic load_response_second;
   logic load_request_first;
   logic load_response_first;
+  logic request_second_due;
+  logic response_second_due;
+  logic request_first_due;
+  logic response_first_due;
+  logic load_due;
   logic bypass;
 
   assign send_pop = send_valid && !request_valid;
@@ -222,17 +234,24 @@ module ra_link_tx
   end
 
   // load choice: second beats first, then the armed request, then responses
-
-  assign load_request_second = request_second && out_free;
-  assign load_response_second = response_middle && head_beat1 && out_free;
-  assign load_request_first = request_armed && (!request_two_beats || buffer_read_valid[0]) && out_free
-                              && !response_middle && !request_second;
+  //
+  // Choose the next beat without lnk_tx_ready, which only enables the load at
+  // the end, because the ready input arrives late in the cycle.
+  assign request_second_due = request_second;
+  assign response_second_due = response_middle && head_beat1;
+  assign request_first_due = request_armed && (!request_two_beats || buffer_read_valid[0])
+                             && !response_middle && !request_second;
   assign bypass = !head_valid && response_valid && !response_data;
-  assign load_response_first = !response_middle && !request_second && !load_request_first && out_free
-                               && (response_credits != 8'd0)
-                               && ((head_valid && (!head_data || head_beat0)) || bypass);
+  assign response_first_due = !response_middle && !request_second && !request_first_due
+                              && (response_credits != 8'd0)
+                              && ((head_valid && (!head_data || head_beat0)) || bypass);
+  assign load_due = request_second_due || response_second_due || request_first_due || response_first_due;
 
-  assign load = load_request_second || load_response_second || load_request_first || load_response_first;
+  assign load_request_second = request_second_due && out_free;
+  assign load_response_second = response_second_due && out_free;
+  assign load_request_first = request_first_due && out_free;
+  assign load_response_first = response_first_due && out_free;
+  assign load = load_due && out_free;
   assign request_spend = load_request_first;
   assign response_spend = load_response_first;
 
@@ -242,17 +261,17 @@ module ra_link_tx
     load_data = slot_beat0[slot_head] ? slot_line0[slot_head] : station_data;
     load_last = !head_data;
     load_response = 1'b1;
-    if (load_request_second) begin
+    if (request_second_due) begin
       load_class = CLASS_REQ;
       load_header = lnk_tx_hdr;
       load_data = request_beat1;
       load_last = 1'b1;
       load_response = 1'b0;
-    end else if (load_response_second) begin
+    end else if (response_second_due) begin
       load_header = lnk_tx_hdr;
       load_data = slot_beat1[slot_head] ? slot_line1[slot_head] : station_data;
       load_last = 1'b1;
-    end else if (load_request_first) begin
+    end else if (request_first_due) begin
       load_class = CLASS_REQ;
       load_header = {13'd0, request_two_beats ? request_state : STATE_I, request_address, 6'(request_entry), request_opcode};
       load_data = buffer_data_0;

@@ -274,60 +274,70 @@ module ra_model_port
     end
   end
 
+  // Flat outcome terms, equal to the action above, for the paths that
+  // leave the unit: each is one AND of registered conditions.
+  logic clean;
+  logic miss_read;
+  logic go_read_hit;
+  logic go_reserve;
+  logic go_victim;
+  logic go_write_hit;
+  logic go_drop;
+  logic go_parity;
+  logic dirty_hit;
+
+  assign clean = decide && !result_replay && (result_parity == 4'b0000) && !match_valid;
+  assign miss_read = is_read && !hit;
+  assign go_read_hit = clean && is_read && hit && !(is_unique && !writable);
+  assign go_reserve = clean && miss_read && (free_count != '0) && result_free_valid;
+  assign go_victim = clean && miss_read && !result_free_valid && result_victim_valid && (free_count >= 2);
+  assign go_write_hit = clean && is_write && hit && writable;
+  assign go_drop = clean && is_evict && hit && (free_count != '0);
+  assign go_parity = decide && !result_replay && (result_parity != 4'b0000);
+  assign dirty_hit = (result_state == STATE_UD) || (result_state == STATE_SD);
+
   logic act_evict;
   logic act_copy_back;
 
-  assign act_evict = decide && ((action == ACT_EVICT_VICTIM) || (action == ACT_DROP));
-  assign act_copy_back = act_evict && ((action == ACT_EVICT_VICTIM) ? dirty_victim
-                                       : ((result_state == STATE_UD) || (result_state == STATE_SD)));
+  assign act_evict = go_victim || go_drop;
+  assign act_copy_back = (go_victim && dirty_victim) || (go_drop && dirty_hit);
 
-  // directory update
+  // directory update; a miss on a full set evicts the victim
+  logic victim_miss;
+
+  assign victim_miss = miss_read && !result_free_valid;
   assign update_set = op_address[7:0];
-  assign update_invalidate = (decide && (action == ACT_PARITY)) ? result_parity : 4'b0000;
+  assign update_invalidate = go_parity ? result_parity : 4'b0000;
+  assign update_valid = go_parity || go_reserve || go_victim || go_drop || (go_write_hit && (result_state == STATE_UC));
+  assign update_tag = victim_miss ? result_victim_tag : op_address[37:8];
 
   always_comb begin
-    update_valid = 1'b0;
-    update_tag = op_address[37:8];
     update_state = STATE_I;
-    update_ways = 4'b0000;
-    if (decide) begin
-      case (action)
-        ACT_PARITY: begin
-          update_valid = 1'b1;
-        end
-        ACT_RESERVE_WAY: begin
-          update_valid = 1'b1;
-          update_state = STATE_RESERVED;
-          update_ways = 4'b0001 << result_free_way;
-        end
-        ACT_EVICT_VICTIM: begin
-          update_valid = 1'b1;
-          update_tag = result_victim_tag;
-          update_ways = 4'b0001 << result_victim_way;
-        end
-        ACT_DROP: begin
-          update_valid = 1'b1;
-          update_ways = result_hit;
-        end
-        ACT_WRITE_HIT: begin
-          update_valid = (result_state == STATE_UC);
-          update_state = STATE_UD;
-          update_ways = result_hit;
-        end
-        default: begin
-          update_valid = 1'b0;
-        end
-      endcase
+    if (miss_read && result_free_valid) begin
+      update_state = STATE_RESERVED;
+    end else if (is_write) begin
+      update_state = STATE_UD;
     end
   end
 
-  assign victim_taken = decide && (action == ACT_EVICT_VICTIM);
+  always_comb begin
+    update_ways = 4'b0000;
+    if (go_reserve) begin
+      update_ways = 4'b0001 << result_free_way;
+    end else if (go_victim) begin
+      update_ways = 4'b0001 << result_victim_way;
+    end else if (go_drop || go_write_hit) begin
+      update_ways = result_hit;
+    end
+  end
+
+  assign victim_taken = go_victim;
 
   // data array access at E3
-  assign array_read_valid = decide && ((action == ACT_READ_HIT) || act_copy_back);
-  assign array_read_way = (action == ACT_EVICT_VICTIM) ? result_victim_way : hit_way;
+  assign array_read_valid = go_read_hit || act_copy_back;
+  assign array_read_way = miss_read ? result_victim_way : hit_way;
   assign array_read_set = op_address[7:0];
-  assign array_write_valid = decide && (action == ACT_WRITE_HIT);
+  assign array_write_valid = go_write_hit;
   assign array_write_way = hit_way;
   assign array_write_set = op_address[7:0];
 
@@ -335,18 +345,22 @@ module ra_model_port
   logic [37:0] victim_address;
 
   assign victim_address = {result_victim_tag, op_address[7:0]};
-  assign alloc_valid = decide && ((action == ACT_RESERVE_WAY) || act_evict);
-  assign alloc_address = (action == ACT_EVICT_VICTIM) ? victim_address : op_address;
+  assign alloc_valid = go_reserve || act_evict;
+  assign alloc_address = victim_miss ? victim_address : op_address;
   assign alloc_tag = op_tag;
 
   always_comb begin
     alloc_opcode = is_unique ? OP_READ_UNIQUE : OP_READ_SHARED;
     alloc_way = result_free_way;
     alloc_state = STATE_I;
-    if (act_evict) begin
-      alloc_opcode = act_copy_back ? OP_COPY_BACK : OP_EVICT;
-      alloc_way = (action == ACT_EVICT_VICTIM) ? result_victim_way : hit_way;
-      alloc_state = (action == ACT_EVICT_VICTIM) ? result_victim_state : result_state;
+    if (!is_read) begin
+      alloc_opcode = dirty_hit ? OP_COPY_BACK : OP_EVICT;
+      alloc_way = hit_way;
+      alloc_state = result_state;
+    end else if (!result_free_valid) begin
+      alloc_opcode = dirty_victim ? OP_COPY_BACK : OP_EVICT;
+      alloc_way = result_victim_way;
+      alloc_state = result_victim_state;
     end
   end
 
@@ -515,19 +529,53 @@ module ra_model_port
 
   assign notice_dropped = (port_a_valid && port_a_notice && emu_in_reset) || parity_dropped;
 
-  // queue rows with their own clock gates
-  logic [5:0] port_c_row;
-  logic       pop;
+  // Register both pushes one cycle before the row write, so that the item
+  // logic and the row decode do not share a cycle. The counts move at the
+  // push, so the reservations see a staged item as queued.
+  logic [5:0]            port_c_row;
+  logic                  pop;
+  logic                  staged_a_write;
+  logic                  staged_c_write;
+  logic [5:0]            staged_a_row;
+  logic [5:0]            staged_c_row;
+  logic [ITEM_WIDTH-1:0] staged_a_item;
+  logic [ITEM_WIDTH-1:0] staged_c_item;
 
+  // form the tail and count choices ahead of the late lookup-side push
+  logic [5:0] tail_after_c;
+  logic [5:0] tail_after_a;
+  logic [6:0] count_after_c;
+
+  assign count_after_c = queue_count + {6'd0, port_c_write} - {6'd0, pop};
+
+  assign tail_after_c = queue_tail + {5'd0, port_c_write};
+  assign tail_after_a = queue_tail + 6'd1 + {5'd0, port_c_write};
   assign port_c_row = port_a_write ? queue_tail + 6'd1 : queue_tail;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || emu_in_reset) begin
+      staged_a_write <= 1'b0;
+      staged_c_write <= 1'b0;
+    end else begin
+      staged_a_write <= port_a_write;
+      staged_c_write <= port_c_write;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_a_row <= queue_tail;
+    staged_c_row <= port_c_row;
+    staged_a_item <= port_a_item;
+    staged_c_item <= port_c_item;
+  end
 
   for (genvar r = 0; r < QUEUE_DEPTH; r++) begin : row
     logic row_clk;
     logic write_a;
     logic write_c;
 
-    assign write_a = port_a_write && (queue_tail == 6'(r));
-    assign write_c = port_c_write && (port_c_row == 6'(r));
+    assign write_a = staged_a_write && (staged_a_row == 6'(r));
+    assign write_c = staged_c_write && (staged_c_row == 6'(r));
 
     ra_clock_gate gate (
       .clk         (clk),
@@ -539,7 +587,7 @@ module ra_model_port
     logic [ITEM_WIDTH-1:0] item_q;
 
     always_ff @(posedge row_clk) begin
-      item_q <= write_a ? port_a_item : port_c_item;
+      item_q <= write_a ? staged_a_item : staged_c_item;
     end
 
     assign queue_item[r] = item_q;
@@ -554,6 +602,17 @@ module ra_model_port
                          && (queue_space > {6'd0, credit_reserve_request});
   assign snoop_reserve_used = notice_valid || notice_release;
 
+  // rows written and not yet taken, for the head register
+  logic [6:0] written_count;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || emu_in_reset) begin
+      written_count <= 7'd0;
+    end else begin
+      written_count <= written_count + {6'd0, staged_a_write} + {6'd0, staged_c_write} - {6'd0, pop};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_head <= 6'd0;
@@ -566,11 +625,11 @@ module ra_model_port
         queue_tail <= 6'd0;
         queue_count <= 7'd0;
       end else begin
-        queue_tail <= queue_tail + {5'd0, port_a_write} + {5'd0, port_c_write};
+        queue_tail <= port_a_write ? tail_after_a : tail_after_c;
         if (pop) begin
           queue_head <= queue_head + 6'd1;
         end
-        queue_count <= queue_count + {6'd0, port_a_write} + {6'd0, port_c_write} - {6'd0, pop};
+        queue_count <= port_a_write ? count_after_c + 7'd1 : count_after_c;
       end
       snoop_reserved <= snoop_reserved + {3'd0, credit_reserve_request && credit_reserve_grant}
                         - {3'd0, snoop_reserve_used};
@@ -742,9 +801,28 @@ module ra_model_port
   logic                  out_free;
   logic [1:0]            word_part;
 
-  assign head_item = queue_item[queue_head];
+  // Keep the head item in a register, so that its consumers start from
+  // flip-flops. After each pop the next item is read one cycle later.
+  logic head_loaded;
+  logic head_waiting;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || emu_in_reset || pop) begin
+      head_loaded <= 1'b0;
+    end else if (written_count != 7'd0) begin
+      head_loaded <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!head_loaded) begin
+      head_item <= queue_item[queue_head];
+    end
+  end
+
   assign head_kind = head_item[ITEM_KIND_LSB +: 3];
-  assign head_present = (queue_count != 7'd0) && !emu_in_reset;
+  assign head_present = head_loaded && !emu_in_reset;
+  assign head_waiting = !head_loaded && (queue_count != 7'd0);
   assign head_notice = head_present
                        && ((head_kind == ITEM_NOTICE) || (head_kind == ITEM_RESET_ALL) || (head_kind == ITEM_PARITY));
   assign out_free = !model_out_valid || model_out_ready;
@@ -766,7 +844,7 @@ module ra_model_port
     if (!rst_n) begin
       stop_request <= 1'b0;
       stop_closing <= 1'b0;
-    end else if (stop_request) begin
+    end else if (stop_request && !head_waiting) begin
       if ((stop_closing || !head_notice) && !notice_draining) begin
         stop_request <= 1'b0;
         stop_closing <= 1'b0;

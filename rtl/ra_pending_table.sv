@@ -32,7 +32,7 @@ module ra_pending_table
   output logic [1:0]            match_way,
 
   // entry lookup for the receive register
-  input  logic [5:0]            lookup_txn,
+  input  logic [PENDING_ENTRIES-1:0] lookup_select,
   output logic [2:0]            lookup_state,
   output logic [3:0]            lookup_opcode,
   output logic [1:0]            lookup_way,
@@ -107,11 +107,14 @@ module ra_pending_table
 
   // occupancy for the model port and the status register
   logic [ENTRY_BITS:0] used_next;
+  logic [ENTRY_BITS:0] free_next;
 
   always_comb begin
     used_next = '0;
+    free_next = '0;
     for (int e = 0; e < PENDING_ENTRIES; e++) begin
       used_next = used_next + {{ENTRY_BITS{1'b0}}, (entry_state[e] != ENTRY_FREE)};
+      free_next = free_next + {{ENTRY_BITS{1'b0}}, (entry_state[e] == ENTRY_FREE)};
     end
   end
 
@@ -134,7 +137,7 @@ module ra_pending_table
       reads_outstanding <= '0;
     end else begin
       used_count <= used_next;
-      free_count <= (ENTRY_BITS+1)'(PENDING_ENTRIES) - used_next;
+      free_count <= free_next;
       reads_outstanding <= reads_next;
     end
   end
@@ -194,12 +197,10 @@ module ra_pending_table
     lookup_way = '0;
     lookup_set = '0;
     for (int e = 0; e < PENDING_ENTRIES; e++) begin
-      if (lookup_txn == 6'(e)) begin
-        lookup_state = entry_state[e];
-        lookup_opcode = entry_opcode[e];
-        lookup_way = entry_way[e];
-        lookup_set = entry_address[e][7:0];
-      end
+      lookup_state = lookup_state | (entry_state[e] & {3{lookup_select[e]}});
+      lookup_opcode = lookup_opcode | (entry_opcode[e] & {4{lookup_select[e]}});
+      lookup_way = lookup_way | (entry_way[e] & {2{lookup_select[e]}});
+      lookup_set = lookup_set | (entry_address[e][7:0] & {8{lookup_select[e]}});
     end
   end
 
@@ -213,19 +214,29 @@ module ra_pending_table
     completion_way = '0;
     completion_orphan = 1'b0;
     for (int e = 0; e < PENDING_ENTRIES; e++) begin
-      if (completion_entry == ENTRY_BITS'(e)) begin
-        completion_address = entry_address[e];
-        completion_way = entry_way[e];
-        completion_orphan = entry_orphan[e];
-      end
+      completion_address = completion_address | (entry_address[e] & {38{lookup_select[e]}});
+      completion_way = completion_way | (entry_way[e] & {2{lookup_select[e]}});
+      completion_orphan = completion_orphan | (entry_orphan[e] && lookup_select[e]);
+    end
+  end
+
+  // Register the line address at the first beat, so that the install enters
+  // the tag write queue from flip-flops and not through the entry mux.
+  logic [37:0] filling_address;
+  logic [1:0]  filling_way;
+
+  always_ff @(posedge clk) begin
+    if (fill_valid && !fill_last) begin
+      filling_address <= completion_address;
+      filling_way <= completion_way;
     end
   end
 
   assign install_valid = fill_valid && fill_last;
-  assign install_set = completion_address[7:0];
-  assign install_tag = completion_address[37:8];
+  assign install_set = filling_address[7:0];
+  assign install_tag = filling_address[37:8];
   assign install_state = fill_state;
-  assign install_way = completion_way;
+  assign install_way = filling_way;
   assign delivery_valid = fill_valid && fill_last && !completion_orphan && !emu_in_reset;
   assign delivery_entry = completion_entry;
 
@@ -288,41 +299,72 @@ module ra_pending_table
     end
   endfunction
 
+  // Register the push one cycle before the slot write, so that the model
+  // port's decision ends at a flip-flop; entries join in the same order.
+  logic                  staged_push;
+  logic [ENTRY_BITS-1:0] staged_entry;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      staged_push <= 1'b0;
+    end else begin
+      staged_push <= push_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    staged_entry <= push_entry;
+  end
+
+  logic [QUEUE_BITS-1:0] head_next;
+
+  assign head_next = send_pop ? advance(send_head) : send_head;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       send_head <= '0;
       send_tail <= '0;
       send_count <= '0;
     end else begin
-      if (push_valid) begin
+      if (staged_push) begin
         send_tail <= advance(send_tail);
       end
-      if (send_pop) begin
-        send_head <= advance(send_head);
-      end
-      send_count <= send_count + {{QUEUE_BITS{1'b0}}, push_valid} - {{QUEUE_BITS{1'b0}}, send_pop};
+      send_head <= head_next;
+      send_count <= send_count + {{QUEUE_BITS{1'b0}}, staged_push} - {{QUEUE_BITS{1'b0}}, send_pop};
     end
   end
 
   always_ff @(posedge clk) begin
-    if (push_valid) begin
-      send_slot[send_tail] <= push_entry;
+    if (staged_push) begin
+      send_slot[send_tail] <= staged_entry;
+    end
+  end
+
+  // keep the head entry in a register, with one select bit per entry for the field mux
+  logic [ENTRY_BITS-1:0]      head_entry;
+  logic [ENTRY_BITS-1:0]      head_entry_next;
+  logic [PENDING_ENTRIES-1:0] head_select;
+
+  assign head_entry_next = (staged_push && (send_tail == head_next)) ? staged_entry : send_slot[head_next];
+
+  always_ff @(posedge clk) begin
+    head_entry <= head_entry_next;
+    for (int e = 0; e < PENDING_ENTRIES; e++) begin
+      head_select[e] <= (head_entry_next == ENTRY_BITS'(e));
     end
   end
 
   assign send_valid = (send_count != '0);
-  assign send_entry = send_slot[send_head];
+  assign send_entry = head_entry;
 
   always_comb begin
     send_opcode = '0;
     send_address = '0;
     send_state = '0;
     for (int e = 0; e < PENDING_ENTRIES; e++) begin
-      if (send_entry == ENTRY_BITS'(e)) begin
-        send_opcode = entry_opcode[e];
-        send_address = entry_address[e];
-        send_state = entry_granted[e];
-      end
+      send_opcode = send_opcode | (entry_opcode[e] & {4{head_select[e]}});
+      send_address = send_address | (entry_address[e] & {38{head_select[e]}});
+      send_state = send_state | (entry_granted[e] & {3{head_select[e]}});
     end
   end
 
@@ -379,7 +421,7 @@ module ra_pending_table
         if (sent_valid && (sent_entry == ENTRY_BITS'(e))) begin
           entry_state[e] <= ENTRY_SENT;
         end
-        if (completion_entry == ENTRY_BITS'(e)) begin
+        if (lookup_select[e]) begin
           if (fill_valid) begin
             if (!fill_last) begin
               entry_state[e] <= ENTRY_FILLING;
@@ -422,11 +464,11 @@ module ra_pending_table
         entry_granted[e] <= alloc_state;
       end
       if (convert_valid && (convert_entry == ENTRY_BITS'(e)) && (entry_opcode[e] == OP_COPY_BACK)
-          && ((entry_state[e] != ENTRY_SENT) || (retry_valid && (completion_entry == ENTRY_BITS'(e))))
+          && ((entry_state[e] != ENTRY_SENT) || (retry_valid && lookup_select[e]))
           && !(sent_valid && (sent_entry == ENTRY_BITS'(e)))) begin
         entry_opcode[e] <= OP_EVICT;
       end
-      if (fill_valid && fill_last && (completion_entry == ENTRY_BITS'(e))) begin
+      if (fill_valid && fill_last && lookup_select[e]) begin
         entry_granted[e] <= fill_state;
       end
     end

@@ -113,7 +113,7 @@ module ruteng_ra #(
   logic                  model_claim;
   logic                  parity_enable;
 
-  logic [5:0]            lookup_txn;
+  logic [PENDING_ENTRIES-1:0] lookup_select;
   logic [2:0]            lookup_state;
   logic [3:0]            lookup_opcode;
   logic [1:0]            lookup_way;
@@ -278,7 +278,8 @@ module ruteng_ra #(
 
   // link receive
   ra_link_rx #(
-    .ENTRY_BITS (ENTRY_BITS)
+    .PENDING_ENTRIES (PENDING_ENTRIES),
+    .ENTRY_BITS      (ENTRY_BITS)
   ) link_rx (
     .clk                    (clk_core),
     .rst_n                  (rst_core_sync_n),
@@ -292,7 +293,7 @@ module ruteng_ra #(
     .sweep_done             (sweep_done),
     .queue_full_next        (queue_full_next),
     .model_claim            (model_claim),
-    .lookup_txn             (lookup_txn),
+    .lookup_select          (lookup_select),
     .lookup_state           (lookup_state),
     .lookup_opcode          (lookup_opcode),
     .lookup_way             (lookup_way),
@@ -422,7 +423,7 @@ module ruteng_ra #(
     .match_opcode         (match_opcode),
     .match_state          (match_state),
     .match_way            (match_way),
-    .lookup_txn           (lookup_txn),
+    .lookup_select        (lookup_select),
     .lookup_state         (lookup_state),
     .lookup_opcode        (lookup_opcode),
     .lookup_way           (lookup_way),
