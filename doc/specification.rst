@@ -137,8 +137,11 @@ the tag write queue, and to a model operation. Tag writes come from snoops that 
 fill installs, from model writes and evictions, and from parity repair. They wait in the two-entry
 write queue and drain in cycles that carry no snoop lookup.
 
-Every lookup compares against the two queued writes and against every older operation still between
-E1 and E3 of the same set, and takes the newest state. A snoop that matches takes the forwarded state.
+Every lookup compares against the two queued writes and takes the newest state. Snoop lookups are two
+cycles apart and a model operation starts only when no snoop was taken at the two edges before, so
+every older state change has entered the write queue by the time a lookup compares at E2, and the
+queue bypass alone gives the forwarding from older operations. The set and tag matches against the
+queue are registered a cycle early, so only the macro compare and the final select follow the read. A snoop that matches takes the forwarded state.
 A model lookup that matches a set with a state change in flight is replayed from its start. The CAM
 match of all pending entries, including an entry allocated in the same cycle, is made at E2 together
 with the tag compare.
@@ -377,7 +380,8 @@ Model queue
 
 Everything the engine sends to the model goes through one in-order queue of 64 items: deliveries
 (entry number), acknowledges (tag and status), notices (address and new state), ``MResetAll`` and
-``MParity``. Items are queued when their event happens, so the order to the model follows the order
+``MParity``. A push is registered before its row is written and the head item is held in a register,
+so an item reaches the emulator FIFO two core cycles after its event. Items are queued when their event happens, so the order to the model follows the order
 of events. When the head item is a notice, the engine raises ``stop_req`` and sends it once
 ``stop_ack`` is high.
 
