@@ -21,10 +21,14 @@ model-broken:
 
 # Run the sign-off groups that CI holds
 signoff-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/ci
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+
+# Hold the constraints and taps of the placed database to the limits
+early: place
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
 # Continuous integration
-ci: bench signoff-ci
+ci: bench signoff-ci xcheck place early check-floorplan
 
 clean:
 	rm -rf build/*

@@ -5,7 +5,8 @@ The plan was reviewed before design work by reviewers who had only the requireme
 worked concrete cases through it and reported each fault with its failing case. A second set of cases,
 found by reading the plan and the requirements without running anything, was taken through the
 specification afterwards. Each finding below has its fix and the test or run that covers it. A cover
-marked *planned* names a case that is written into the test plan but has not yet run on the design.
+marked *planned* names a deliverable that does not exist yet. Every bench run named here passes on the
+RTL.
 
 Findings
 --------
@@ -180,7 +181,7 @@ These were found while the RTL was brought up, and changed the plan, so they had
      - A victim read for ``MEvict`` meets a fill beat of another set in the same way, so the copyback
        takes the fill's data.
      - Every model lookup holds ``lnk_rx_ready`` low at edges L, L+1 and L+2.
-     - Bench run ``snoop_races`` (copyback unsent section)
+     - Bench run ``snoop_races`` (fills and victims, copyback unsent)
    * - L3
      - serious
      - Notice words still in the emulator-out FIFO leave after ``stop_req`` has fallen.

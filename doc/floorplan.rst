@@ -33,9 +33,9 @@ below 52%. The core margin is 1.08 um on every side. At RTL freeze, ``core_size`
    * - Macro area (23 macros)
      - 27,318 um²
    * - Cell area, flip-flops at scan area
-     - 11,723 um²
+     - 11,551 um²
    * - Core
-     - 312.444 x 240.570 um
+     - 311.742 x 240.030 um
    * - Utilization at the floorplan
      - 51.9%
 
@@ -56,28 +56,28 @@ the west and east zones, and extra height goes to the centre channel.
      - y
      - Contents
    * - West zone
-     - 0 to 37.34
-     - 0 to 240.57
+     - 0 to 36.99
+     - 0 to 240.03
      - link registers, directory pipeline; tag column against the quadrants
    * - Quadrants NW and SW
-     - 37.34 to 126.22
-     - 156.57 to 240.57, 0 to 84
+     - 36.99 to 125.87
+     - 156.03 to 240.03, 0 to 84
      - parts 0 and 1, ways 0 to 3 from west to east
    * - PLL gap
-     - 126.22 to 186.22
-     - 0 to 240.57
-     - keep-out 136.22 to 176.22 by 0 to 30, halo 5 um; line-buffer banks
+     - 125.87 to 185.87
+     - 0 to 240.03
+     - keep-out 135.87 to 175.87 by 0 to 30, halo 5 um; line-buffer banks
    * - Quadrants NE and SE
-     - 186.22 to 275.10
-     - 156.57 to 240.57, 0 to 84
+     - 185.87 to 274.75
+     - 156.03 to 240.03, 0 to 84
      - parts 2 and 3
    * - East zone
-     - 275.10 to 312.44
-     - 0 to 240.57
+     - 274.75 to 311.74
+     - 0 to 240.03
      - emulator bridge and model port
    * - Centre channel
-     - 0 to 312.44
-     - 84 to 156.57
+     - 0 to 311.74
+     - 84 to 156.03
      - pending table and payload macro at the west end, line buses
 
 Macros

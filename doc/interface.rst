@@ -163,7 +163,7 @@ Ports
      - in, out
      - 8, 8
      - tester
-     - Scan chains 0 to 5 on ``clk_core``, 6 on ``clk_emu``, 7 on ``clk_cfg``
+     - Scan chain 0 on ``clk_cfg``, 1 to 6 on ``clk_core``, 7 on ``clk_emu``
 
 A valid/ready port transfers a beat at every rising edge where both are high. The sender must hold a
 beat stable until it is taken. Every handshake output (``lnk_rx_ready``, ``lnk_rx_credit``,

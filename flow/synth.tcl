@@ -38,6 +38,16 @@ delete t:\$print t:\$scopeinfo
 # Name each flip-flop after the register bit it holds
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
+
+# Name a memory's read register after the memory, since its output wire has no public name
+foreach cell [split [string trim [tee -q -s result.string select -list t:*DFF* n:\$* %i]] "\n"] {
+  set cell [lindex [split $cell /] 1]
+  set output [lindex [split [string trim [tee -q -s result.string select -list $design_name/$cell %co:+\[Q\] w:* %i]] "\n"] 0]
+  set name [regsub -all {\$rdreg\[(\d+)\]\$q} [regsub {^\$\\} [lindex [split $output /] 1] ""] {_read\1_q}]
+  yosys cd $design_name
+  yosys rename $cell ${name}_reg
+  yosys cd ..
+}
 opt -purge
 
 # Map flip-flops, then logic with ABC; without the kit's adder map ABC sees whole carry chains
