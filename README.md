@@ -17,20 +17,25 @@ registers in [doc/interface.rst](doc/interface.rst), the review of the plan in
 
 ## Status
 
-The design is not signed off. The RTL is complete at full size and passes its testbench. The
-physical flow runs through placement. Clock tree, routing, GDS and the full sign-off run are not
-done yet, so no layout figure below is a sign-off figure.
+The design is not signed off. The RTL is complete at full size, passes its testbench, its mutation and
+coverage bars, and the four-state reset check. The physical flow runs through detailed placement with
+scan flops swapped and chains stitched. Clock tree, routing, GDS and the full sign-off run are not
+done yet, so no layout figure below is a sign-off figure. Placement timing uses ideal clocks and
+parasitics estimated from placement.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock, SS 0.63 V 100 C with OCV | 1.111 ns, slack >= 0 | see placement record | [runs/](runs/README.md) |
-| Dataless snoop latency | <= 6 cycles | 6 (RTL bench) | `make bench`, run `snoop_burst` |
-| First data beat of a snoop hit | <= 7 cycles | 6 (RTL bench) | `make bench`, run `snoop_burst` |
-| Receive line rate | <= 2.0 cycles per line | 2.00 (RTL bench) | `make bench`, run `workload` |
-| Transmit line rate | <= 2.0 cycles per line | 2.00 (RTL bench) | `make bench`, run `workload` |
-| Cells as placed | about 50,000 | 80,091 synthesized | [runs/2026-12-22-synth-pending-entries.rst](runs/2026-12-22-synth-pending-entries.rst) |
-| Utilization at the floorplan | 52% | see placement record | [runs/](runs/README.md) |
-| SLVT share | <= 32% of cells | not measured | |
+| Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | +9.0 ps after placement | [first closing placement](runs/2026-12-22-placement-closed.rst), commit 4dbabe3 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +5.0 ps after placement | same |
+| Dataless snoop latency | <= 6 cycles | 6 (RTL bench) | `signoff ... --only bench`, commit 4dbabe3 |
+| First data beat of a snoop hit | <= 7 cycles | 6 (RTL bench) | same |
+| Receive line rate | <= 2.0 cycles per line | 2.00 (RTL bench) | same, run `workload` |
+| Transmit line rate | <= 2.0 cycles per line | 2.00 (RTL bench) | same, run `workload` |
+| Cells | about 50,000 | 81,254 synthesized, 79,629 standard cells placed, taps aside | [placement record](runs/2026-12-22-placement-closed.rst) |
+| Utilization at the floorplan | 52% | 51.9% (311.7 x 240.0 um core) | same |
+| SLVT share | <= 32% of cells | 0% after placement | same |
+| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff ... --only mutants`, commit 4dbabe3 |
+| Line and branch coverage | 90%, 90% | 96.2%, 94.0% | `signoff ... --only coverage` |
 | Static IR drop | <= 3% per rail | not measured | |
 | Latencies and line rate on the routed netlist | as above | not run | |
 
@@ -48,10 +53,12 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: bench, sign-off groups lock, design and bench, the four-state reset check, the flow through global placement, the early sign-off run on the placed database, and the floorplan check |
+| `make ci` | The test command (about 25 minutes): bench, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
+| `make test-check-floorplan` | Shows the floorplan check failing on seven damaged copies of the placed design |
+| `make model-broken` | Shows each Murphi model failing on its broken variants |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
 | `make xcheck` | Four-state Icarus run: no control output is unknown after reset |
 | `make model` | Runs the two Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make place` | The flow stages, each saving its database in `build/flow/` |
+| `make synth`, `make floorplan`, `make global_place`, `make place` | The flow stages, each saving its database in `build/flow/` |
 
 `build/` is a scratch folder. Every result is rebuilt from the committed files.

@@ -10,3 +10,4 @@ last column.
 | 2026-12-22 | 242afb7 | synthesis | | | | | | 82,487 | 10,495 | [synth-pending-entries](2026-12-22-synth-pending-entries.rst) |
 | 2026-12-22 | 303bb53 | synthesis, 24 entries | | | | | | 80,091 | 10,102 | [synth-pending-entries](2026-12-22-synth-pending-entries.rst) |
 | 2026-12-22 | 351220f | placement, 32 entries | -363 (flow report), -186 (clk_core, re-timed) | -226 | 5 | | | 99,519 | 39,989 with macros | [first-placement](2026-12-22-first-placement.rst) |
+| 2026-12-22 | 4dbabe3 | placement, 24 entries | +9.0 | 0 | +5.0 | | | 79,629 | 39,325 with macros | [placement-closed](2026-12-22-placement-closed.rst) |
