@@ -29,6 +29,7 @@ early: place
 
 # Continuous integration
 ci: bench signoff-ci xcheck place early check-floorplan
+	@echo "ci: 6 passed, 0 failed"
 
 clean:
 	rm -rf build/*

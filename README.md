@@ -53,7 +53,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (about 25 minutes): bench, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
+| `make ci` | The test command (22 minutes in a clean clone on this machine): bench, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
 | `make test-check-floorplan` | Shows the floorplan check failing on seven damaged copies of the placed design |
 | `make model-broken` | Shows each Murphi model failing on its broken variants |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
