@@ -77,7 +77,13 @@ Home agent and accelerator model
        even one
    * - Line data
      - Sixteen 32-bit words derived from a 32-bit seed. Memory starts with a seed per address and takes
-       the data of every ``CopyBack`` and of every ``SnpRespData`` in state I
+       the data of every ``SnpRespData`` in state I, and of every ``CopyBack`` when its ``Comp`` is sent
+   * - Holder record
+     - A snoop response in state I removes the engine as holder of the line. A ``CopyBack`` that was
+       waiting for its ``Comp`` at that time is completed as usual and its data is discarded
+   * - Order of fills and snoops
+     - A snoop is held back while a ``CompData`` for its line that the home agent has released is not
+       yet fully taken, because the engine sends no completion acknowledge
    * - Transmit credits
      - Eight REQ and eight RSP credits, granted only after the engine's first receive credit pulse
        after reset, and returned one cycle after each message unless a run withholds them
@@ -164,22 +170,24 @@ tests.
      - State-changing snoops two cycles apart while eight ``CopyBack`` messages wait for REQ credits
        that are granted mid-burst. Snoops offered back to back, SnpShared and SnpUnique on I, UC, UD,
        SC and SD lines, with fourteen reads waiting. Back-to-back snoops among a stream of misses and
-       evictions
-     - R2, R3, transmit reservation
+       evictions. Two ``SnpShared`` to one UD line at fixed spacings
+     - R2, R3, transmit reservation, T1, T2
      - latency
    * - ``store_race``
      - 64 trials of ``MWrite`` and a snoop to one UD line, the snoop offered 0 to 63 cycles after the
        write's header word is taken. Both orders must appear, each outcome must be consistent (store
        first: ``MAck`` done and the snoop returns the new data; snoop first: ``MAck`` refused and the old
-       data). Odd trials use ``SnpShared`` followed by ``SnpUnique``
-     - R1
+       data). Odd trials use ``SnpShared`` followed by ``SnpUnique``. Then 27 trials of ``MWrite`` to a UC
+       line with fill beats streaming across its ``lnk_rx_ready`` claim
+     - R1, T3
      - latency
    * - ``refusal``
      - Four reads refused and granted one, two and one at a time; grants ahead of refusals; a refused
        ``CopyBack`` replayed from the line buffer; a request refused twice; refusals mixed with
        ``CopyBack`` and ``Evict``; refusals during snoops; sixteen ``CopyBack`` entries held at once,
-       eight from UD and eight from SD lines, each checked for its state field; ``REFUSALS``
-     - Refusal and replay, grant before refusal
+       eight from UD and eight from SD lines, each checked for its state field; a refused ``CopyBack``
+       granted while a fill arrives and ``lnk_tx_ready`` drops for one edge; ``REFUSALS``
+     - Refusal and replay, grant before refusal, T4
      - latency
    * - ``snoop_races``
      - Snoops to a ``CopyBack`` not yet sent, sent and refused, and to an ``Evict``; a ``CopyBack``
@@ -194,15 +202,17 @@ tests.
        two full sets, whose victims must follow the shared round-robin pointer; the CAM sweep below;
        model request outcomes on every state; two requests to one line; five kinds of RSP protocol
        error, one of them a two-beat message with an unlisted opcode aimed at a read whose fill is held,
-       which must still fill normally; ``PROTOCOL_ERRORS``
+       which must still fill normally; a snoop right behind a fill of the same line; a snooped
+       ``CopyBack`` whose line another agent writes before it completes; ``MEvict`` followed at once by a
+       miss that takes the freed way; ``PROTOCOL_ERRORS``
      - Snoop versus copyback and pending read, fill being installed, victim notice and pointer, C4, C6,
-       L1, L2
+       L1, L2, P1, P3, P4
      - latency
    * - ``notices``
      - Notices with ``stop_ack`` after 0, 1 and 6 cycles among ``MData``; ``emu_out`` stalls; 72
        notices with ``stop_ack`` withheld, which must stop the snoops (the model queue holds 64 items)
-       and then arrive in order
-     - Stop handshake, bounded model queue, C1
+       and then arrive in order; the same with eight reads and two victim notices holding items
+     - Stop handshake, bounded model queue, C1, P2
      - latency
    * - ``credits``
      - REQ credits exhausted with misses waiting; RSP credits exhausted with six snoop responses in
@@ -231,15 +241,98 @@ tests.
        release; a read with tag 5 pending across the reset, and a new read with tag 5 after it, which
        must receive its own line only; every pending entry holding a read across an emulator reset,
        twice, with ``ReadShared`` in the even entries and then in the odd ones, after which no
-       ``MData`` may arrive for any of them; ten state changes while the emulator side is held in
-       reset, counted in ``NOTICES_DROPPED``; ``STATUS`` bit 16
-     - R6, R7, C2, orphaned entries, dropped notices
+       ``MData`` may arrive for any of them; deliveries dropped by an emulator reset, then the same lines
+       read again; ten state changes while the emulator side is held in reset, counted in
+       ``NOTICES_DROPPED``; ``STATUS`` bit 16
+     - R6, R7, C2, P5, orphaned entries, dropped notices
      - latency
    * - ``reset_cfg``
      - ``rst_cfg_n`` asserted just after ``cfg_ack`` rises, with model traffic running; registers at
        their reset values in the first access after release; core traffic unaffected
      - R7, configuration reset
      - latency
+
+Model-checking cases
+--------------------
+
+Every counterexample of :doc:`model_checking` is a directed section of a run. The section name is the
+label that the run prints. P1 and P4 are rules for the home agent, so the bench's home agent obeys
+them (see Home agent and accelerator model) and the section checks the engine's outcome under that
+order. The ``copyback sent`` section of ``snoop_races`` already had the P4 stimulus, but no other agent
+wrote the line, so a late ``CopyBack`` could not be told from a discarded one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 24 69
+
+   * - Case
+     - Run and section
+     - What is checked
+   * - P1
+     - ``snoop_races``, ``P1 fill snoop``
+     - ``MReadUnique`` misses and its fill is held. The fill is released and ``SnpUnique`` (then, on a
+       second line, ``SnpShared``) is queued at the same edge. The run fails unless the snoop was due
+       while the ``CompData`` waited and is taken after its last beat. The response must be ``SnpResp`` I
+       (SC for ``SnpShared``) computed from UC, and ``MData`` UC must come before ``MNotice`` I (SC).
+   * - P2
+     - ``notices``, ``P2 reads in queue``
+     - ``stop_ack`` is withheld while eight reads wait for held fills, two of them misses on full sets
+       whose victims queue ``MNotice`` I. Of 60 ``SnpUnique`` to UC lines at most 54 (64 items less 8
+       deliveries and 2 notices) may be taken before the snoops stop for 300 cycles. The controller may
+       never hold more SNP credits than six less the unanswered snoops. After ``stop_ack`` every notice
+       and ``MData`` must arrive, and ``NOTICES_DROPPED`` must read 0.
+   * - P3
+     - ``snoop_races``, ``P3 evict and miss``
+     - A UC line B in way 0 of an empty set, and then in way 3 of a full set: ``MWrite`` B, ``MEvict``
+       B and ``MRead`` A to the same set are sent back to back, and the home agent answers after one
+       cycle. In the reference model A takes B's way. The ``CopyBack`` of B must carry the written data. An ``MRead`` of A
+       (a hit, read from the data array) and of B (a miss, filled from memory) must return their lines.
+   * - P4
+     - ``snoop_races``, ``P4 stale copyback``
+     - ``MEvict`` of a UD line, ``Comp`` held, ``SnpUnique`` answered ``SnpRespData`` I with the line.
+       Another agent then writes the line, and the ``CopyBack`` is completed and discarded. A later
+       ``MRead`` must miss and return the other agent's data.
+   * - P5
+     - ``reset_emu``, ``P5 drop delivery``
+     - Three ``MRead`` misses are filled while ``emu_out_ready`` is low, so at least one delivery waits in
+       the model queue (``STATUS`` pending count at least 1). ``rst_emu_n`` is pulsed. Afterwards no
+       old ``MData`` may arrive, the pending count must read 0, and an ``MRead`` of each line must hit and
+       return it.
+   * - T1
+     - ``snoop_burst``, ``T1 T2 same line``
+     - UD line, ``SnpShared`` and a second ``SnpShared`` offered and taken exactly 2, 3 and 4 edges
+       later. Both must answer ``SnpRespData`` SD with the line, within the latency bounds, and only one
+       ``MNotice`` SD may arrive, which is the port's view of a single state write.
+   * - T2
+     - ``snoop_burst``, ``T1 T2 same line``
+     - The second ``SnpShared`` is offered at edge 1 and must be taken at edge 2, so ``lnk_rx_ready`` is
+       low at edge 1. Both responses are ``SnpRespData`` SD within 7 cycles, measured with credits and
+       ready present.
+   * - T3
+     - ``store_race``, ``T3 claim and fill``
+     - See below.
+   * - T4
+     - ``refusal``, ``T4 grant and fill``
+     - A refused ``CopyBack`` and a read with its fill held. The ``CreditGrant`` is taken at edge 0,
+       fill beat 0 is taken at edge d and ``lnk_tx_ready`` is low at one edge r. The first trial is
+       the model's d = 1, r = 2. The engine loads the replay's first beat about seven edges after the
+       grant, so the other 17 trials sweep d from 1 to 9 and r = d+1 or d+2. These put the stall
+       between the two ``CopyBack`` beats while the fill's beats are written. Both beats must be
+       consecutive, with the refused data, and the fill's line must reach the model.
+
+The write-queue and claim rules of T3 are seen at ``lnk_rx`` only through ``lnk_rx_ready``. Each
+trial prepares a UC line X and six reads whose fills are held. The trial then sends ``MWrite`` X and
+offers ``SnpUnique`` or ``SnpShared`` X at a fixed offset from the write's header word. The held
+fills are released either 14 cycles after the header, so that their beats stream across the claim,
+or one cycle after the snoop. The bench takes the claim as the first run of at least three low
+``lnk_rx_ready`` edges after the header. Because the claim ends at L+2, L is its last edge less two.
+The run fails if no such run is found, or if a snoop is taken at L-2 or L-1. It also fails unless
+the trials together have offered the snoop at L-3, at L to L+4 and once at L-5 or earlier, and a
+fill beat at every edge from L-2 to L+3. A snoop offered at L-2 or L-1 is taken there and so moves
+the issue. A state-changing snoop taken at L-4 queues its tag write at L-1, which takes slot L ahead
+of the model operation. For a snoop to X these three offsets therefore cannot occur. Both orders of
+the race must appear and agree as in the R1 trials. The filled lines are read back from the data
+array at the end.
 
 Fill beats against snoop reads
 ------------------------------

@@ -48,6 +48,10 @@ CMD_LOOSE = 0x70
 CMD_RACE_SUMMARY = 0x71
 CMD_SNOOP_STALL_CHECK = 0x72
 CMD_FILL_AFTER_SNOOP = 0x73
+CMD_HOST_WRITE = 0x74
+CMD_GRANT_WITH_FILL = 0x75
+CMD_CLAIM_TRIAL = 0x76
+CMD_CLAIM_SUMMARY = 0x77
 
 # Snoop flags
 SNOOP_LOOSE = 1
@@ -56,6 +60,8 @@ SNOOP_BURST = 4
 SNOOP_EARLY = 8
 SNOOP_AFTER_FILL = 16
 SNOOP_FILL_AFTER = 32
+SNOOP_EXACT = 64
+SNOOP_BEHIND_FILL = 128
 
 # Model request flags
 MODEL_RACE = 1
@@ -81,6 +87,11 @@ DOMAIN_CFG = 2
 
 REQ_POOL = 8
 RSP_POOL = 8
+
+# Model-write claim trials, with offsets in cycles from the MWrite header (its lookup issues about 20 cycles
+# later): fills released early so that they stream across the claim, then fills released right behind the snoop
+T3_FILLS = 6
+T3_TRIALS = [(offset, 14) for offset in range(14, 28)] + [(offset, offset + 1) for offset in range(15, 28)]
 
 
 class Case:
@@ -409,14 +420,15 @@ def race_pair(case, store_line, snoop_opcode, offset):
     store_first, events_a = play("store")
     snoop_first, events_b = play("snoop")
 
+    # Pair the two orders' messages by kind and occurrence, so a UC line's SC and SD notices pair up
     def split(events):
         snoops = [event for event in events if event.port == "snp"]
         emulator = {}
         for event in events:
             if event.port == "emu":
-                key = (event.opcode, event.fields.get("tag", 0) if event.opcode == ra.E_ACK else event.line,
-                       event.fields.get("state", 0) if event.opcode == ra.E_NOTICE else 0)
-                emulator[key] = event
+                name = (event.opcode, event.fields.get("tag", 0) if event.opcode == ra.E_ACK else event.line)
+                occurrence = sum(1 for key in emulator if key[:2] == name)
+                emulator[name + (occurrence,)] = event
             elif event.port == "req":
                 raise ra.ScenarioError("race sends a request")
         return snoops, emulator
@@ -584,6 +596,78 @@ def cam_sweep(case):
         case.phase_end()
 
 
+def snoop_behind_fill(case):
+    """P1: the home sends CompData and then a snoop to the same line, which the controller must keep in order"""
+    case.label("P1 fill snoop")
+    for opcode in (ra.SNP_UNIQUE, ra.SNP_SHARED):
+        line = case.fresh_lines(1)[0]
+        case.hold(True, count=1)
+        case.model(ra.M_READ_UNIQUE, line)
+        case.wait_held()
+        case.wait(20)
+
+        # Release the fill and queue the snoop at the same edge; the host must send the fill first
+        case.command(CMD_HOST_HOLD, a=0)
+        case.system.host.hold_next = 0
+        held = case.system.host.held.pop(0)
+        case.expect(case.system.run(lambda fill=held: case.system.engine.fill(*fill)))
+        case.snoop(opcode, line, delta=1, flags=SNOOP_BEHIND_FILL)
+        case.phase_end()
+
+
+def evict_then_miss(case):
+    """P3: MEvict of a dirty line and at once a miss that takes its way, with the host answering in one cycle"""
+    case.label("P3 evict and miss")
+    engine = case.system.engine
+    for way in (0, 3):
+        index = ra.set_of(case.fresh_lines(1)[0])
+        if any(state != ra.STATE_I for _, state in engine.ways[index]):
+            raise ra.ScenarioError(f"set {index:#x} is not empty")
+        residents = case.lines_in_set(index, way + 1)
+        for line in residents:
+            case.model(ra.M_READ_UNIQUE, line)
+        case.phase_end()
+        evicted = residents[-1]
+        if way_of(case, evicted) != way:
+            raise ra.ScenarioError(f"line {evicted:#x} is not in way {way}")
+
+        case.command(CMD_HOST_LATENCY, a=1)
+        miss = case.lines_in_set(index, 1)[0]
+        case.model(ra.M_WRITE, evicted)
+        case.model(ra.M_EVICT, evicted)
+        case.model(ra.M_READ, miss)
+        if way_of(case, miss) != way:
+            raise ra.ScenarioError(f"miss to line {miss:#x} does not take way {way}")
+        case.phase_end()
+        case.command(CMD_HOST_LATENCY, a=16)
+
+        # Read the new line from the array, and the evicted line back from memory
+        case.model(ra.M_READ, miss)
+        case.model(ra.M_READ, evicted)
+        case.phase_end()
+
+
+def stale_copy_back(case):
+    """P4: a sent CopyBack snooped, the line written by another agent, then the CopyBack completed"""
+    case.label("P4 stale copyback")
+    line = case.make_lines(1, ra.STATE_UD)[0]
+    case.hold_comp(True)
+    case.model(ra.M_EVICT, line)
+    case.command(CMD_WAIT_REQUESTS, a=case.requests)
+    case.wait(20)
+    case.snoop(ra.SNP_UNIQUE, line, delta=2)
+    case.command(CMD_WAIT_SNOOPS)
+    seed = case.seed()
+    case.command(CMD_HOST_WRITE, line=line, seed=seed)
+    case.system.host.write(line, seed)
+    case.release_comps()
+    case.phase_end()
+
+    # The engine holds nothing of the line, so a read misses and gets the other agent's data
+    case.model(ra.M_READ, line)
+    case.phase_end()
+
+
 # Runs
 def case_workload():
     case = Case("workload", watchdog_cycles=60000)
@@ -722,6 +806,14 @@ def case_snoop_burst():
         case.model(ra.M_EVICT, line)
     case.phase_end()
 
+    # SnpShared twice to one UD line, the second 2, 3 or 4 edges after the first (T1) or offered at edge 1 (T2)
+    case.label("T1 T2 same line")
+    twice = case.make_lines(5, ra.STATE_UD)
+    for line, delta in zip(twice, (2, 3, 4, 1, 1)):
+        case.snoop(ra.SNP_SHARED, line, delta=8)
+        case.snoop(ra.SNP_SHARED, line, delta=delta, flags=SNOOP_EXACT)
+    case.phase_end()
+
     case.check_registers([ra.REG_SNOOPS, ra.REG_STATUS])
     case.end()
     return case
@@ -743,6 +835,33 @@ def case_store_race():
         race_pair(case, lines[number], opcode, offset)
         case.phase_end(timeout=2000, quiet=16)
     case.command(CMD_RACE_SUMMARY, a=first_group, b=case.group)
+
+    # MWrite to a UC line with fill beats streaming across its claim and a snoop swept around it
+    case.label("T3 claim and fill")
+    targets = case.make_lines(len(T3_TRIALS), ra.STATE_UC)
+    first_group = case.group + 1
+    read_back = []
+    for number, (offset, fill_delay) in enumerate(T3_TRIALS):
+        case.hold(True, count=T3_FILLS)
+        reads = case.fresh_lines(T3_FILLS)
+        for line in reads:
+            case.model(ra.M_READ, line)
+        case.wait_held()
+        case.wait(10)
+        case.command(CMD_CLAIM_TRIAL, a=1, b=fill_delay)
+        race_pair(case, targets[number], ra.SNP_UNIQUE if number % 2 == 0 else ra.SNP_SHARED, offset)
+        held = case.system.host.held
+        case.system.host.held = []
+        case.system.host.hold_next = 0
+        case.expect(case.system.run(lambda fills=held: [case.system.engine.fill(*fill) for fill in fills]))
+        case.phase_end(timeout=2000, quiet=16)
+        case.command(CMD_CLAIM_TRIAL, a=0)
+        read_back += reads
+    case.command(CMD_RACE_SUMMARY, a=first_group, b=case.group)
+    case.command(CMD_CLAIM_SUMMARY)
+    for line in read_back:
+        case.model(ra.M_READ, line)
+    case.phase_end()
 
     case.label("latency probe")
     case.latency_probe(case.make_lines(1, ra.STATE_SD)[0])
@@ -845,6 +964,25 @@ def case_refusal():
     case.release_comps()
     case.phase_end()
 
+    # A refused CopyBack granted while a fill arrives, with lnk_tx_ready low for one edge
+    case.label("T4 grant and fill")
+    trials = [(1, 2)] + [(delay, low) for delay in range(1, 10) for low in (delay + 1, delay + 2)
+                         if (delay, low) != (1, 2)]
+    victims = case.make_lines(len(trials), ra.STATE_UD)
+    for (delay, low), line in zip(trials, victims):
+        case.refuse(1)
+        case.model(ra.M_EVICT, line)
+        case.wait_refused()
+        case.hold(True, count=1)
+        case.model(ra.M_READ, case.fresh_lines(1)[0])
+        case.wait_held()
+        case.wait(20)
+        case.command(CMD_GRANT_WITH_FILL, a=delay, b=low)
+        case.expect(case.system.credit_grant())
+        held = case.system.host.held.pop(0)
+        case.expect(case.system.run(lambda fill=held: case.system.engine.fill(*fill)))
+        case.phase_end()
+
     case.latency_probe(case.make_lines(1, ra.STATE_SD)[0])
     case.phase_end()
     case.check_registers([ra.REG_REFUSALS, ra.REG_SNOOPS, ra.REG_STATUS])
@@ -887,6 +1025,9 @@ def case_snoop_races():
     case.command(CMD_WAIT_SNOOPS)
     case.release_comps()
     case.phase_end()
+
+    stale_copy_back(case)
+    evict_then_miss(case)
 
     case.label("copyback refused")
     case.refuse(1)
@@ -997,6 +1138,7 @@ def case_snoop_races():
         case.command(CMD_SNOOP, a=opcode, b=1, c=SNOOP_AFTER_FILL, d=index, line=line)
     case.phase_end()
 
+    snoop_behind_fill(case)
     fill_meets_snoop(case)
 
     case.label("victim choice")
@@ -1140,6 +1282,29 @@ def case_notices():
     case.command(CMD_SNOOP_STALL_CHECK, a=ra.MODEL_QUEUE_ITEMS + ra.SNP_CREDITS, b=300)
     case.command(CMD_EMU_STOP, a=3, b=0)
     case.phase_end(timeout=10000)
+
+    # Reads in flight and victim notices hold items, so fewer snoops fit before the credits stop
+    case.label("P2 reads in queue")
+    targets = case.make_lines(60, ra.STATE_UC)
+    full_sets = [ra.set_of(line) for line in case.fresh_lines(2)]
+    for index in full_sets:
+        for line in case.lines_in_set(index, ra.WAYS):
+            case.model(ra.M_READ_UNIQUE, line)
+    case.phase_end(timeout=10000)
+    case.command(CMD_EMU_STOP, a=2, b=1)
+    case.hold(True)
+    reads = case.fresh_lines(6) + [case.lines_in_set(index, 1)[0] for index in full_sets]
+    for line in reads:
+        case.model(ra.M_READ, line)
+    case.wait_held()
+    case.wait(40)
+    for line in targets:
+        case.snoop(ra.SNP_UNIQUE, line, delta=2)
+    case.command(CMD_SNOOP_STALL_CHECK, a=ra.MODEL_QUEUE_ITEMS - len(reads) - len(full_sets), b=300)
+    case.command(CMD_EMU_STOP, a=3, b=0)
+    case.release_fills()
+    case.phase_end(timeout=10000)
+    case.check_registers([ra.REG_NOTICES_DROPPED])
 
     case.label("latency probe")
     case.latency_probe(dirty[8])
@@ -1487,6 +1652,34 @@ def case_reset_emu():
         case.command(CMD_WAIT_SNOOPS)
         case.phase_end(quiet=150)
         case.command(CMD_LOOSE, a=0)
+
+    # Deliveries still in the model queue when the emulator side is reset, then the same lines read again
+    case.label("P5 drop delivery")
+    dropped = case.fresh_lines(3)
+    case.command(CMD_EMU_OUT_READY, a=0, b=2000)
+    for line in dropped:
+        tag = case.tag()
+        events = case.system.model_request(ra.M_READ, tag, line)
+        case.command(CMD_MODEL, a=ra.M_READ, b=tag, line=line)
+        case.expect([event for event in events if event.port != "emu"])
+    case.command(CMD_WAIT_REQUESTS, a=case.requests)
+    case.wait(80)
+    case.cfg_read(ra.REG_STATUS, 1 << 8, mode=READ_AT_LEAST)
+    case.cfg_wait()
+    case.command(CMD_RESET_ASSERT, a=DOMAIN_EMU, b=300)
+    case.system.engine.emulator_reset_begin()
+    case.busy_tags.clear()
+    case.wait(30)
+    case.command(CMD_RESET_RELEASE, a=DOMAIN_EMU, b=700)
+    case.system.engine.emulator_reset_end()
+    case.command(CMD_EMU_OUT_READY, a=0, b=0)
+    case.phase_end()
+    case.wait(200)
+    case.cfg_read(ra.REG_STATUS)
+    case.cfg_wait()
+    for line in dropped:
+        case.model(ra.M_READ, line)
+    case.phase_end()
 
     case.label("notices dropped")
     targets = case.make_lines(10, ra.STATE_UC)

@@ -461,6 +461,8 @@ class Host:
         self.held = []
         self.hold_comp = False
         self.held_comp = []
+        self.copy_backs = {}
+        self.stale = set()
         self.retries_sent = 0
 
     def read(self, line):
@@ -468,6 +470,20 @@ class Host:
 
     def write(self, line, seed):
         self.memory[line] = seed
+
+    def complete_copy_back(self, number):
+        """Write a completed CopyBack into memory, unless a snoop has left its sender no holder"""
+        if number in self.copy_backs:
+            line, seed = self.copy_backs.pop(number)
+            if number in self.stale:
+                self.stale.discard(number)
+            else:
+                self.write(line, seed)
+
+    def snooped_to_invalid(self, line):
+        for number, (copy_line, _) in self.copy_backs.items():
+            if copy_line == line:
+                self.stale.add(number)
 
     def clone(self):
         return copy.deepcopy(self)
@@ -516,10 +532,11 @@ class System:
                 self.engine.fill(*fill)
             return
         if event.opcode == COPY_BACK:
-            host.write(event.line, event.seed)
+            host.copy_backs[event.entry] = (event.line, event.seed)
         if host.hold_comp:
             host.held_comp.append(event.entry)
         else:
+            host.complete_copy_back(event.entry)
             self.engine.complete(event.entry)
 
     # Host actions
@@ -528,6 +545,8 @@ class System:
         for event in events:
             if event.port == "snp" and event.opcode == SNP_RESP_DATA and event.state == STATE_I:
                 self.host.write(line, event.seed)
+            if event.port == "snp" and event.state == STATE_I:
+                self.host.snooped_to_invalid(line)
         return events
 
     def model_request(self, opcode, tag, line, seed=None):
@@ -549,6 +568,7 @@ class System:
 
         def action():
             for number in held:
+                self.host.complete_copy_back(number)
                 self.engine.complete(number)
 
         return self.run(action)
@@ -560,6 +580,8 @@ class System:
         return self.run(lambda: self.engine.grant_request_credits(count))
 
     def core_reset(self):
+        for number in list(self.host.copy_backs):
+            self.host.complete_copy_back(number)
         memory = self.host.memory
         self.host = Host()
         self.host.memory = memory

@@ -153,8 +153,10 @@ module ra_tb_emulator
         tag_old[request.tag] = 0;
         tag_opcode[request.tag] = request.opcode;
         tag_line[request.tag] = request.line;
-        if ((request.flags & MODEL_RACE) != 0)
+        if ((request.flags & MODEL_RACE) != 0) begin
           race_event_cycle = core_cycle;
+          race_header_cycle = core_cycle;
+        end
       end
       if (word == words - 1) begin
         sending = 0;

@@ -40,8 +40,11 @@ module ra_tb_host
     logic [37:0]  line;
     int           snoop_index;
     int           snoop_flags;
+    int           snoop_delta;
     logic [3:0]   snoop_opcode;
     longint       take_at;
+    longint       offered_at;
+    bit           waited_for_fill;
   } item_t;
 
   // A snoop taken and not yet answered
@@ -52,6 +55,7 @@ module ra_tb_host
     logic [37:0] line;
     longint      taken;
     bit          counted;
+    bit          exact;
     bit          burst;
     int          burst_number;
   } outstanding_t;
@@ -63,6 +67,7 @@ module ra_tb_host
   logic [3:0]   txn_opcode [64];
   logic [37:0]  txn_line [64];
   logic [511:0] txn_data [64];
+  bit           txn_stale [64];
   int refused_queue[$];
   int granted_queue[$];
   int grant_bank;
@@ -105,9 +110,33 @@ module ra_tb_host
   int tx_burst_answered;
   longint tx_first_cycle;
 
+  // Timed fills and the single low lnk_tx_ready edge of a grant trial
+  longint timed_base;
+  longint tx_low_edge;
+  longint grant_edge;
+  bit head_blocked_by_fill;
+
+  // Model-write claim trial: lnk_rx per edge from the start of the trial
+  bit claim_watch;
+  longint claim_edge[$];
+  bit claim_ready[$];
+  bit claim_fill[$];
+  bit claim_snoop[$];
+  longint race_offer_edge;
+  longint race_take_edge;
+  int claim_trials;
+  bit claim_snoop_cover [int];
+  bit claim_fill_cover [int];
+
   function automatic void reset_state();
+    // A CopyBack that the home took from a holder keeps its data when the controller restarts
     for (int index = 0; index < 64; index++)
+      if (txn_status[index] == TXN_WAITING && txn_opcode[index] == OP_COPY_BACK && !txn_stale[index])
+        memory_write(txn_line[index], txn_data[index]);
+    for (int index = 0; index < 64; index++) begin
       txn_status[index] = TXN_FREE;
+      txn_stale[index] = 0;
+    end
     refused_queue.delete();
     granted_queue.delete();
     grant_bank = 0;
@@ -140,6 +169,8 @@ module ra_tb_host
     tx_burst_cycles.delete();
     tx_burst_answered = 0;
     tx_burst_size = 0;
+    tx_low_edge = -1;
+    head_blocked_by_fill = 0;
   endfunction
 
   function automatic logic [63:0] header(logic [3:0] opcode, logic [5:0] txn, logic [37:0] line, logic [2:0] state);
@@ -166,8 +197,11 @@ module ra_tb_host
     item.line = line;
     item.snoop_index = 0;
     item.snoop_flags = 0;
+    item.snoop_delta = 0;
     item.snoop_opcode = 0;
     item.take_at = 0;
+    item.offered_at = 0;
+    item.waited_for_fill = 0;
     return item;
   endfunction
 
@@ -192,7 +226,7 @@ module ra_tb_host
         responses.push_back(item);
       end
       OP_COPY_BACK: begin
-        memory_write(line, data);
+        txn_stale[txn] = 0;
         item = response(ITEM_COMP, OP_COMP, txn, line, STATE_I, '0, 1, core_cycle + host_latency);
         item.held = host_hold_comp;
         responses.push_back(item);
@@ -281,9 +315,18 @@ module ra_tb_host
     check_snoop(snoop.index, snoop.opcode, snoop.line, hdr[3:0], hdr[50:48], hdr[51], data);
     if (hdr[3:0] == OP_SNP_RESP_DATA && hdr[50:48] == STATE_I)
       memory_write(snoop.line, data);
+
+    // The home no longer records the engine as a holder, so a CopyBack still waiting is stale
+    if (hdr[50:48] == STATE_I)
+      for (int txn = 0; txn < 64; txn++)
+        if (txn_status[txn] == TXN_WAITING && txn_opcode[txn] == OP_COPY_BACK && txn_line[txn] == snoop.line)
+          txn_stale[txn] = 1;
     snoops_answered++;
 
     latency = int'(first_beat - snoop.taken);
+    if (snoop.exact && !snoop.counted)
+      fail($sformatf("timed snoop to line 0x%0h lost its latency measurement (transmit ready or credit missing)",
+                     snoop.line));
     if (snoop.counted) begin
       if (hdr[3:0] == OP_SNP_RESP_DATA) begin
         counted_data++;
@@ -359,7 +402,31 @@ module ra_tb_host
           if (!outstanding[index].counted)
             snoop.counted = 0;
         snoop.burst = (item.snoop_flags & SNOOP_BURST) != 0;
+        snoop.exact = (item.snoop_flags & SNOOP_EXACT) != 0;
         snoop.burst_number = 0;
+        if (snoop.exact) begin
+          longint planned_take;
+          planned_take = host_last_snoop_take + (item.snoop_delta > 2 ? item.snoop_delta : 2);
+          if (item.offered_at != host_last_snoop_take + item.snoop_delta)
+            fail($sformatf("snoop to line 0x%0h first offered %0d cycles after the previous snoop, planned %0d",
+                           item.line, item.offered_at - host_last_snoop_take, item.snoop_delta));
+          else if (core_cycle != planned_take)
+            fail($sformatf("snoop to line 0x%0h offered %0d and taken %0d cycles after the previous snoop, expected %0d",
+                           item.line, item.snoop_delta, core_cycle - host_last_snoop_take,
+                           planned_take - host_last_snoop_take));
+          else
+            $display("bench: %0d: snoop to line 0x%0h offered at +%0d and taken at +%0d after the previous snoop",
+                     core_cycle, item.line, item.snoop_delta, core_cycle - host_last_snoop_take);
+        end
+        if ((item.snoop_flags & SNOOP_BEHIND_FILL) != 0) begin
+          if (!item.waited_for_fill)
+            fail($sformatf("snoop to line 0x%0h was never due while its CompData waited, so the case did not happen",
+                           item.line));
+          else
+            $display("bench: %0d: snoop to line 0x%0h taken after the CompData sent before it", core_cycle, item.line);
+        end
+        if ((item.snoop_flags & SNOOP_RACE) != 0)
+          race_take_edge = core_cycle;
         outstanding.push_back(snoop);
         host_snoops_taken++;
         host_last_snoop_take = core_cycle;
@@ -376,7 +443,17 @@ module ra_tb_host
           end
       end
       ITEM_COMP: begin
-        txn_status[item.header[9:4]] = TXN_FREE;
+        logic [5:0] txn;
+        txn = item.header[9:4];
+        if (txn_status[txn] == TXN_WAITING && txn_opcode[txn] == OP_COPY_BACK) begin
+          if (txn_stale[txn])
+            $display("bench: %0d: CopyBack of line 0x%0h completed after a snoop left the engine no holder, data discarded",
+                     core_cycle, txn_line[txn]);
+          else
+            memory_write(txn_line[txn], txn_data[txn]);
+        end
+        txn_status[txn] = TXN_FREE;
+        txn_stale[txn] = 0;
       end
       ITEM_RETRY: begin
         logic [5:0] txn;
@@ -392,6 +469,8 @@ module ra_tb_host
         end
       end
       ITEM_GRANT: begin
+        if (grant_fill_armed)
+          time_fill_after_grant();
         if (refused_queue.size() > 0) begin
           int txn;
           txn = refused_queue.pop_front();
@@ -407,6 +486,7 @@ module ra_tb_host
 
   // Time the armed fills from the snoop just taken, so their beats meet its data-array reads
   function automatic void release_armed();
+    timed_base = core_cycle;
     if (armed.size() == 0)
       fail("snoop flagged to release a fill, but no fill is armed");
     foreach (armed[number]) begin
@@ -453,8 +533,11 @@ module ra_tb_host
     item.line = command.line;
     item.snoop_index = command.index;
     item.snoop_flags = command.flags;
+    item.snoop_delta = command.delta;
     item.snoop_opcode = command.opcode;
     item.take_at = 0;
+    item.offered_at = core_cycle + 1;
+    item.waited_for_fill = 0;
     return item;
   endfunction
 
@@ -481,6 +564,125 @@ module ra_tb_host
       end
     endcase
     return item;
+  endfunction
+
+  // Time the held fill from the grant just taken, and drop lnk_tx_ready for one edge
+  function automatic void time_fill_after_grant();
+    bit found;
+    found = 0;
+    grant_fill_armed = 0;
+    timed_base = core_cycle;
+    grant_edge = core_cycle;
+    tx_low_edge = core_cycle + grant_ready_low;
+    foreach (responses[index])
+      if (!found && responses[index].held && responses[index].kind == ITEM_COMP_DATA) begin
+        item_t item;
+        item = responses[index];
+        responses.delete(index);
+        item.held = 0;
+        item.take_at = core_cycle + grant_fill_delay;
+        item.ready_at = item.take_at - 1;
+        timed.push_back(item);
+        found = 1;
+        $display("bench: %0d: CreditGrant taken, fill of line 0x%0h due at +%0d, lnk_tx_ready low at +%0d",
+                 core_cycle, item.line, grant_fill_delay, grant_ready_low);
+      end
+    if (!found)
+      fail("CreditGrant flagged to release a fill, but no fill is held");
+  endfunction
+
+  // A CompData that the home has sent for the line and the engine has not yet taken
+  function automatic bit fill_ahead(logic [37:0] line);
+    foreach (responses[index])
+      if (!responses[index].held && responses[index].kind == ITEM_COMP_DATA && responses[index].line == line)
+        return 1;
+    foreach (timed[index])
+      if (timed[index].kind == ITEM_COMP_DATA && timed[index].line == line)
+        return 1;
+    return 0;
+  endfunction
+
+  // Start and end a model-write claim trial
+  function automatic void claim_trial_start();
+    claim_watch = 1;
+    claim_edge.delete();
+    claim_ready.delete();
+    claim_fill.delete();
+    claim_snoop.delete();
+    race_offer_edge = -1;
+    race_take_edge = -1;
+  endfunction
+
+  function automatic void claim_trial_end();
+    longint claim;
+    int first;
+    int offset;
+    string fills;
+    claim_watch = 0;
+    claim_trials++;
+    claim = -1;
+    first = 0;
+    fills = "";
+
+    // The claim is the first run of at least three low-ready edges after the header. It may start early,
+    // while the operation waits to issue, but it ends at L+2, so L is taken from its last edge.
+    for (int index = 0; index + 2 < claim_ready.size(); index++) begin
+      if (claim_edge[index] <= race_header_cycle)
+        continue;
+      if (!claim_ready[index] && !claim_ready[index + 1] && !claim_ready[index + 2]) begin
+        first = index + 2;
+        while (first + 1 < claim_ready.size() && !claim_ready[first + 1])
+          first++;
+        first -= 2;
+        claim = claim_edge[first];
+        break;
+      end
+    end
+    if (claim < 0) begin
+      fail("MWrite hit without three edges of lnk_rx_ready low");
+      return;
+    end
+    for (int step = -2; step <= -1; step++)
+      if (first + step >= 0 && claim_snoop[first + step])
+        fail($sformatf("snoop taken at L%0d of the MWrite issued at L (edge %0d)", step, claim));
+    for (int step = -2; step <= 3; step++)
+      if (first + step >= 0 && first + step < claim_fill.size() && claim_fill[first + step]) begin
+        claim_fill_cover[step] = 1;
+        fills = {fills, $sformatf(" %0d", step)};
+      end
+    offset = int'(race_offer_edge - claim);
+    claim_snoop_cover[offset] = 1;
+    $display("bench: %0d: claim ends at L+2, L = header + %0d, snoop offered at L%s%0d and taken at L%s%0d, fill beats at L +%s",
+             core_cycle, claim - race_header_cycle, offset < 0 ? "" : "+", offset,
+             race_take_edge < claim ? "" : "+", race_take_edge - claim, fills);
+  endfunction
+
+  // The snoop must have been offered at L-3, at L to L+4 and once at L-5 or earlier, and a fill beat at every
+  // edge from L-2 to L+3. A snoop taken at L-2 or L-1 moves the issue, and one taken at L-4 queues its tag
+  // write at L-1, which takes slot L ahead of the model operation, so those offsets cannot occur.
+  function automatic void claim_summary();
+    string missing_snoop;
+    string missing_fill;
+    bit early;
+    missing_snoop = "";
+    missing_fill = "";
+    early = 0;
+    foreach (claim_snoop_cover[step])
+      if (step <= -5)
+        early = 1;
+    if (!early)
+      missing_snoop = " -5 or earlier";
+    for (int step = -3; step <= 4; step++)
+      if (step != -2 && step != -1 && !claim_snoop_cover.exists(step))
+        missing_snoop = {missing_snoop, $sformatf(" %0d", step)};
+    for (int step = -2; step <= 3; step++)
+      if (!claim_fill_cover.exists(step))
+        missing_fill = {missing_fill, $sformatf(" %0d", step)};
+    $display("bench: %0d model-write claim trials", claim_trials);
+    if (missing_snoop != "")
+      fail($sformatf("no claim trial offered the snoop at L +%s", missing_snoop));
+    if (missing_fill != "")
+      fail($sformatf("no claim trial offered a fill beat at L +%s", missing_fill));
   endfunction
 
   // Pick the next message for lnk_rx
@@ -525,9 +727,18 @@ module ra_tb_host
         due = race_event_cycle >= 0 && core_cycle + 1 >= race_event_cycle + command.delta;
       else
         due = core_cycle + 1 >= host_last_snoop_take + command.delta || host_snoops_taken == 0;
+      // Hold a snoop behind a CompData for its line that the home sent before it
+      if (due && fill_ahead(command.line)) begin
+        due = 0;
+        head_blocked_by_fill = 1;
+      end
       if (due && (snp_credits > 0 || ((command.flags & SNOOP_EARLY) != 0 && !first_credit_seen))) begin
         void'(snoops_queued.pop_front());
         item = snoop_item(command);
+        item.waited_for_fill = head_blocked_by_fill;
+        head_blocked_by_fill = 0;
+        if ((command.flags & SNOOP_RACE) != 0)
+          race_offer_edge = core_cycle + 1;
         if (snp_credits > 0)
           snp_credits--;
         else
@@ -624,6 +835,14 @@ module ra_tb_host
         fail($sformatf("controller holds %0d RSP credits, more than %0d", rsp_credits, RSP_CREDITS));
     end
 
+    // Record lnk_rx for a claim trial
+    if (claim_watch) begin
+      claim_edge.push_back(core_cycle);
+      claim_ready.push_back(lnk_rx_ready);
+      claim_fill.push_back(lnk_rx_valid && lnk_rx_class == CLASS_RSP && lnk_rx_hdr[3:0] == OP_COMP_DATA);
+      claim_snoop.push_back(lnk_rx_valid && lnk_rx_ready && lnk_rx_class == CLASS_SNP);
+    end
+
     // Receive transfer
     if (sending && lnk_rx_valid && lnk_rx_ready) begin
       host_last_activity = core_cycle;
@@ -633,11 +852,11 @@ module ra_tb_host
         burst_fill_cycles.push_back(core_cycle);
       if (current.take_at != 0 && beat == 0) begin
         if (core_cycle != current.take_at)
-          fail($sformatf("fill of line 0x%0h: beat 0 taken at snoop + %0d, planned snoop + %0d, so it missed the snoop's reads",
-                         current.line, core_cycle - host_last_snoop_take, current.take_at - host_last_snoop_take));
+          fail($sformatf("fill of line 0x%0h: beat 0 taken at +%0d, planned +%0d, so it missed its planned meeting",
+                         current.line, core_cycle - timed_base, current.take_at - timed_base));
         else
-          $display("bench: %0d: fill of line 0x%0h beat 0 taken %0d cycles after the snoop", core_cycle, current.line,
-                   core_cycle - host_last_snoop_take);
+          $display("bench: %0d: fill of line 0x%0h beat 0 taken at +%0d", core_cycle, current.line,
+                   core_cycle - timed_base);
       end
       if (beat == current.beats - 1) begin
         sending = 0;
@@ -715,6 +934,9 @@ module ra_tb_host
         if (!lnk_tx_last)
           fail("second beat of a two-beat message not marked last");
         tx_in_message = 0;
+        if (tx_low_edge >= 0 && tx_message_class == CLASS_REQ && core_cycle - grant_edge < 64)
+          $display("bench: %0d: CopyBack of line 0x%0h beats taken at +%0d and +%0d after the CreditGrant",
+                   core_cycle, tx_message_header[47:10], tx_first_cycle - grant_edge, core_cycle - grant_edge);
         tx_message_done(tx_message_class, tx_message_header, {lnk_tx_data, tx_first_beat}, tx_first_cycle);
       end
     end
@@ -771,6 +993,16 @@ module ra_tb_host
     end
     if (host_fill_burst && burst_fills_left == 0)
       host_fill_burst = 0;
+
+    // Release the held fills at a set offset from the racing MWrite's header
+    if (race_fill_delay >= 0 && race_header_cycle >= 0 && core_cycle + 1 >= race_header_cycle + race_fill_delay) begin
+      foreach (responses[index])
+        if (responses[index].held && responses[index].kind == ITEM_COMP_DATA) begin
+          responses[index].held = 0;
+          responses[index].ready_at = core_cycle;
+        end
+      race_fill_delay = -1;
+    end
   endfunction
 
   function automatic void publish_status();
@@ -795,6 +1027,10 @@ module ra_tb_host
     lnk_tx_credit = 3'b000;
     next_snoop_txn = 6'd0;
     release_cycle = 0;
+    claim_watch = 0;
+    claim_trials = 0;
+    timed_base = 0;
+    grant_edge = 0;
     drive_idle();
     reset_state();
   end
@@ -824,7 +1060,7 @@ module ra_tb_host
       end
 
       // Transmit ready and credit pulses
-      lnk_tx_ready = core_cycle + 1 >= host_tx_ready_low_until;
+      lnk_tx_ready = core_cycle + 1 >= host_tx_ready_low_until && core_cycle + 1 != tx_low_edge;
       for (int class_id = 0; class_id < 3; class_id++) begin
         lnk_tx_credit[class_id] = owed_pulses[class_id] > 0;
         if (owed_pulses[class_id] > 0) begin

@@ -40,6 +40,10 @@ package ra_tb_pkg;
   localparam logic [7:0] CMD_RACE_SUMMARY      = 8'h71;
   localparam logic [7:0] CMD_SNOOP_STALL_CHECK = 8'h72;
   localparam logic [7:0] CMD_FILL_AFTER_SNOOP  = 8'h73;
+  localparam logic [7:0] CMD_HOST_WRITE        = 8'h74;
+  localparam logic [7:0] CMD_GRANT_WITH_FILL   = 8'h75;
+  localparam logic [7:0] CMD_CLAIM_TRIAL       = 8'h76;
+  localparam logic [7:0] CMD_CLAIM_SUMMARY     = 8'h77;
 
   // Snoop and model-request flags
   localparam int SNOOP_LOOSE      = 1;
@@ -48,6 +52,8 @@ package ra_tb_pkg;
   localparam int SNOOP_EARLY      = 8;
   localparam int SNOOP_AFTER_FILL = 16;
   localparam int SNOOP_FILL_AFTER = 32;
+  localparam int SNOOP_EXACT      = 64;
+  localparam int SNOOP_BEHIND_FILL = 128;
   localparam int MODEL_RACE       = 1;
   localparam int NO_RECORD        = 16'hFFFF;
 
@@ -200,6 +206,10 @@ package ra_tb_pkg;
   int tx_burst_skip = 4;
   int tx_burst_tail = 2;
   int tx_burst_size = 0;
+  int race_fill_delay = -1;
+  int grant_fill_delay = 0;
+  int grant_ready_low = 0;
+  bit grant_fill_armed = 0;
 
   // Host status
   int host_retries_sent = 0;
@@ -220,6 +230,7 @@ package ra_tb_pkg;
   int model_stop_delay = 2;
   longint model_out_ready_low_until = 0;
   longint race_event_cycle = -1;
+  longint race_header_cycle = -1;
   bit cfg_idle = 1;
 
   // Figures

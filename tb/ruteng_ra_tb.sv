@@ -605,6 +605,28 @@ module ruteng_ra_tb;
       CMD_RACE_SUMMARY: begin
         race_summary(a, b);
       end
+      CMD_HOST_WRITE: begin
+        memory_write(line[37:0], line_data(seed));
+        $display("bench: %0d: another agent writes line 0x%0h", core_cycle, line[37:0]);
+      end
+      CMD_GRANT_WITH_FILL: begin
+        grant_fill_delay = a;
+        grant_ready_low = b;
+        grant_fill_armed = 1;
+        host_grants_wanted += 1;
+      end
+      CMD_CLAIM_TRIAL: begin
+        if (a != 0) begin
+          race_header_cycle = -1;
+          race_fill_delay = b;
+          host.claim_trial_start();
+        end else begin
+          host.claim_trial_end();
+        end
+      end
+      CMD_CLAIM_SUMMARY: begin
+        host.claim_summary();
+      end
       CMD_FILL_AFTER_SNOOP: begin
         timed_fill_t command;
         command.line = line[37:0];
