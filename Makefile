@@ -11,6 +11,7 @@ all: place
 
 include tb/bench.mk
 -include flow/flow.mk
+include signoff.mk
 
 # Model-check the protocol and the pipeline (outside CI)
 model:

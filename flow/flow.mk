@@ -1,4 +1,4 @@
-# Physical flow: synthesis to placement
+# Physical flow: synthesis to the final database and GDS
 
 FLOW_BUILD ?= build/flow
 FLOW_RTL ?= design.json $(wildcard rtl/*.sv)
@@ -23,6 +23,18 @@ flow_inputs_global_place = flow/global_place.tcl flow/open.tcl flow/settings/flo
 flow_inputs_place = flow/place.tcl flow/open.tcl flow/scan.tcl flow/image.py flow/settings/floorplan.tcl \
   flow/settings/pdn.tcl flow/settings/global_place.tcl flow/settings/place.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) \
   $(FLOW_BUILD)/global_place.odb $(FLOW_BUILD)/reset_syncs.txt
+flow_inputs_cts = flow/cts.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
+  flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) \
+  $(FLOW_BUILD)/place.odb
+flow_inputs_grt = flow/global_route.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
+  flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_COMMON) \
+  $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/cts.odb
+flow_inputs_route = flow/route.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
+  flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_COMMON) \
+  $(FLOW_BUILD)/grt.odb
+flow_inputs_final = flow/final.tcl flow/open.tcl flow/gds.sh flow/settings/floorplan.tcl flow/settings/pdn.tcl \
+  flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_COMMON) \
+  $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/route.odb
 
 # Run one stage with its log in the build folder, and print its time
 define flow_run
@@ -32,12 +44,16 @@ define flow_run
 	echo "== $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan global_place place check-floorplan test-check-floorplan flow-force
+.PHONY: synth floorplan global_place place cts grt route final check-floorplan test-check-floorplan flow-force
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/pdn.odb
 global_place: $(FLOW_BUILD)/global_place.odb
 place: $(FLOW_BUILD)/place.odb
+cts: $(FLOW_BUILD)/cts.odb
+grt: $(FLOW_BUILD)/grt.odb
+route: $(FLOW_BUILD)/route.odb
+final: $(FLOW_BUILD)/final.gds
 
 # Renew a stage's digest only when its inputs' content changed. The stage hangs on the digest, not on the
 # files, so that it runs again for a changed script, setting, constraint, RTL file or earlier checkpoint,
@@ -53,6 +69,10 @@ $(FLOW_BUILD)/floorplan.inputs: $(FLOW_BUILD)/synth.v
 $(FLOW_BUILD)/pdn.inputs: $(FLOW_BUILD)/floorplan.odb
 $(FLOW_BUILD)/global_place.inputs: $(FLOW_BUILD)/pdn.odb
 $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/global_place.odb
+$(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb
+$(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/cts.odb
+$(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/grt.odb
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	$(call flow_run,synth,$(FLOW_YOSYS) flow/synth.tcl)
@@ -73,6 +93,22 @@ $(FLOW_BUILD)/global_place.odb: $(FLOW_BUILD)/global_place.inputs
 $(FLOW_BUILD)/place.odb: $(FLOW_BUILD)/place.inputs
 	$(call flow_run,place,$(FLOW_OPENROAD) flow/place.tcl)
 	@head -4 $(FLOW_BUILD)/place_timing.rpt
+
+$(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
+	$(call flow_run,cts,$(FLOW_OPENROAD) flow/cts.tcl)
+	@head -4 $(FLOW_BUILD)/cts_timing.rpt
+
+$(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
+	$(call flow_run,grt,$(FLOW_OPENROAD) flow/global_route.tcl)
+	@head -4 $(FLOW_BUILD)/grt_timing.rpt
+
+$(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
+	$(call flow_run,route,$(FLOW_OPENROAD) flow/route.tcl)
+
+$(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.inputs
+	$(call flow_run,final,$(FLOW_OPENROAD) flow/final.tcl)
+	@head -4 $(FLOW_BUILD)/final_timing.rpt
+	$(call flow_run,gds,flow/gds.sh $(FLOW_BUILD))
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/place.odb

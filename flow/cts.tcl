@@ -1,0 +1,170 @@
+# Clock tree and repair
+set stage_settings {floorplan pdn global_place place cts}
+source flow/open.tcl
+open_stage place
+set block [ord::get_db_block]
+read_constraints
+
+# Estimate clock wires on M5, whose resistance is well under the kit's single clock value
+set_wire_rc -clock -layer $clock_wire_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_routing_layers
+
+# Take the macros' clock pins off the clock nets, so that the tree builder balances registers only
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $macro_masters} { continue }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ni {clk wclk rclk}} { continue }
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { continue }
+    lappend macro_clock_pins [list $iterm [$net getName]]
+    $iterm disconnect
+  }
+}
+puts "Macro clock pins held out of the tree: [llength $macro_clock_pins]"
+if {[llength $macro_clock_pins] != 24} { error "expected 24 macro clock pins" }
+
+# Build the three trees
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
+  -sink_clustering_enable -sink_clustering_size $sink_cluster_size \
+  -sink_clustering_max_diameter $sink_cluster_diameter -balance_levels -apply_ndr none
+
+# Hang the macros on the register tree through two buffers of their own, in place of the tree's last two
+# levels, because the quadrants hold no registers and the nearest leaf buffers stand up to 115 um away. A
+# group buffer for each macro group is driven from the nearest net that feeds the tree's next-to-last level,
+# and a buffer beside each macro's clock pin drives that pin.
+proc trunk_nets {root_name} {
+  set parents {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![string match "clknet_*_${root_name}_regs" [$net getName]]} { continue }
+    set feeds_leaf 0
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } elseif {[string match clkbuf_leaf_* [[$iterm getInst] getName]]} {
+        set feeds_leaf 1
+      }
+    }
+    if {$feeds_leaf && $driver ne ""} { lappend parents $driver }
+  }
+  set trunks {}
+  foreach parent [lsort -unique $parents] {
+    set input [[$parent findITerm A] getNet]
+    if {$input ne "NULL"} { lappend trunks [list $input $parent] }
+  }
+  if {![llength $trunks]} { error "no trunk net found in the tree of $root_name" }
+  return $trunks
+}
+
+proc add_clock_buffer {master name x y input_net} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+  $buffer setPlacementStatus PLACED
+  set output_net [odb::dbNet_create $block "clknet_[string range $name 7 end]"]
+  $output_net setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output_net
+  return $output_net
+}
+
+set macro_groups [dict create]
+foreach entry $macro_clock_pins {
+  lassign $entry iterm root_name
+  set group [regsub {\.way\\?\[[0-9]+\\?\].*$} [[$iterm getInst] getName] ""]
+  dict lappend macro_groups [list $group $root_name] $iterm
+}
+set group_master [[ord::get_db] findMaster $group_clock_buffer]
+set macro_master [[ord::get_db] findMaster $macro_clock_buffer]
+set dbu [$block getDbUnitsPerMicron]
+set trunks_by_root [dict create]
+set group_index 0
+set macro_index 0
+dict for {key iterms} $macro_groups {
+  lassign $key group root_name
+  if {![dict exists $trunks_by_root $root_name]} { dict set trunks_by_root $root_name [trunk_nets $root_name] }
+
+  # Find the group's centre and the nearest trunk net
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $iterms {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { error "no location for [[$iterm getInst] getName]" }
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {double($sum_x) / [llength $iterms]}]
+  set centre_y [expr {double($sum_y) / [llength $iterms]}]
+  set best_distance 1e30
+  foreach trunk [dict get $trunks_by_root $root_name] {
+    lassign $trunk net parent
+    lassign [$parent getLocation] parent_x parent_y
+    set distance [expr {abs($parent_x - $centre_x) + abs($parent_y - $centre_y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set trunk_net $net
+      set trunk_x $parent_x
+      set trunk_y $parent_y
+    }
+  }
+
+  # Place the group buffer halfway to the group, and one buffer at each macro
+  set group_net [add_clock_buffer $group_master "clkbuf_macro_group_${group_index}_$root_name" \
+    [expr {($trunk_x + $centre_x) / 2}] [expr {($trunk_y + $centre_y) / 2}] $trunk_net]
+  puts [format "Macro group %s on %s, %.1f um from the trunk buffer" $group [$trunk_net getName] \
+    [expr {$best_distance / $dbu}]]
+  incr group_index
+  set by_inst [dict create]
+  foreach iterm $iterms { dict lappend by_inst [[$iterm getInst] getName] $iterm }
+  dict for {inst_name pins} $by_inst {
+    lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+    set macro_net [add_clock_buffer $macro_master "clkbuf_macro_${macro_index}_$root_name" $pin_x $pin_y $group_net]
+    foreach pin $pins { $pin connect $macro_net }
+    incr macro_index
+  }
+}
+detailed_placement
+global_connect
+
+# Time against the built tree, with the port budgets counted from the mean arrival. The port constraints keep
+# each clock's reference in a global array, so clear it, or the ideal-clock references of the first reading
+# stay in force.
+set ::clock_tree_built 1
+unset -nocomplain ::outside
+read_constraints
+estimate_parasitics -placement
+report_clock_skew > $build_dir/cts_skew_before_repair.rpt
+if {[info exists ::env(CTS_TREE_ONLY)]} {
+  save_stage cts_tree
+  exit
+}
+
+# Repair setup at SS and hold at FF against propagated clocks
+repair_clock_nets
+repair_design -max_utilization $max_utilization
+repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
+repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report the tree and timing
+estimate_parasitics -placement
+report_clock_skew > $build_dir/cts_skew.rpt
+set timing [open $build_dir/cts_timing.rpt w]
+puts $timing [format "worst setup slack at ss (ps)  %.1f" [sta::worst_slack -max -corner ss]]
+puts $timing [format "worst hold slack at ff (ps)   %.1f" [sta::worst_slack -min -corner ff]]
+puts $timing [format "setup TNS at ss (ps)          %.1f" [sta::total_negative_slack -max -corner ss]]
+puts $timing [format "hold TNS at ff (ps)           %.1f" [sta::total_negative_slack -min -corner ff]]
+close $timing
+report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format end \
+  >> $build_dir/cts_timing.rpt
+report_checks -path_delay max -corner ss -group_path_count 5 -fields {fanout} > $build_dir/cts_paths.rpt
+report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $build_dir/cts_timing.rpt
+report_design_area
+puts [exec cat $build_dir/cts_timing.rpt]
+puts [exec cat $build_dir/cts_skew.rpt]
+
+save_stage cts
