@@ -6,8 +6,7 @@ set_thread_count $route_threads
 
 # Route on the global guides
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_routing_layers
-detailed_route -output_drc $build_dir/route_drc.rpt -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer -droute_end_iter $route_end_iteration -verbose 1
+detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_end_iteration -verbose 1
 
 # Check antennas; the kit has no diode cell, so a violation is reported, not repaired
 check_antennas -report_file $build_dir/route_antenna.rpt

@@ -11,3 +11,6 @@ last column.
 | 2026-12-22 | 303bb53 | synthesis, 24 entries | | | | | | 80,091 | 10,102 | [synth-pending-entries](2026-12-22-synth-pending-entries.rst) |
 | 2026-12-22 | 351220f | placement, 32 entries | -363 (flow report), -186 (clk_core, re-timed) | -226 | 5 | | | 99,519 | 39,989 with macros | [first-placement](2026-12-22-first-placement.rst) |
 | 2026-12-22 | 4dbabe3 | placement, 24 entries | +9.0 | 0 | +5.0 | | | 79,629 | 39,325 with macros | [placement-closed](2026-12-22-placement-closed.rst) |
+| 2026-12-22 | b3dff76 | clock tree (first run, stale port references) | -187 | | -296.5 | | | | | [clock-tree](2026-12-22-clock-tree.rst) |
+| 2026-12-22 | b3dff76 | clock tree | -335 (reset to outputs), -38.8 (clk_core) | -2.1 | -88.1 | | | | 40,673 with macros | [clock-tree](2026-12-22-clock-tree.rst) |
+| 2026-12-22 | b3dff76 + global route without repair | global route | -317.6 | -17.5 | -134.2 | 0 | | | | [clock-tree](2026-12-22-clock-tree.rst) |
