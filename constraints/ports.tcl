@@ -62,10 +62,8 @@ foreach port [must_match "scan ports" [get_ports {scan_in* scan_out*}]] {
 foreach {port clock} {rst_core_n clk_core rst_emu_n clk_emu rst_cfg_n clk_cfg} {
   port_budget $clock [expr {$test_fraction * [dict get $clock_period $clock]}] $port
   set reset [get_ports $port]
-  # Bound the reset into the registers to one period of its clock: it is asserted asynchronously and released
-  # through a synchronizer. Its paths through the output gates keep the clocked check of the port budgets,
-  # because a max delay there counts the input's reference latency and none at the output.
-  set_max_delay [dict get $clock_period $clock] -ignore_clock_latency -from $reset -to [all_registers]
+  # Bound the reset to one period of its clock: it is asserted asynchronously and released through a synchronizer
+  set_max_delay [dict get $clock_period $clock] -ignore_clock_latency -from $reset
   # Check no hold on the reset, for the same reason
   set_false_path -hold -from $reset
 }

@@ -81,8 +81,10 @@ What is still open
 * The -335 ps path runs from ``rst_core_n`` through the reset gate of the handshake outputs. The
   reset's ``set_max_delay`` of one period covers every path from the port, and OpenSTA counts the
   input's reference latency on it but no latency at the output, so the through-path to the outputs
-  is held to 661 ps from the clock edge plus the full insertion delay. The constraint is narrowed to
-  the register endpoints after this run, so the outputs keep the ordinary clocked check.
+  is held to 661 ps from the clock edge plus the full insertion delay. Narrowing the bound to the
+  register endpoints was tried and undone, because ``signoff run --early`` then failed ``constrained``
+  (``port_hold: 3 ports are timed against a clock for setup, with hold cut``). The bound on every path
+  stays, and the miss is open.
 * Hold at FF misses by up to 88 ps on about 10,700 scan-in pins after 13,735 hold buffers, and a hold
   repair at global route ran 40 minutes without converging before it was stopped. The chains were
   stitched by location before the tree, so neighbours in a chain can sit on branches that differ by
