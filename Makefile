@@ -12,6 +12,7 @@ all: place
 include tb/bench.mk
 -include flow/flow.mk
 include signoff.mk
+include scan.mk
 
 # Model-check the protocol and the pipeline (outside CI)
 model:
