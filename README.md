@@ -18,15 +18,18 @@ registers in [doc/interface.rst](doc/interface.rst), the review of the plan in
 ## Status
 
 The design is not signed off. The RTL is complete at full size, passes its testbench, its mutation and
-coverage bars, and the four-state reset check. The physical flow runs through detailed placement with
-scan flops swapped and chains stitched. Clock tree, routing, GDS and the full sign-off run are not
-done yet, so no layout figure below is a sign-off figure. Placement timing uses ideal clocks and
-parasitics estimated from placement.
+coverage bars, and the four-state reset check. The physical flow runs through the clock tree and a
+global route without overflow, and the stages for detailed routing, extraction and GDS are written.
+Timing after the tree is not met (see the table), no full sign-off run has been made, and the RTL is
+not frozen yet. The placement figures use ideal clocks and parasitics estimated from placement, and
+the clock-tree and global-route figures use propagated clocks with estimated parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | +9.0 ps after placement | [first closing placement](runs/2026-12-22-placement-closed.rst), commit 4dbabe3 |
-| Hold at FF, 10 ps uncertainty | slack >= 0 | +5.0 ps after placement | same |
+| Main clock after the clock tree | same | -38.8 ps on `clk_core`, -335 ps on the reset-to-output bound | [clock tree](runs/2026-12-22-clock-tree.rst), commit b3dff76 |
+| Hold at FF, 10 ps uncertainty | slack >= 0 | +5.0 ps after placement, -88.1 ps after the clock tree (scan-in pins) | same |
+| Global routing overflow on M2 to M7 | 0 | 0 (21.5% of tracks used) | [clock tree](runs/2026-12-22-clock-tree.rst) |
 | Dataless snoop latency | <= 6 cycles | 6 (RTL bench) | `signoff ... --only bench`, commit 4dbabe3 |
 | First data beat of a snoop hit | <= 7 cycles | 6 (RTL bench) | same |
 | Receive line rate | <= 2.0 cycles per line | 2.00 (RTL bench) | same, run `workload` |
@@ -59,6 +62,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
 | `make xcheck` | Four-state Icarus run: no control output is unknown after reset |
 | `make model` | Runs the two Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make global_place`, `make place` | The flow stages, each saving its database in `build/flow/` |
+| `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow stages, each saving its database in `build/flow/`; `final` also streams `build/flow/final.gds` |
+| `make scan-shift` | Flushes a pattern through every scan chain of `build/flow/final.v` (`SCAN_NETLIST=` for another netlist); `make test-scan-shift` shows it failing on damaged netlists |
+| `make signoff` | Builds to GDS, runs `signoff run signoff/ruteng_ra.toml --record` and the project's own checks, see [doc/signoff.rst](doc/signoff.rst) |
 
 `build/` is a scratch folder. Every result is rebuilt from the committed files.
