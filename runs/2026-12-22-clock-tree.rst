@@ -117,4 +117,17 @@ The clock-tree database was routed globally on M2 to M7 (clock on M4 to M7) with
 
 Detailed routing of this database was started with 12 threads at the end of this run. Setup and hold
 are not met, so it serves to learn the routability and the DRC count of the layout, and its timing
-repair is the ECO stage's work.
+repair is the ECO stage's work. The router converged to 2 violations and held there through its last
+iterations:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6217.   (after the first optimization iteration)
+   [INFO DRT-0199]   Number of violations = 4629.   (second)
+   [INFO DRT-0199]   Number of violations = 2.      (iterations 30 to 64)
+   [INFO DRT-0267] cpu time = 05:59:03, elapsed time = 00:44:57, memory = 15314.86 (MB), peak = 18617.56 (MB)
+   [INFO DRT-0180] Post processing.
+
+Post-processing had not ended 30 minutes later, when the session closed, so no routed database was
+saved and the antenna check, fill, extraction and GDS of this run did not take place. The two
+remaining violations were not read.
