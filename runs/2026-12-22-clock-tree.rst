@@ -122,8 +122,9 @@ iterations:
 
 .. code-block:: text
 
-   [INFO DRT-0199]   Number of violations = 6217.   (after the first optimization iteration)
-   [INFO DRT-0199]   Number of violations = 4629.   (second)
+   [INFO DRT-0199]   Number of violations = 37824.  (initial routing)
+   [INFO DRT-0199]   Number of violations = 6217.
+   [INFO DRT-0199]   Number of violations = 4629.
    [INFO DRT-0199]   Number of violations = 2.      (iterations 30 to 64)
    [INFO DRT-0267] cpu time = 05:59:03, elapsed time = 00:44:57, memory = 15314.86 (MB), peak = 18617.56 (MB)
    [INFO DRT-0180] Post processing.
