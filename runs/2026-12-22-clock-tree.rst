@@ -129,6 +129,24 @@ iterations:
    [INFO DRT-0267] cpu time = 05:59:03, elapsed time = 00:44:57, memory = 15314.86 (MB), peak = 18617.56 (MB)
    [INFO DRT-0180] Post processing.
 
-Post-processing had not ended 30 minutes later, when the session closed, so no routed database was
-saved and the antenna check, fill, extraction and GDS of this run did not take place. The two
-remaining violations were not read.
+Post-processing ended about 50 minutes after the last iteration. The antenna check then found no
+violation, and the stage stopped at the fill, so no routed database was saved:
+
+.. code-block:: text
+
+   [INFO ANT-0002] Found 0 net violations.
+   [INFO ANT-0001] Found 0 pin violations.
+   [ERROR DPL-0050] No fillers found for LVTN.
+
+The rows take the implant of the cells beside them, and the filler list held only RVT fillers. The
+stage now lists the fillers of all three threshold voltages, and saves the routed wires before fill.
+The two remaining violations are metal spacing between the reset pins on the south edge and the
+keep-out obstruction beside them:
+
+.. code-block:: text
+
+   violation type: Metal Spacing  net:rst_core_n  (131.8830, 0.7040) - (131.9510, 0.7360) on Layer M6
+   violation type: Metal Spacing  net:rst_cfg_n   (181.9510, 0.0480) - (182.0050, 0.0720) on Layer M4
+
+Both pins are placed in the clock corridors at the edge of the keep-out halo. The floorplan must keep
+them at least one track away from the halo.

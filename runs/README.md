@@ -14,4 +14,4 @@ last column.
 | 2026-12-22 | b3dff76 | clock tree (first run, stale port references) | -187 | | -296.5 | | | | | [clock-tree](2026-12-22-clock-tree.rst) |
 | 2026-12-22 | b3dff76 | clock tree | -335 (reset to outputs), -38.8 (clk_core) | -2.1 | -88.1 | | | | 40,673 with macros | [clock-tree](2026-12-22-clock-tree.rst) |
 | 2026-12-22 | b3dff76 + global route without repair | global route | -317.6 | -17.5 | -134.2 | 0 | | | | [clock-tree](2026-12-22-clock-tree.rst) |
-| 2026-12-22 | 4d26e48 | detailed route (not saved: post-processing did not end) | | | | 0 | 2 | | | [clock-tree](2026-12-22-clock-tree.rst) |
+| 2026-12-22 | 4d26e48 | detailed route (not saved: fill stopped on DPL-0050) | | | | 0 | 2 | | | [clock-tree](2026-12-22-clock-tree.rst) |
