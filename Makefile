@@ -13,6 +13,7 @@ include tb/bench.mk
 -include flow/flow.mk
 include signoff.mk
 include scan.mk
+include busplan.mk
 
 # Model-check the protocol and the pipeline (outside CI)
 model:
