@@ -14,6 +14,7 @@ include tb/bench.mk
 include signoff.mk
 include scan.mk
 include busplan.mk
+include layoutchecks.mk
 
 # Model-check the protocol and the pipeline (outside CI)
 model:

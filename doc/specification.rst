@@ -446,3 +446,8 @@ A macro read costs 218 ps from clock to data (240 ps with the 10% derate) and 50
 longest macro path, beat 1 from the north-east pin channel to the west station (about 263 um), has
 about 590 ps of wire and repeaters against 786 ps left. Link inputs arrive 450 ps after the clock, which
 leaves about 590 ps to the receive register, so the receive and transmit registers sit at the west edge.
+
+The clock trees are held to a skew of at most 5% of their period over the registers and macro clock
+pins (55.6 ps for ``clk_core``), the share that the port registers are allowed at sign-off, and to an
+insertion delay of at most half the period (555.5 ps for ``clk_core``). With 5% early and late derates,
+the unshared part of a tree of that depth costs up to another 5% of the period.

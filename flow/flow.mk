@@ -112,8 +112,8 @@ $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.inputs
 
 # Hold the placed design to the floorplan and scan targets
 check-floorplan: $(FLOW_BUILD)/place.odb
-	openroad -python -no_splash -exit scripts/check_floorplan.py $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb
+	openroad -python -no_splash -exit scripts/check_floorplan.py --stage placed $(FLOW_BUILD)/place.odb $(FLOW_BUILD)/floorplan.odb
 
 # Show that the check fails on each damaged copy of the placed design
 test-check-floorplan: $(FLOW_BUILD)/place.odb
-	tests/check_floorplan_faults.sh $(FLOW_BUILD)
+	tests/check_floorplan_faults.sh $(FLOW_BUILD) build/layoutchecks placed

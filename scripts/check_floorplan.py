@@ -1,4 +1,4 @@
-"""Floorplan and scan check of the placed design."""
+"""Floorplan, scan and layout check of the placed or routed design."""
 
 import os
 import re
@@ -12,7 +12,7 @@ source flow/settings/common.tcl
 load_settings floorplan pdn global_place place
 foreach name {aspect_ratio utilization cell_area core_margin west_zone_min pin_channel macro_halo
               keepout_size keepout_halo clock_corridor part_quadrant max_signal_layer
-              scan_enable_port scan_in_ports scan_out_ports strap_m5 dont_use_cells} {
+              scan_enable_port scan_in_ports scan_out_ports strap_m5 dont_use_cells max_utilization} {
   puts "$name\t[set $name]"
 }
 """
@@ -126,8 +126,42 @@ def check_outline(block, settings, plan, floorplan_block):
     report("utilization", abs(utilization - target) <= 1.5,
            f"{utilization:.1f}% at the floorplan (cells {cells:.0f} um2, macros {macros:.0f} um2), plan {target:.0f}%")
 
-    placed = sum(i.getMaster().getWidth() * i.getMaster().getHeight() for i in block.getInsts()) / plan.dbu / plan.dbu
-    print(f"info  utilization after placement: {100 * placed / core_area:.1f}% (cells, taps and macros)")
+    # Utilization of the database itself: cells and macros, without taps, fill and decaps
+    cells = physical = 0.0
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        area = master.getWidth() * master.getHeight() / plan.dbu / plan.dbu
+        if master.getType() in PHYSICAL_ONLY:
+            physical += area
+        else:
+            cells += area
+    utilization = 100 * cells / core_area
+    limit = float(settings["max_utilization"])
+    report("cell utilization", utilization <= limit,
+           f"{utilization:.1f}% of the core in cells and macros ({cells:.0f} um2), at most {limit:.0f}%; "
+           f"{100 * (cells + physical) / core_area:.1f}% with taps, fill and decaps")
+
+
+# Cells with no function, left out of the utilization and the Vt share
+PHYSICAL_ONLY = ("CORE_WELLTAP", "CORE_SPACER")
+
+
+def check_threshold_mix(block):
+    counts = {}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock() or master.getType() in PHYSICAL_ONLY:
+            continue
+        match = re.search(r"_ASAP7_75t_(\w+)$", master.getName())
+        if match is None:
+            raise RuntimeError(f"no threshold voltage in the name of {master.getName()}")
+        counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    total = sum(counts.values())
+    share = {vt: 100 * count / total for vt, count in counts.items()} if total else {}
+    slvt = share.get("SL", 0.0)
+    report("SLVT share", total > 0 and slvt <= 32.0,
+           f"{slvt:.1f}% of {total} cells are SLVT, at most 32% (LVT {share.get('L', 0.0):.1f}%, "
+           f"RVT {share.get('R', 0.0):.1f}%); taps, fill and decaps not counted")
 
 
 def scan_twin(name):
@@ -156,22 +190,20 @@ def check_keepout(block, plan):
 
     wires = []
     for net in block.getNets():
-        for swire in net.getSWires():
-            for shape in swire.getWires():
-                if shape.isVia():
-                    names = {l.getName() for l in shape_via_layers(shape)}
-                else:
-                    names = {shape.getTechLayer().getName()}
-                low = {n for n in names if n in {f"M{k}" for k in range(1, 8)} or n in {f"V{k}" for k in range(1, 8)}}
-                if low and overlaps(edges(shape), area):
-                    wires.append(f"{net.getName()} on {'/'.join(sorted(low))}")
-        wire = net.getWire()
-        if wire is not None and not net.getSigType() in ("POWER", "GROUND"):
-            box = wire.getBBox()
-            if box is not None and overlaps(edges(box), area):
-                wires.append(f"{plain(net.getName())} routed")
-    report("keep-out wires", not wires,
-           "only M8 and M9 cross the keep-out" if not wires else f"{len(wires)} wires, first {wires[0]}")
+        supply = net.getSigType() in ("POWER", "GROUND")
+        shapes = special_shapes(net) + (routed_shapes(net) if supply else [])
+        for layers, box in shapes:
+            low = [n for n in layers if metal_level(n) <= 7]
+            if overlaps(box, area) and (low or not supply):
+                wires.append(f"{plain(net.getName())} on {'/'.join(low or layers)}")
+    wires += ROUTING.in_keepout
+    for fill in block.getFills():
+        if metal_level(fill.getTechLayer().getName()) <= 7 and overlaps(edges(fill.getRect()), area):
+            wires.append(f"fill on {fill.getTechLayer().getName()}")
+    report("keep-out wires", not wires and ROUTING.ready,
+           ROUTING.unready("keep-out wires") if not ROUTING.ready
+           else f"only M8 and M9 power crosses the keep-out{ROUTING.scope}" if not wires
+           else f"{len(wires)} shapes, first {wires[0]}")
 
     rows = [r.getName() for r in block.getRows() if overlaps(edges(r.getBBox()), area)]
     report("keep-out rows", not rows, f"{len(rows)} rows cross the keep-out and halo")
@@ -180,6 +212,120 @@ def check_keepout(block, plan):
 def shape_via_layers(shape):
     via = shape.getTechVia() or shape.getBlockVia()
     return [via.getBottomLayer(), via.getTopLayer()] if via else []
+
+
+def metal_level(name):
+    """Metal level of a layer name, 0 for a cut or any other layer."""
+    match = re.match(r"^M(\d+)$", name)
+    return int(match.group(1)) if match else 0
+
+
+def special_shapes(net):
+    """Metal layers and box of each special wire and via of a net."""
+    shapes = []
+    for swire in net.getSWires():
+        for shape in swire.getWires():
+            if shape.isVia():
+                layers = [layer.getName() for layer in shape_via_layers(shape)]
+            else:
+                layers = [shape.getTechLayer().getName()]
+            shapes.append((layers, edges(shape)))
+    return shapes
+
+
+def routed_shapes(net):
+    """Metal layers and box of each routed segment and via of a net; a via counts on both its layers."""
+    wire = net.getWire()
+    if wire is None:
+        return []
+    shapes = []
+    paths = odb.dbWirePathItr()
+    paths.begin(wire)
+    path = odb.dbWirePath()
+    while paths.getNextPath(path):
+        shape = odb.dbWirePathShape()
+        while paths.getNextShape(shape):
+            box = shape.shape
+            if box.isVia():
+                via = box.getTechVia() or box.getVia()
+                layers = [via.getBottomLayer().getName(), via.getTopLayer().getName()]
+            else:
+                layers = [shape.layer.getName()]
+            shapes.append((layers, (box.xMin(), box.yMin(), box.xMax(), box.yMax())))
+    return shapes
+
+
+class Routing:
+    """Whether the signal routing that the routing checks need is in the database."""
+
+    def __init__(self, block, stage):
+        self.stage = stage
+        connected = [n for n in block.getNets() if n.getSigType() not in ("POWER", "GROUND")
+                     and len(n.getITerms()) + len(n.getBTerms()) >= 2]
+        self.unrouted = [plain(n.getName()) for n in connected if n.getWire() is None]
+        self.connected = len(connected)
+        self.ready = stage == "placed" or len(self.unrouted) < self.connected
+        self.scope = " (placed stage: power grid, pins and fill only)" if stage == "placed" else ""
+        self.in_keepout = []
+        self.above = []
+
+    def scan(self, block, keepout, top):
+        """Decode every signal wire once, for the keep-out and the layer checks."""
+        for net in block.getNets():
+            if net.getSigType() in ("POWER", "GROUND"):
+                continue
+            high = None
+            for layers, box in routed_shapes(net):
+                if overlaps(box, keepout):
+                    self.in_keepout.append(f"{plain(net.getName())} on {'/'.join(layers)}")
+                above = [n for n in layers if metal_level(n) > top]
+                if above and high is None:
+                    high = f"{plain(net.getName())} on {above[0]}"
+            if high:
+                self.above.append(high)
+
+    def unready(self, check):
+        return f"could not run: no signal net is routed, so {check} needs a routed database or --stage placed"
+
+
+ROUTING = None
+
+
+def check_routed(block):
+    if ROUTING.stage == "placed":
+        print(f"info  routed nets: not checked, placed stage ({ROUTING.connected} connected signal nets)")
+        return
+    report("routed nets", not ROUTING.unrouted,
+           f"{ROUTING.connected} connected signal nets, {len(ROUTING.unrouted)} without routing"
+           + (f", first {ROUTING.unrouted[0]}" if ROUTING.unrouted else ""))
+
+
+def check_supply_layers(block):
+    allowed = {"M1", "M2", "M5", "M8", "M9"}
+    dbu = block.getDbUnitsPerMicron()
+    stray = []
+    patches = set()
+    supplies = [n for n in block.getNets() if n.getSigType() in ("POWER", "GROUND")]
+    for net in supplies:
+        for swire in net.getSWires():
+            for shape in swire.getWires():
+                if shape.isVia() or shape.getTechLayer().getName() in allowed:
+                    continue
+                # Pass over the landing pads that the grid generator puts in its via stacks, which stay
+                # within the width of the strap above
+                name = shape.getTechLayer().getName()
+                if shape.getWireShapeType() == "DRCFILL" and max(shape.getDX(), shape.getDY()) <= 2 * dbu:
+                    patches.add(name)
+                    continue
+                stray.append(f"{plain(net.getName())} {shape.getWireShapeType().lower()} on {name} at "
+                             f"({shape.xMin() / dbu:.1f}, {shape.yMin() / dbu:.1f})")
+        for layers, box in routed_shapes(net):
+            if len(layers) == 1 and layers[0] not in allowed:
+                stray.append(f"{plain(net.getName())} routed on {layers[0]} at ({box[0] / dbu:.1f}, {box[1] / dbu:.1f})")
+    report("supply layers", bool(supplies) and not stray,
+           "no supply net" if not supplies else f"{len(stray)} supply wires elsewhere, first {stray[0]}" if stray
+           else f"{len(supplies)} supply nets on {' '.join(sorted(allowed))} only, with via-stack pads on "
+                f"{' '.join(sorted(patches)) or 'no other layer'}")
 
 
 def check_corridor(block, plan):
@@ -370,20 +516,11 @@ def check_layers(block, settings):
             continue
         if net.getSWires():
             high.append(f"{plain(net.getName())} has special wires")
-        wire = net.getWire()
-        if wire is None:
-            continue
-        decoder = odb.dbWireDecoder()
-        decoder.begin(wire)
-        while True:
-            opcode = decoder.next()
-            if opcode == odb.dbWireDecoder.END_DECODE:
-                break
-            layer = decoder.getLayer()
-            if layer is not None and layer.getRoutingLevel() > int(top.lstrip("M")):
-                high.append(f"{plain(net.getName())} on {layer.getName()}")
-                break
-    report("signal wires", not high, f"no signal wire above {top}" if not high else f"{len(high)} nets, first {high[0]}")
+    high += ROUTING.above
+    report("signal wires", not high and ROUTING.ready,
+           ROUTING.unready("signal wires") if not ROUTING.ready
+           else f"no signal wire above {top}{ROUTING.scope}" if not high
+           else f"{len(high)} nets, first {high[0]}")
 
 
 RESET_SYNCS = []
@@ -515,12 +652,18 @@ def source_port(iterm):
 
 
 def main():
-    if len(sys.argv) < 2:
-        print("usage: check_floorplan.py PLACED.odb [FLOORPLAN.odb]")
+    global ROUTING
+    arguments = sys.argv[1:]
+    stage = "routed"
+    if arguments[:1] == ["--stage"]:
+        stage = arguments[1] if len(arguments) > 1 else ""
+        arguments = arguments[2:]
+    if stage not in ("placed", "routed") or not arguments:
+        print("usage: check_floorplan.py [--stage placed|routed] DATABASE [FLOORPLAN.odb]")
         return 2
-    placed_path = sys.argv[1]
-    floorplan_path = sys.argv[2] if len(sys.argv) > 2 else None
-    print(f"Checking {placed_path} against the floorplan settings")
+    placed_path = arguments[0]
+    floorplan_path = arguments[1] if len(arguments) > 1 else None
+    print(f"Checking {placed_path} at the {stage} stage against the floorplan settings")
     settings = read_settings()
     build = os.path.dirname(placed_path)
     with open(os.path.join(build, "reset_syncs.txt")) as handle:
@@ -529,13 +672,18 @@ def main():
     placed = load(placed_path).getChip().getBlock()
     floorplan = load(floorplan_path).getChip().getBlock() if floorplan_path else None
     plan = Floorplan(placed, settings)
+    ROUTING = Routing(placed, stage)
+    ROUTING.scan(placed, plan.keepout, int(settings["max_signal_layer"].lstrip("M")))
 
     check_outline(placed, settings, plan, floorplan)
+    check_threshold_mix(placed)
+    check_routed(placed)
     check_keepout(placed, plan)
     check_corridor(placed, plan)
     check_pins(placed, plan, settings)
     check_macros(placed, plan, settings)
     check_layers(placed, settings)
+    check_supply_layers(placed)
     check_scan(placed, settings)
 
     if FAILURES:
