@@ -31,7 +31,7 @@ foreach layer {M8 M9} strap [list $strap_m8 $strap_m9] {
 }
 add_pdn_connect -grid block -layers {M1 M2}
 add_pdn_connect -grid block -layers {M2 M5}
-add_pdn_connect -grid block -layers {M5 M8} -cut_pitch $stack_cut_pitch
+add_pdn_connect -grid block -layers {M5 M8} -cut_pitch $stack_cut_pitch -max_rows $stack_max_rows
 add_pdn_connect -grid block -layers {M8 M9} -cut_pitch $top_cut_pitch
 
 # Reach the macros' M4 supply pins from the M5 straps that cross them

@@ -1,4 +1,4 @@
-# Detailed routing, antennas and fill
+# Detailed routing and fill
 set stage_settings {floorplan pdn global_place place cts route}
 source flow/open.tcl
 open_stage grt
@@ -11,8 +11,9 @@ detailed_route -output_drc $build_dir/route_drc.rpt -droute_end_iter $route_end_
 # Keep the routed wires before fill, because routing takes most of an hour
 save_stage route_unfilled
 
-# Check antennas; the kit has no diode cell, so a violation is reported, not repaired
-check_antennas -report_file $build_dir/route_antenna.rpt
+# No antenna check here: the kit's technology LEF has no antenna rules and the kit has no diode cell, so
+# check_antennas has nothing to judge. It took about 90 minutes on one thread in the full run of 2026-12-22
+# and reported 0 violations; sign-off's antenna group is not applicable for the same reason.
 
 # Fill the rows
 filler_placement $filler_cells

@@ -30,6 +30,13 @@ puts $list_file [join [lsort $reset_syncs] "\n"]
 close $list_file
 puts "Reset synchronizers: [llength $reset_syncs]"
 
+# Map register arrays to flip-flops, one word per element
+#
+# Map them before synth, which would merge a loop's writes into wide ports and name each
+# flip-flop after a word of several elements, a name that no RTL register has. Read
+# registers are kept out of the arrays for the same reason.
+memory -nowiden -nordff
+
 # Run the generic passes, keeping state registers as written
 synth -top $design_name -flatten -nofsm -noabc -run coarse:
 chformal -remove
@@ -39,15 +46,6 @@ delete t:\$print t:\$scopeinfo
 splitnets
 yosys rename -wire -suffix _reg t:*DFF*
 
-# Name a memory's read register after the memory, since its output wire has no public name
-foreach cell [split [string trim [tee -q -s result.string select -list t:*DFF* n:\$* %i]] "\n"] {
-  set cell [lindex [split $cell /] 1]
-  set output [lindex [split [string trim [tee -q -s result.string select -list $design_name/$cell %co:+\[Q\] w:* %i]] "\n"] 0]
-  set name [regsub -all {\$rdreg\[(\d+)\]\$q} [regsub {^\$\\} [lindex [split $output /] 1] ""] {_read\1_q}]
-  yosys cd $design_name
-  yosys rename $cell ${name}_reg
-  yosys cd ..
-}
 opt -purge
 
 # Map flip-flops, then logic with ABC; without the kit's adder map ABC sees whole carry chains

@@ -92,7 +92,7 @@ reason = "level flush requests and their echoes, each held until the other side 
 # which is the same value, so those bits go by the binary pointer's name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["emu_bridge.in_write_gray_q[*]_reg", "emu_bridge.in_read_gray_q[*]_reg", "emu_bridge.out_write_gray_q[*]_reg", "emu_bridge.out_write_pointer_q[3]_reg", "emu_bridge.out_read_gray_q[*]_reg", "emu_bridge.out_read_pointer_q[3]_reg", "emu_bridge.out_taken_gray_q[*]_reg", "emu_bridge.out_taken_pointer_q[3]_reg"]
+from = ["emu_bridge.in_write_gray_q[*]_reg", "emu_bridge.in_read_gray_q[*]_reg", "emu_bridge.out_write_gray_q[*]_reg", "emu_bridge.out_write_pointer_q[3]_reg", "emu_bridge.out_read_gray_q[*]_reg", "emu_bridge.out_taken_gray_q[*]_reg", "emu_bridge.out_taken_pointer_q[3]_reg"]
 reason = "Gray-coded FIFO pointers, one bit changes per transfer, through a 4-bit ra_sync"
 
 # Stop request and acknowledge
@@ -135,3 +135,8 @@ from = ["rst_core_n", "rst_emu_n", "rst_cfg_n"]
 to = ["core_reset.meta_q_reg", "core_reset.sync_q_reg", "emu_reset.meta_q_reg", "emu_reset.sync_q_reg", "cfg_reset.meta_q_reg", "cfg_reset.sync_q_reg"]
 modes = ["func"]
 reason = "each reset is asserted asynchronously and released through ra_reset_sync in its own domain"
+
+# Opcode bit 3 of snoop responses
+[[retimed]]
+registers = ["link_tx.response_header[3]", "link_tx.slot[*].header_q[3]"]
+reason = "snoop responses are always loaded with opcode bit 3 set and these registers have no reset, so synthesis replaces them with a constant 1"
