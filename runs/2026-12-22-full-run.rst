@@ -157,5 +157,36 @@ GDS took 32 s.
 The final stage wrote its database and DEF after extraction, which drops the router's patches. The
 missing M2 shapes, and probably the V1 enclosure and corner-spacing markers, follow from that, so the
 final stage now writes them first. The M6 width and V7 enclosure markers lie on the power grid's
-straps and vias. Neither cause has been confirmed by a rerun. The timing, routing, power and ir groups
-and the own checks of this run had not ended when this record was written.
+straps and vias. Neither cause has been confirmed by a rerun.
+
+Verdict of the recorded run
+---------------------------
+
+The run ended after the session of 2026-12-22 had stopped; its log and its figures were read on
+2026-12-23. The figures are in ``runs/signoff.csv`` as the run wrote them with ``--record``. Verdict:
+``SIGNOFF FAIL ruteng_ra (not signed off): 20 passed; failed: routing, drc, lvs; open: rtl, slack,
+clocks, electrical; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record``.
+
+.. list-table:: Groups that had not ended when the run was first read
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - ir
+     - PASS, 2 of 2 items, static with ideal supplies over the 16 M9 pin shapes of each rail (7,994 s)
+   * - macros, goals
+     - PASS (19 of 19 items; 4 of 4)
+   * - routing
+     - FAIL, 5 of 22 items. Corner spacing 1,222 on M2, 7,897 on M3, 2,649 on M4, 329 on M5, 8 on M6,
+       2 on M7, and end-of-line and spacing markers on M3 and M4 (8,820 s). signoff notes that no
+       wire has a patch, which is the extraction of the final stage named above.
+   * - levels, faults, record
+     - N/A (no hardened block; no fault listed; figures written, not compared)
+   * - own checks
+     - scan-shift, xcheck and check-floorplan-final PASS; clock-report FAIL (clk_core skew 135.5 ps
+       at SS against 55.6 ps, insertion 578.5 ps against 555.5 ps); bus-plan FAIL (stations not in
+       their planned regions)
+
+Figures of the run: setup slack -0.321 ns, hold slack -0.149 ns, power 112.5 mW, cell area
+12,950.5 um2, wire length 1,031,820 um, 66,581 timed endpoints. This run is not from a clean
+checkout, since it reused the stages of commit ce9210e, so it does not close the milestone.
