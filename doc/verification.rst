@@ -394,32 +394,36 @@ Mutants and coverage
 --------------------
 
 ``signoff run signoff/ruteng_ra.toml --only bench,mutants`` draws 30 mutants over all modules and 20 in
-control logic. On the present bench and RTL it catches 27 of 30 (the bar is 26) and all 20 in control
-logic, after one mutant of each draw was proved equivalent and replaced. Five survivors of the
-previous bench are caught by sections added for them: the orphan flag of one entry that misses
-``ReadShared`` (the orphaned reads of ``reset_emu``), the configuration handshake's perform enable
-inverted, which repeats the last access in every idle cycle (the ``SNOOPS`` clear of ``config``), the
-``CompData`` opcode test of the receive path stuck at true (the two-beat malformed message of
-``snoop_races``), and a stored and a looked-up address bit of one CAM entry (the CAM sweep).
+control logic. On the frozen RTL and the present bench it catches 28 of 30 (the bar is 26) and all 20 in
+control logic, after one mutant of each draw was proved equivalent and replaced (``signoff run ...
+--only mutants -j 4`` at commit 5257c88, 386 s). Five survivors of an earlier bench are caught by
+sections added for them: the orphan flag of one entry that misses ``ReadShared`` (the orphaned reads
+of ``reset_emu``), the configuration handshake's perform enable inverted, which repeats the last access
+in every idle cycle (the ``SNOOPS`` clear of ``config``), the ``CompData`` opcode test of the receive path
+stuck at true (the two-beat malformed message of ``snoop_races``), and a stored and a looked-up address
+bit of one CAM entry (the CAM sweep).
 
-Three mutants survive, and no stimulus that the interface allows shows them at the ports:
+Two mutants survive, and no stimulus that the interface allows shows them at the ports. The sign-off
+proof gives up on both within its time limit, so they stay counted as survivors.
 
-- Bit 2 of the state forwarded from the second entry of the tag write queue. The queue never holds
-  two writes. A snoop's write enters at its E3 and an install at the edge after the fill's last beat,
-  and a write drains in any cycle without a snoop lookup. Because snoops are at least two edges apart,
-  the beats of a fill are consecutive and no beat is taken at the edge after a snoop, no two writes
-  enter at one edge, and a write held for one cycle by a snoop lookup drains before the next write can
-  enter. Model operations are issued only while the queue is empty.
-- A victim write granted on bank 1 of the line buffer in the cycle that writes a held beat. Beat 1 of
-  a fill is held only when it is taken at t+3 for a snoop of a buffered ``CopyBack`` taken at t, so
-  bank 1 is free at t+2.
-  A victim's write request starts at L+5 for a model lookup at L, and no snoop is taken at L, L+1 or
-  L+2, so the request is either granted by t+2 or starts after the held beat has been written.
-- The first stage of the emulator-side reset synchronizer without reset. The emulator side then leaves
-  reset one ``clk_emu`` edge early after a long ``rst_emu_n`` pulse, and at the same edge as before
-  after a pulse shorter than about one period. The flush handshake between the bridge halves holds every
-  emulator-side output low for several cycles past either edge, and the specification gives no cycle
-  count for the release beyond the two synchronizer stages, which the bench checks.
+- Bit 2 of the state forwarded from the second entry of the tag write queue (bit 40 of
+  ``queue_entry[1]``). The queue never holds two writes. A snoop's write enters at its E3 and an
+  install at the edge after the fill's last beat, and a write drains in any cycle without a snoop
+  lookup. Because snoops are at least two edges apart, the beats of a fill are consecutive and no beat
+  is taken at the edge after a snoop, no two writes enter at one edge, and a write held for one cycle
+  by a snoop lookup drains before the next write can enter. Model operations are issued only while
+  the queue is empty. A host that sends a snoop between the two beats of a fill, which the interface
+  forbids, fills both entries and shows this mutant (a ``SnpResp`` of state I where SC is due). The
+  bench does not send that stimulus, because the specification gives no expected result for it.
+- A victim write granted on bank 1 of the line buffer in the cycle that writes a held beat
+  (``line_buffer.bank[1].held_valid`` stuck at 0). A held beat exists only for a snoop of a buffered
+  ``CopyBack``, and a victim's write request starts at L+5 for a model lookup at L, while no snoop is
+  taken from L-2 to L+2. The victim write is therefore granted before any held beat is written.
+
+A randomised stress of 1,240 trials near both conditions over 9 seeds, run outside the bench with
+counters on the queue and on bank 1, never saw two queued writes, and saw 194 held beats on bank 1
+with no victim write request in the same cycle (the closest was 2 cycles apart). The stress and the
+counters are not part of the project, because the bench may not look inside the design.
 
 ``signoff run signoff/ruteng_ra.toml --only coverage`` on the present bench and RTL reaches 96.2% of
 lines (1,183 of 1,230) and 94.0% of branches (564 of 600). The lines not reached are the tag parity

@@ -45,7 +45,7 @@ final stage's write order are committed after that run and have not been rerun, 
 | Cells | about 50,000 | 81,254 synthesized | same run, `make synth` |
 | Utilization at the floorplan | 52% | 51.94% | same run, `make floorplan` |
 | SLVT share | <= 32% of cells | 0% after placement | [placement record](runs/2026-12-22-placement-closed.rst) |
-| Mutants caught | 26 of 30, 14 of 20 | 27 of 30, 20 of 20 | `signoff ... --only mutants`, commit 4dbabe3 |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | `signoff ... --only mutants`, commit 5257c88 |
 | Line and branch coverage | 90%, 90% | 96.2%, 94.0% | `signoff ... --only coverage`, in CI |
 
 The latency and line-rate figures come from a gate-level run without cell delays. Power and IR drop
