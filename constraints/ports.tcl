@@ -67,3 +67,18 @@ foreach {port clock} {rst_core_n clk_core rst_emu_n clk_emu rst_cfg_n clk_cfg} {
   # Check no hold on the reset, for the same reason
   set_false_path -hold -from $reset
 }
+
+# Time the resets through the handshake gates to the outputs from the mean clock arrival
+#
+# The input delay counts from a reference pin at the mean arrival, which -ignore_clock_latency keeps, while the
+# output delay counts from the bare clock edge. The bound is moved out by the mean arrival (the latest corner's
+# in a session of several), so that the gates get the period less the two port budgets. The mean is taken when
+# the SDC is read: after the parasitics in sign-off, before them in the flow, where the bound comes out tighter.
+foreach {port clock} {rst_core_n clk_core rst_emu_n clk_emu rst_cfg_n clk_cfg} {
+  set arrival 0.0
+  foreach corner [expr {[info exists ::corners] ? $::corners : {{}}}] {
+    set arrival [expr {max($arrival, [mean_clock_arrival $clock $corner])}]
+  }
+  set_max_delay [expr {[dict get $clock_period $clock] + $arrival}] -ignore_clock_latency \
+    -from [get_ports $port] -to [all_outputs]
+}

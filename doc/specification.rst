@@ -432,7 +432,10 @@ Clocks and scan
 
 The three clocks are asynchronous to each other. Every crossing is a two-flop synchronizer, a
 Gray-coded FIFO pointer, or data held by a synchronized handshake, and each has a ``set_max_delay`` of
-one period of the faster clock. Wide register banks have ICG clock gates. Scan is full: every
+one period of the faster clock. Each reset input has a ``set_max_delay`` of one period of its own
+clock. Through the gates of the handshake outputs, where it reaches an output port, the bound is one
+period plus the mean clock arrival at the registers, because the reset's input budget and the output's
+budget both count from that arrival. Wide register banks have ICG clock gates. Scan is full: every
 flip-flop outside the reset synchronizers is in a chain, each chain stays in one clock domain (chain 0
 on ``clk_cfg``, 1 to 6 on ``clk_core`` and 7 on ``clk_emu``), and no chain ends on a synchronizer's
 first stage. In the ``shift`` mode every clock runs at 100 MHz, ``scan_en`` is 1 and every clock gate is
