@@ -2,7 +2,11 @@
 set stage_settings {floorplan pdn global_place place cts route eco}
 source flow/open.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
-open_stage $eco_input
+
+# Start from the repaired checkpoint when ECO_RESUME is set, so that a failed route can be run again
+# without the repair
+set resuming [info exists ::env(ECO_RESUME)]
+open_stage [expr {$resuming ? "eco_repaired" : $eco_input}]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set ::clock_tree_built 1
@@ -12,9 +16,17 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_rou
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
 define_process_corner -ext_model_index 0 X
 
-# Extract the routed wires once and read them for both corners. A database without detailed routes is
-# estimated from its global routes or its placement instead, so that the repair can be tried on it.
-proc update_parasitics {tag} {
+# Extract the input database in a session of its own. extract_parasitics rewrites every wire of the database
+# it runs on, and the router then found 4.1 million violations among the wires that the ECO keeps.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $build_dir/eco_before.spef
+  exit
+}
+
+# Read the extracted wires for both corners. A database without detailed routes is estimated from its global
+# routes or its placement instead, so that the repair can be tried on it.
+proc read_parasitics {tag} {
   global block build_dir corners platform_dir
   if {![$block designIsRouted 0]} {
     puts "No detailed routes: estimating parasitics"
@@ -25,8 +37,12 @@ proc update_parasitics {tag} {
     }
     return
   }
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $build_dir/eco_$tag.spef
+  if {$tag eq "before"} {
+    exec env ECO_EXTRACT=1 openroad -no_init -no_splash -exit flow/eco.tcl >& $build_dir/eco_extract.log
+  } else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build_dir/eco_$tag.spef
+  }
   foreach corner $corners {
     read_spef -corner $corner $build_dir/eco_$tag.spef
   }
@@ -81,6 +97,13 @@ proc inst_state {inst} {
   list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]
 }
 
+# Cell name without its threshold voltage. The kit's flavours of a cell share every pin and obstruction
+# on the routing layers, so a swap between them needs no new wires.
+proc footprint {master_name} {
+  global vt_tags
+  regsub "_([join $vt_tags |])\$" $master_name {}
+}
+
 proc net_signature {net} {
   list [lsort -integer [lmap iterm [$net getITerms] { $iterm getId }]] [llength [$net getBTerms]]
 }
@@ -88,6 +111,13 @@ proc net_signature {net} {
 proc cell_area {master} {
   global dbu
   expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
+}
+
+proc peak_memory_gb {} {
+  set status [open /proc/[pid]/status]
+  regexp {VmHWM:\s+(\d+)} [read $status] line kilobytes
+  close $status
+  format %.1f [expr {$kilobytes / 1048576.0}]
 }
 
 # Write the summary figures, the timing table and the cell counts
@@ -108,276 +138,361 @@ proc write_report {} {
   puts [exec cat $build_dir/eco_timing.rpt]
 }
 
-# Report timing before the change
-set timing_rows {}
-set eco_notes {}
-update_parasitics before
-puts [format "%-10s %-6s %-6s %10s %12s %9s %12s %9s %12s" state check corner "worst (ps)" \
-  "TNS (ps)" "SI misses" "SI TNS" "others" "others TNS"]
-record_timing before
-report_design_area
+if {$resuming} {
+  source $build_dir/eco_state.tcl
+  puts "Resuming from $build_dir/eco_repaired.odb: [llength $reroute_nets] nets to route again"
+} else {
+  # Report timing before the change
+  set timing_rows {}
+  set eco_notes {}
+  read_parasitics before
+  puts [format "%-10s %-6s %-6s %10s %12s %9s %12s %9s %12s" state check corner "worst (ps)" \
+    "TNS (ps)" "SI misses" "SI TNS" "others" "others TNS"]
+  record_timing before
+  report_design_area
 
-# Take out the fillers and record every cell and net
-remove_fillers
-set placed [dict create]
-foreach inst [$block getInsts] { dict set placed [$inst getName] [inst_state $inst] }
-set net_pins [dict create]
-foreach net [$block getNets] { dict set net_pins [$net getName] [net_signature $net] }
+  # Take out the fillers and record every cell and net
+  remove_fillers
+  set placed [dict create]
+  foreach inst [$block getInsts] { dict set placed [$inst getName] [inst_state $inst] }
+  set net_pins [dict create]
+  foreach net [$block getNets] { dict set net_pins [$net getName] [net_signature $net] }
 
-# Hide the routes from repair_timing, which on a routed database estimates every changed net from the global
-# route guides and stopped with RSZ-0074 on a resized cell's pin outside them. Changed nets are then estimated
-# from placement, and the others keep their extracted parasitics.
-rename design_is_routed design_is_routed_by_wires
-proc design_is_routed {args} { return 0 }
-
-# Repair setup before the delay cells are freed, so that they are never used as buffers on data paths
-repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
-
-# Lock every cell that the repair has not changed, up to the legalization after the hold repair. The hold
-# repair legalizes the whole design by itself, which moved 3,667 cells of the global-routed database.
-proc lock_unchanged {} {
-  global block placed
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] \
-          && [dict get $placed $name] eq [inst_state $inst]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
+  # Keep the clock nets and the widest nets as they are, and every cell on them. Routing scan_en
+  # (14,979 pins) again ended the router on a pin without access point, and a resized or moved flop
+  # would take its clock and scan enable nets with it.
+  set kept_nets {}
+  set kept_cells {}
+  foreach net [$block getNets] {
+    set pins [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {[$net isSpecial] || [$net isDoNotTouch]} { continue }
+    if {[$net getSigType] ne "CLOCK" && $pins <= $eco_reroute_pin_limit} { continue }
+    lappend kept_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$inst isDoNotTouch]} { dict set kept_cells [$inst getName] $inst }
     }
   }
-  return $locked
-}
-set locked [lock_unchanged]
+  set kept_cells [dict values $kept_cells]
+  foreach net $kept_nets { $net setDoNotTouch 1 }
+  puts "Kept nets: [llength $kept_nets], cells on them: [llength $kept_cells]"
+  lappend eco_notes "nets kept out of the repair" [llength $kept_nets]
 
-# Free the HB delay cells in this stage only. The platform bars every *xp* cell, but HB4xp67 gives about
-# twice the hold delay of BUFx2 for its area, and the tree stage's hold repair with BUFx2 stopped short
-# after more than 13,000 buffers.
-set delay_masters [lmap entry $eco_delay_cells { lindex $entry 0 }]
-unset_dont_use $delay_masters
-
-# Choose delay cells for a hold miss: the longest cell while more than its delay is missing, then the
-# shortest cell that covers the rest, and drop cells from the end until the SS delay fits the setup slack
-proc delay_chain {missing setup_room} {
-  global eco_delay_cells eco_max_delay_cells
-  lassign [lindex $eco_delay_cells end] longest longest_hold longest_setup
-  set chain {}
-  set setup_delays {}
-  while {$missing > 0 && [llength $chain] < $eco_max_delay_cells} {
-    if {$missing > $longest_hold} {
-      lappend chain $longest
-      lappend setup_delays $longest_setup
-      set missing [expr {$missing - $longest_hold}]
-      continue
-    }
-    foreach entry $eco_delay_cells {
-      lassign $entry cell hold setup
-      if {$hold >= $missing} { break }
-    }
-    lappend chain $cell
-    lappend setup_delays $setup
-    set missing 0
+  # Hold the cells on the kept nets only while setup is repaired. The delay cells and the hold repair
+  # must reach their pins, and insert_buffer stops (RSZ-3017) at a load pin of a dont_touch cell.
+  proc hold_kept_cells {hold} {
+    foreach inst $::kept_cells { $inst setDoNotTouch $hold }
   }
-  while {[llength $chain] && [tcl::mathop::+ {*}$setup_delays] > $setup_room} {
-    set chain [lrange $chain 0 end-1]
-    set setup_delays [lrange $setup_delays 0 end-1]
-  }
-  return $chain
-}
 
-# Put delay cells in front of every endpoint pin below the hold margin, measuring again after each round.
-# Count the scan-in pins apart from the rest, both as found in the first round and as left in the last.
-set delay_counts [dict create]
-set delay_area 0.0
-proc add_delay_cells {} {
-  global eco_delay_rounds eco_hold_margin eco_setup_margin dbu delay_counts delay_area
-  set pins [dict create found_SI 0 found_other 0 left_SI 0 left_other 0]
-  for {set round 1} {$round <= $eco_delay_rounds} {incr round} {
-    # Read every pin's setup slack before the first insertion, which would make each later reading retime
-    set misses {}
-    dict for {name entry} [endpoint_slacks min $eco_hold_margin] {
-      lassign $entry slack pin
-      lappend misses [list $slack $pin [get_property $pin slack_max] [expr {[is_scan_in $pin] ? "SI" : "other"}]]
+  # Hide the routes from repair_timing, which on a routed database estimates every changed net from the
+  # global route guides and stopped with RSZ-0074 on a resized cell's pin outside them. Changed nets are then
+  # estimated from placement, and the others keep their extracted parasitics.
+  rename design_is_routed design_is_routed_by_wires
+  proc design_is_routed {args} { return 0 }
+
+  # Repair setup before the delay cells are freed, so that they are never used as buffers on data paths
+  hold_kept_cells 1
+  repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization
+  hold_kept_cells 0
+
+  # Lock every cell that the repair has not changed, up to the legalization after the hold repair. The hold
+  # repair legalizes the whole design by itself, which moved 3,667 cells of the global-routed database.
+  proc lock_unchanged {} {
+    global block placed
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $placed $name] \
+            && [dict get $placed $name] eq [inst_state $inst]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
     }
-    puts "Delay round $round: [llength $misses] pins below the hold margin"
-    dict set pins left_SI 0
-    dict set pins left_other 0
-    foreach miss $misses {
-      lassign $miss slack pin setup_slack kind
-      if {$round == 1} { dict incr pins found_$kind }
-      set iterm [sta::sta_to_db_pin $pin]
-      set chain [delay_chain [expr {$eco_hold_margin - $slack}] [expr {$setup_slack - $eco_setup_margin}]]
-      if {$iterm eq "NULL" || ![llength $chain]} {
-        dict incr pins left_$kind
+    return $locked
+  }
+  set locked [lock_unchanged]
+
+  # Free the HB delay cells in this stage only. The platform bars every *xp* cell, but HB4xp67 gives about
+  # twice the hold delay of BUFx2 for its area, and the tree stage's hold repair with BUFx2 stopped short
+  # after more than 13,000 buffers.
+  set delay_masters [lmap entry $eco_delay_cells { lindex $entry 0 }]
+  unset_dont_use $delay_masters
+
+  # Choose delay cells for a hold miss: the longest cell while more than its delay is missing, then the
+  # shortest cell that covers the rest, and drop cells from the end until the SS delay fits the setup slack
+  proc delay_chain {missing setup_room} {
+    global eco_delay_cells eco_max_delay_cells
+    lassign [lindex $eco_delay_cells end] longest longest_hold longest_setup
+    set chain {}
+    set setup_delays {}
+    while {$missing > 0 && [llength $chain] < $eco_max_delay_cells} {
+      if {$missing > $longest_hold} {
+        lappend chain $longest
+        lappend setup_delays $longest_setup
+        set missing [expr {$missing - $longest_hold}]
         continue
       }
-      lassign [$iterm getAvgXY] found x y
-      set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-      foreach cell $chain {
-        insert_buffer -load_pins $pin -buffer_cell $cell -location $location -buffer_name eco_hold_delay \
-          -net_name eco_hold_delay
-        dict incr delay_counts $cell
-        set delay_area [expr {$delay_area + [cell_area [[ord::get_db] findMaster $cell]]}]
+      foreach entry $eco_delay_cells {
+        lassign $entry cell hold setup
+        if {$hold >= $missing} { break }
       }
+      lappend chain $cell
+      lappend setup_delays $setup
+      set missing 0
     }
-    if {[dict get $pins left_SI] + [dict get $pins left_other] == [llength $misses]} { break }
+    while {[llength $chain] && [tcl::mathop::+ {*}$setup_delays] > $setup_room} {
+      set chain [lrange $chain 0 end-1]
+      set setup_delays [lrange $setup_delays 0 end-1]
+    }
+    return $chain
   }
-  return $pins
+
+  # Put delay cells in front of every endpoint pin below the hold margin, measuring again after each round.
+  # Count the scan-in pins apart from the rest, both as found in the first round and as left in the last.
+  set delay_counts [dict create]
+  set delay_area 0.0
+  proc add_delay_cells {} {
+    global eco_delay_rounds eco_hold_margin eco_setup_margin dbu delay_counts delay_area
+    set pins [dict create found_SI 0 found_other 0 left_SI 0 left_other 0]
+    for {set round 1} {$round <= $eco_delay_rounds} {incr round} {
+      # Read every pin's setup slack before the first insertion, which would make each later reading retime
+      set misses {}
+      dict for {name entry} [endpoint_slacks min $eco_hold_margin] {
+        lassign $entry slack pin
+        lappend misses [list $slack $pin [get_property $pin slack_max] [expr {[is_scan_in $pin] ? "SI" : "other"}]]
+      }
+      puts "Delay round $round: [llength $misses] pins below the hold margin"
+      dict set pins left_SI 0
+      dict set pins left_other 0
+      foreach miss $misses {
+        lassign $miss slack pin setup_slack kind
+        if {$round == 1} { dict incr pins found_$kind }
+        set iterm [sta::sta_to_db_pin $pin]
+        set chain [delay_chain [expr {$eco_hold_margin - $slack}] [expr {$setup_slack - $eco_setup_margin}]]
+        if {$iterm eq "NULL" || [[$iterm getNet] isDoNotTouch] || ![llength $chain]} {
+          dict incr pins left_$kind
+          continue
+        }
+        lassign [$iterm getAvgXY] found x y
+        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+        foreach cell $chain {
+          insert_buffer -load_pins $pin -buffer_cell $cell -location $location -buffer_name eco_hold_delay \
+            -net_name eco_hold_delay
+          dict incr delay_counts $cell
+          set delay_area [expr {$delay_area + [cell_area [[ord::get_db] findMaster $cell]]}]
+        }
+      }
+      if {[dict get $pins left_SI] + [dict get $pins left_other] == [llength $misses]} { break }
+    }
+    return $pins
+  }
+
+  proc note_delay_pins {pins pass} {
+    global eco_notes
+    foreach {label key} {"SI pins below hold margin" found_SI "other pins below hold margin" found_other \
+                         "SI pins left without delay cells" left_SI "other pins left without delay cells" left_other} {
+      lappend eco_notes "$label, $pass" [dict get $pins $key]
+    }
+  }
+
+  # Fix the hold misses, most of them on scan-in pins, with delay cells at the endpoint pins
+  note_delay_pins [add_delay_cells] "first pass"
+
+  # Repair what is left with the general hold repair, which can also delay a branch that feeds several
+  # endpoints. Bar the delay cells and keep a wide setup margin there, because its setup check underrates the
+  # SS delay of what it adds: one HB4xp67 on a link path added 112 ps at SS, and a BUFx2 behind lnk_tx_ready
+  # took 37 ps of setup from 140 registers.
+  set_dont_use $delay_masters
+  set hold_buffers_before [rsz::hold_buffer_count]
+  repair_timing -hold -setup_margin $eco_hold_setup_margin -hold_margin $eco_hold_margin \
+    -max_utilization $max_utilization
+  lappend eco_notes "hold buffers from repair_timing" [expr {[rsz::hold_buffer_count] - $hold_buffers_before}]
+
+  # Win back the setup that the hold repair took, with the delay cells and hold buffers held as well. Left
+  # free, this repair resized the delay cell in front of an SRAM write-data pin into BUFx4 and left the pin
+  # 28.6 ps short of hold at FF.
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  hold_kept_cells 1
+  set hold_cells {}
+  foreach inst [$block getInsts] {
+    if {[$inst isDoNotTouch]} { continue }
+    if {[[$inst getMaster] getName] in $delay_masters || [string match hold* [$inst getName]]} {
+      lappend hold_cells $inst
+    }
+  }
+  foreach inst $hold_cells { $inst setDoNotTouch 1 }
+  repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -max_utilization $max_utilization
+  foreach inst $hold_cells { $inst setDoNotTouch 0 }
+  hold_kept_cells 0
+  set locked [lock_unchanged]
+
+  # Put delay cells in front of the pins that the setup repair took below the hold margin
+  unset_dont_use $delay_masters
+  note_delay_pins [add_delay_cells] "second pass"
+  set_dont_use $delay_masters
+  dict for {cell count} $delay_counts { lappend eco_notes "delay cells $cell" $count }
+  lappend eco_notes "delay cell area (um2)" [format %.2f $delay_area]
+
+  # Legalize the new and resized cells only, then set the locked cells PLACED again
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+  check_placement -verbose
+  rename design_is_routed {}
+  rename design_is_routed_by_wires design_is_routed
+  foreach net $kept_nets { $net setDoNotTouch 0 }
+
+  # Count the cells that the repair added, removed, resized, swapped to another threshold voltage or moved.
+  # Only the added, resized and moved ones change the wires.
+  set changed [dict create]
+  set added_area 0.0
+  set vt_swaps 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} {
+      dict set changed $name added
+      set added_area [expr {$added_area + [cell_area [$inst getMaster]]}]
+      continue
+    }
+    lassign [dict get $placed $name] master
+    set state [inst_state $inst]
+    if {[lrange [dict get $placed $name] 1 end] ne [lrange $state 1 end]} {
+      dict set changed $name moved
+    } elseif {[footprint $master] ne [footprint [lindex $state 0]]} {
+      dict set changed $name resized
+    } elseif {$master ne [lindex $state 0]} {
+      incr vt_swaps
+    }
+  }
+  set removed_area 0.0
+  set removed 0
+  dict for {name state} $placed {
+    if {[$block findInst $name] eq "NULL"} {
+      incr removed
+      set removed_area [expr {$removed_area + [cell_area [[ord::get_db] findMaster [lindex $state 0]]]}]
+    }
+  }
+  foreach kind {added resized moved} {
+    lappend eco_notes "cells $kind" [llength [lsearch -all [dict values $changed] $kind]]
+  }
+  lappend eco_notes "cells swapped to another threshold voltage" $vt_swaps
+  lappend eco_notes "cells removed" $removed
+  lappend eco_notes "cell area added, net (um2)" [format %.2f [expr {$added_area - $removed_area}]]
+  report_design_area
+
+  # Report timing after the repair, on the extracted wires of the unchanged nets and estimates of the rest
+  record_timing repaired
+  if {[info exists ::env(ECO_REPAIR_ONLY)]} {
+    write_report
+    save_stage eco_repair
+    exit
+  }
+
+  # Find the nets whose pins changed or moved, and the new nets
+  set reroute_nets {}
+  set new_nets {}
+  set kept_rerouted 0
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    if {![dict exists $net_pins $name]} {
+      lappend new_nets $name
+      continue
+    }
+    if {[$net getWire] eq "NULL"} { continue }
+    set touched [expr {[dict get $net_pins $name] ne [net_signature $net]}]
+    foreach iterm [$net getITerms] {
+      if {$touched} { break }
+      set touched [dict exists $changed [[$iterm getInst] getName]]
+    }
+    if {!$touched} { continue }
+    lappend reroute_nets $name
+    if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > $eco_reroute_pin_limit} {
+      puts "Kept net $name changed: routing it again"
+      incr kept_rerouted
+    }
+  }
+  puts "Nets to route again: [llength $reroute_nets], new nets: [llength $new_nets]"
+  lappend eco_notes "nets routed again" [llength $reroute_nets]
+  lappend eco_notes "kept nets routed again" $kept_rerouted
+  lappend eco_notes "new nets" [llength $new_nets]
+
+  # Save the repaired database and the figures so far, for a route that is run again with ECO_RESUME
+  save_stage eco_repaired
+  set state [open $build_dir/eco_state.tcl w]
+  puts $state "# Generated by flow/eco.tcl: figures and nets of the repair, read with ECO_RESUME"
+  foreach variable {timing_rows eco_notes reroute_nets new_nets} {
+    puts $state [list set $variable [set $variable]]
+  }
+  close $state
 }
 
-proc note_delay_pins {pins pass} {
-  global eco_notes
-  foreach {label key} {"SI pins below hold margin" found_SI "other pins below hold margin" found_other \
-                       "SI pins left without delay cells" left_SI "other pins left without delay cells" left_other} {
-    lappend eco_notes "$label, $pass" [dict get $pins $key]
-  }
-}
-
-# Fix the hold misses, most of them on scan-in pins, with delay cells at the endpoint pins
-note_delay_pins [add_delay_cells] "first pass"
-
-# Repair what is left with the general hold repair, which can also delay a branch that feeds several
-# endpoints. Bar the delay cells and keep a wide setup margin there, because its setup check underrates the
-# SS delay of what it adds: one HB4xp67 on a link path added 112 ps at SS, and a BUFx2 behind lnk_tx_ready
-# took 37 ps of setup from 140 registers.
-set_dont_use $delay_masters
-set hold_buffers_before [rsz::hold_buffer_count]
-repair_timing -hold -setup_margin $eco_hold_setup_margin -hold_margin $eco_hold_margin \
-  -max_utilization $max_utilization
-lappend eco_notes "hold buffers from repair_timing" [expr {[rsz::hold_buffer_count] - $hold_buffers_before}]
-
-# Win back the setup that the hold repair took, keeping its buffers, with every cell free to be resized
-foreach inst $locked { $inst setPlacementStatus PLACED }
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -max_utilization $max_utilization
-set locked [lock_unchanged]
-
-# Put delay cells in front of the pins that the setup repair took below the hold margin
-unset_dont_use $delay_masters
-note_delay_pins [add_delay_cells] "second pass"
-set_dont_use $delay_masters
-dict for {cell count} $delay_counts { lappend eco_notes "delay cells $cell" $count }
-lappend eco_notes "delay cell area (um2)" [format %.2f $delay_area]
-
-# Legalize the new and resized cells only, then set the locked cells PLACED again
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-rename design_is_routed {}
-rename design_is_routed_by_wires design_is_routed
-
-# Count the cells that the repair added, removed, resized or moved
-set changed [dict create]
-set added_area 0.0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $placed $name]} {
-    dict set changed $name added
-    set added_area [expr {$added_area + [cell_area [$inst getMaster]]}]
-  } elseif {[lindex [dict get $placed $name] 0] ne [[$inst getMaster] getName]} {
-    dict set changed $name resized
-  } elseif {[dict get $placed $name] ne [inst_state $inst]} {
-    dict set changed $name moved
-  }
-}
-set removed_area 0.0
-set removed 0
-dict for {name state} $placed {
-  if {[$block findInst $name] eq "NULL"} {
-    incr removed
-    set removed_area [expr {$removed_area + [cell_area [[ord::get_db] findMaster [lindex $state 0]]]}]
-  }
-}
-foreach kind {added resized moved} {
-  lappend eco_notes "cells $kind" [llength [lsearch -all [dict values $changed] $kind]]
-}
-lappend eco_notes "cells removed" $removed
-lappend eco_notes "cell area added, net (um2)" [format %.2f [expr {$added_area - $removed_area}]]
-report_design_area
-
-# Report timing after the repair, on the extracted wires of the unchanged nets and estimates of the rest
-record_timing repaired
-if {[info exists ::env(ECO_REPAIR_ONLY)]} {
-  write_report
-  save_stage eco_repair
-  exit
-}
-
-# Remove the wires of every net whose pins changed or moved, so that the routers route it again
-set rerouted [dict create]
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getWire] eq "NULL"} { continue }
-  set name [$net getName]
-  set touched [expr {![dict exists $net_pins $name] || [dict get $net_pins $name] ne [net_signature $net]}]
-  foreach iterm [$net getITerms] {
-    if {$touched} { break }
-    set touched [dict exists $changed [[$iterm getInst] getName]]
-  }
-  if {$touched} {
-    odb::dbWire_destroy [$net getWire]
-    dict set rerouted $name 1
-  }
-}
-puts "Nets to route again: [dict size $rerouted]"
-lappend eco_notes "nets routed again" [dict size $rerouted]
-
-# Route the changed and new nets globally, around the wires of the others. Incremental global routing
-# (global_route -start_incremental) stopped on a buffer that the repair removed, with GRT-0703, because the
-# guides of the routed database don't reach every pin.
-set new_nets 0
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
-  if {![dict exists $net_pins $name]} {
-    incr new_nets
-  } elseif {![dict exists $rerouted $name]} {
-    continue
-  }
+# Remove the wires of the nets to route again, and route them and the new nets globally. The global router
+# sees only these nets, not the kept wires. Incremental global routing (global_route -start_incremental)
+# stopped on a buffer that the repair removed, with GRT-0703, because the guides of the routed database don't
+# reach every pin.
+foreach name $reroute_nets {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
   grt::add_net_to_route $net
 }
-lappend eco_notes "new nets" $new_nets
+foreach name $new_nets { grt::add_net_to_route [$block findNet $name] }
 global_route -congestion_report_file $build_dir/eco_congestion.rpt -verbose
+
+# Take the guides off every net that keeps its wires. The router assigns tracks to each net with guides, and
+# with the old guides in place it laid a second route over the kept wires (1.6 million violations in its first
+# pass). A net without guides is never ripped up, so the kept wires stay as they are.
+proc clear_kept_guides {} {
+  foreach net [$::block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} { $net clearGuides }
+  }
+}
+clear_kept_guides
+
+# Find the pins' access points once, so that a route run again after DRT-1231 skips the 25 minutes that this
+# takes on four threads
+set_thread_count $route_threads
+set route_start [clock seconds]
+pin_access -verbose 1
 
 # Route the changed nets with the route stage's settings. A pin next to a new cell can lose its access point
 # (DRT-1231) although its net was not changed: remove that net's wires too and route again.
-set_thread_count $route_threads
 for {set attempt 1} {1} {incr attempt} {
   set route_log $build_dir/eco_route_$attempt.log
-  set command [list detailed_route -output_drc $build_dir/eco_drc.rpt -droute_end_iter $route_end_iteration -verbose 1]
-  if {![catch {tee -file $route_log $command} message]} { break }
+  set command [list detailed_route -no_pin_access -output_drc $build_dir/eco_drc.rpt \
+    -droute_end_iter $route_end_iteration -verbose 1]
+  set failed [catch {tee -file $route_log $command} message]
+  set log [open $route_log]
+  set passes [regexp -all -inline {Number of violations = (\d+)} [read $log]]
+  close $log
+  lappend eco_notes "router violations per pass, attempt $attempt" [join [lmap {line count} $passes { set count }] " "]
+  if {!$failed} { break }
   set blocked [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $route_log]]
   if {$attempt == 3 || ![llength $blocked]} { error "detailed_route failed: $message" }
   foreach {line pin_name} $blocked {
     set iterm [$block findITerm $pin_name]
     if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} { error "DRT-1231 on $pin_name, which has no net" }
-    set wire [[$iterm getNet] getWire]
-    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
-    dict set rerouted [[$iterm getNet] getName] 1
-    puts "Pin $pin_name has no access point: routing [[$iterm getNet] getName] again"
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    grt::add_net_to_route $net
+    puts "Pin $pin_name has no access point: routing [$net getName] again"
   }
-  lappend eco_notes "pins without access, attempt $attempt" [expr {[llength $blocked] / 2}]
+  lappend eco_notes "pins without access point, attempt $attempt" [expr {[llength $blocked] / 2}]
+  global_route -congestion_report_file $build_dir/eco_congestion.rpt
+  clear_kept_guides
 }
 set_thread_count $threads
+lappend eco_notes "pin access and detailed route time (min)" [format %.0f [expr {([clock seconds] - $route_start) / 60.0}]]
 set drc [open $build_dir/eco_drc.rpt]
-lappend eco_notes "router violations" [regexp -all -line {^\s*violation type:} [read $drc]]
+set violations [regexp -all -line {^\s*violation type:} [read $drc]]
 close $drc
-
-# Check antennas on the nets routed again and on the new nets, one net at a time, because the check of the
-# whole design took over an hour in the route stage. The kit has no diode cell, so a violation is reported,
-# not repaired.
-suppress_message ANT 1
-suppress_message ANT 2
-set antenna_nets {}
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {[$net isSpecial] || ([dict exists $net_pins $name] && ![dict exists $rerouted $name])} { continue }
-  if {[check_antennas -net $name] > 0} { lappend antenna_nets $name }
+lappend eco_notes "router violations" $violations
+if {$violations > 0} {
+  save_stage eco_unclean
+  error "detailed routing left $violations violations, see $build_dir/eco_drc.rpt"
 }
-unsuppress_message ANT 1
-unsuppress_message ANT 2
-set antenna [open $build_dir/eco_antenna.rpt w]
-puts $antenna [join $antenna_nets \n]
-close $antenna
-lappend eco_notes "antenna violations (nets)" [llength $antenna_nets]
+
+# No antenna check here, as in the route stage: the kit's technology LEF has no antenna rules and the kit has
+# no diode cell.
 
 # Fill the rows again
 filler_placement $filler_cells
@@ -385,11 +500,19 @@ check_placement -verbose
 global_connect
 check_supplies
 
-# Report timing on the extracted wires after the change
+# Save the routed database before the extraction rewrites its wires
 if {![design_is_routed -verbose]} { error "the ECO left nets without routes" }
-update_parasitics after
-record_timing after
-report_design_area
-write_report
-
 save_stage eco
+
+# Report timing on the extracted wires after the change. Remove the checkpoint again if this fails, so that
+# make runs the stage again.
+if {[catch {
+  read_parasitics after
+  record_timing after
+  report_design_area
+  lappend eco_notes "peak memory of the session (GB)" [peak_memory_gb]
+  write_report
+} message]} {
+  file delete $build_dir/eco.odb
+  error "reporting after the ECO failed: $message"
+}

@@ -17,3 +17,7 @@ set eco_delay_cells {
 # Longest chain in front of one pin, and the rounds of measuring and adding cells
 set eco_max_delay_cells 6
 set eco_delay_rounds 3
+
+# Nets with more pins than this keep their wires through the ECO, as the clock nets do, and no repair
+# resizes or moves a cell on them
+set eco_reroute_pin_limit 200
