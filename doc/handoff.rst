@@ -124,37 +124,40 @@ not faster than the SS view on any clock-to-output or setup arc.
      - TT
      - FF
    * - ``clk_core`` to ``lnk_tx_valid``
-     - 742.2
-     - 556.0
-     - 447.7
+     - 821.8
+     - 614.6
+     - 493.9
    * - ``clk_emu`` to ``emu_out_valid``
-     - 500.9
-     - 345.3
-     - 257.5
+     - 522.8
+     - 357.6
+     - 265.1
    * - ``clk_cfg`` to ``cfg_ack``
-     - 453.9
-     - 327.3
-     - 252.8
+     - 500.7
+     - 364.3
+     - 282.5
    * - Setup of ``lnk_rx_valid`` to ``clk_core``
-     - 32.5
-     - 4.8
-     - 2.4
+     - 58.5
+     - -17.5
+     - -2.0
    * - Setup of ``emu_in_valid`` to ``clk_emu``
-     - 529.4
-     - 366.3
-     - 284.3
+     - 598.1
+     - 405.1
+     - 321.0
    * - Setup of ``cfg_req`` to ``clk_cfg``
-     - 248.2
-     - 163.6
-     - 123.4
+     - 220.9
+     - 139.4
+     - 100.4
    * - Hold of ``lnk_rx_valid`` to ``clk_core``
-     - 307.4
-     - 256.4
-     - 221.7
+     - 367.6
+     - 285.4
+     - 237.0
 
-These figures come from the routed database before fill, with parasitics extracted by the kit's rules
-and with propagated clocks. They rest on typical-only SRAM models and are
-estimates. ``build/views/views.txt`` gives those of the database that you built from.
+These figures come from the final database of the release run of 2026-12-23 (commit 5257c88, record
+``runs/2026-12-23-release.rst``), with the flow's extraction and propagated clocks, and took 6 minutes
+on 2 threads beside the sign-off run. They rest on typical-only SRAM models and are estimates. A
+negative setup means that the input may arrive after the clock edge at the port, because the clock
+reaches the capturing registers later than the port. ``build/views/views.txt`` gives those of the
+database that you built from.
 
 Known limits
 ------------
