@@ -22,3 +22,10 @@ last column.
 | 2026-12-22 | ce9210e | sign-off groups without GDS on the routed database | -321.2 (reset to outputs), -212.1 (clk_core) | | -148.9 at SS, -130.8 at FF | 0 | 0 | 81,254 synthesized | | [full-run](2026-12-22-full-run.rst) |
 | 2026-12-22 | a924e23 (placement only) | placement with port buffers | +16.6 | 0 | +5.2 | | | | 39,514 with macros | [port-buffers](2026-12-22-port-buffers.rst) |
 | 2026-12-22 | 123dac6 (tree only) | clock tree with balancing | -389.4 (reset to outputs), -41.0 (clk_core) | -3.9 | -34.7 | | | | 40,681 with macros | [clock-balance](2026-12-22-clock-balance.rst) |
+| 2026-12-23 | 5257c88 | placement (release run) | +4.3 | 0 | +5.2 | | | 94,172 with taps | 39,563 with macros | [release](2026-12-23-release.rst) |
+| 2026-12-23 | 5257c88 | clock tree (release run) | -381.1 (reset to outputs), -43.6 (clk_core) | -2.7 | -32.3 | | | | 40,891 with macros | [release](2026-12-23-release.rst) |
+| 2026-12-23 | 5257c88 | global route (release run) | -361.9 (reset to outputs), -94.4 (clk_core) | -26.2 | -42.5 | 0 | | | 40,891 with macros | [release](2026-12-23-release.rst) |
+| 2026-12-23 | 5257c88 | detailed route and final (release run), flow extraction | -397.9 (reset to outputs), -142.8 (clk_core) | -53.9 | -49.8 | 0 | 1 (M6 spacing) | | | [release](2026-12-23-release.rst) |
+| 2026-12-23 | 5257c88 | sign-off (release run) | -394.9 (reset to outputs), -142.8 (clk_core) | | -41.7 at SS, -49.8 at FF | 0 | deck passes on 160 of 800 windows | 81,416 synthesized | | [release](2026-12-23-release.rst) |
+| 2026-12-23 | b1de20b (SDC only, on the final database of 2026-12-22) | sign-off timing | +163.0 (reset to outputs), -212.1 (clk_core) | | -130.8 at FF | | | | | [reset-bound](2026-12-23-reset-bound.rst) |
+| 2026-12-23 | ECO repair without route, on the routed database of 2026-12-22 | ECO repair (estimates for changed nets) | -27.1 | -0.09 | +6.3 | | | | +465.4 | [release](2026-12-23-release.rst) |
