@@ -19,33 +19,36 @@ registers in [doc/interface.rst](doc/interface.rst), the review of the plan in
 
 The design is not signed off. The RTL is frozen at commit 0a43c5a, and the core outline is frozen at
 311.742 x 240.030 um (die 313.902 x 242.190 um, see the specification's "Outline and RTL freeze"
-section). The full run of commit ce9210e's flow reached a detailed route with no violation, and the
-sign-off groups that need no GDS were run on that routed database (record
-[full-run](runs/2026-12-22-full-run.rst)). Setup, hold, clock skew and electrical limits are not met
-there, and the GDS fails DRC and the layout check. Fixes for the port buffers, the clock skew and the
-final stage's write order are committed after that run and have not been rerun, and the ECO stage
-(flow/eco.tcl) is written but not in the flow.
+section). The release run, `make signoff` from a clean clone of commit 5257c88, rebuilt every stage
+to the GDS and ran every sign-off group in both modes (record
+[release](runs/2026-12-23-release.rst), figures in `runs/signoff.csv`). It ended in SIGNOFF FAIL. rtl,
+lvs and drc failed only on pending rows left from the run before, whose checks now pass. Static drop
+fails at 3.3%, and setup, hold, clock slew, slew and one routing marker are open. The reset bound of
+commit b1de20b and the ECO stage (`flow/eco.tcl`, repair tried, detailed route unfinished) are not in
+that run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | -212.1 ps on `clk_core`, -321.2 ps on the reset-to-output bound | routed database, [full run](runs/2026-12-22-full-run.rst), `signoff ... -D stage=route_unfilled` |
-| Hold at SS, TT and FF | slack >= 0 | -148.9, -139.4, -130.8 ps, scan-in pins | same |
-| Shift mode setup and hold | slack >= 0 | setup +5.24 ns, hold as above | same |
-| Clock skew at port registers | <= 55.6 ps | 110.7 ps at SS | same |
-| Global routing overflow on M2 to M7 | 0 | 0 (21.54% of tracks used) | same run, `make grt` |
-| Detailed routing violations | 0 | 0 after 64 iterations, no antenna violation | same run, `make route` |
-| DRC of the GDS (kit deck) | no marker beyond a stock block's | 45,450 markers in 8 rules on 160 of 800 windows, and 16 M2 shapes missing from the GDS | recorded `make signoff`, [full run](runs/2026-12-22-full-run.rst) |
-| Layout against the database (lvs) | every pin and port on its net | fails on the same 16 missing M2 shapes | same |
-| Static IR drop per rail | <= 3% | VDD 2.23%, VSS 2.39% | same as the main clock |
-| Power on the workload run at TT | | 112.5 mW, of which macros 100.6 mW | same |
+| Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | -142.8 ps on `clk_core`, -394.9 ps on the reset bound to `lnk_tx_valid` (+163.0 ps with commit b1de20b, [trial](runs/2026-12-23-reset-bound.rst)) | [release](runs/2026-12-23-release.rst) |
+| Setup at TT and FF | slack >= 0 | -186.5 and -70.7 ps, reset bound only | same |
+| Hold at SS, TT and FF | slack >= 0 | -41.7, -47.8, -49.8 ps, scan-in pins | same |
+| Shift mode setup and hold | slack >= 0 | setup +5.166 ns at SS, hold as above | same |
+| Clock skew at port registers | <= 55.6 ps | passes | same |
+| Clock-pin slew at TT | <= 60 ps | 127.8 ps at 48 registers | same |
+| Global routing overflow on M2 to M7 | 0 | 0 (21.21% of tracks used) | same run, `make grt` |
+| Detailed routing violations | 0 | 1 (M6 spacing to the keep-out) after 49 passes | same run, `make route` |
+| DRC of the GDS (kit deck) | no marker beyond a stock block's | passes on 160 of 800 windows | same |
+| Layout against the database (lvs) | every pin and port on its net | passes | same |
+| Static IR drop per rail | <= 3% | VDD 3.01%, VSS 3.33% | same |
+| Power on the workload run at TT | | 113.7 mW | same |
 | Dataless snoop latency | <= 6 cycles | 6 on the routed netlist | gatesim of the same run (`FIGURE` lines) |
 | First data beat of a snoop hit | <= 7 cycles | 6 on the routed netlist | same |
 | Receive line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | same, run `workload` |
 | Transmit line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | same, run `workload` |
-| Cells | about 50,000 | 81,254 synthesized | same run, `make synth` |
-| Utilization at the floorplan | 52% | 51.94% | same run, `make floorplan` |
-| SLVT share | <= 32% of cells | 0% after placement | [placement record](runs/2026-12-22-placement-closed.rst) |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | `signoff ... --only mutants`, commit 5257c88 |
+| Cells | about 50,000 | 81,416 synthesized | same run, `make synth` |
+| Utilization at the floorplan | 52% | 51.97% | same run, `make floorplan` |
+| SLVT share | <= 32% of cells | 31 of 94,172 instances after placement | same run, `make place` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | same run, mutants group |
 | Line and branch coverage | 90%, 90% | 96.2%, 94.0% | `signoff ... --only coverage`, in CI |
 
 The latency and line-rate figures come from a gate-level run without cell delays. Power and IR drop
