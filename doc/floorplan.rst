@@ -212,7 +212,7 @@ Power grid
    * - M8
      - horizontal pairs
      - 1.6, 2.0 apart
-     - 20
+     - 10
      - M5 by via stacks
    * - M9
      - vertical pairs, the block's VDD and VSS pins
@@ -224,8 +224,10 @@ The M5 offset puts one VDD and VSS pair in the middle of the clock corridor west
 that the rows there reach the grid. The east corridor starts 55 um further east, which is 1 um past a
 whole number of pitches, so a pair falls inside it too. The M5 straps stop at the keep-out's routing
 blockage. The via stacks from M5 to M8 use a cut pitch of 0.078 um and the M8 to M9 vias 0.114 um to
-keep the cuts as far apart as the via spacing rules need; the grid has not yet been through DRC. After ``pdngen``, the flow stops if a supply
-pin is on no net or a supply net is not in one piece (``check_power_grid``).
+keep the cuts as far apart as the via spacing rules need. Each M5 to M8 stack has at most 7 cut rows,
+because a taller M6 landing pad breaks the M6 width rule. The M8 straps run at half the M9 pitch to
+make up for the shorter stacks with twice as many of them. After ``pdngen``, the flow stops if a supply
+pin is on no net or a supply net is not in one piece (``check_supplies``).
 
 Checking the floorplan
 ----------------------
