@@ -260,12 +260,16 @@ proc balance_clock {clock round} {
   return $added
 }
 
-# Split the late sinks of a wide leaf net off onto a copy of its buffer placed among them. The builder
-# leaves a few clusters that stretch over 150 um along the data-array columns, and their far sinks come
-# 50 to 130 ps after the near ones, which no padding can recover.
+# Split a leaf net whose sinks spread too far in time or in space onto a copy of its buffer placed among
+# the split-off sinks. The builder leaves a few clusters that stretch over 150 um along the data-array
+# columns, whose far sinks come 50 to 130 ps after the near ones, which no padding can recover. Leaf nets
+# over about 45 um (half perimeter) also ended above the 60 ps clock-pin slew limit at TT once routed,
+# almost the same at every corner, so the wire and not the buffer sets their slew.
+set split_count 0
 proc split_wide_leaves {clock} {
-  global balance_step
+  global balance_step leaf_span_limit split_count
   set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
   set arrivals [dict create]
   foreach pin [clock_sinks $clock] {
     set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
@@ -273,38 +277,69 @@ proc split_wide_leaves {clock} {
   }
   set split 0
   dict for {name sinks} $arrivals {
-    set times [lmap sink $sinks { lindex $sink 1 }]
-    set low [tcl::mathfunc::min {*}$times]
-    if {[tcl::mathfunc::max {*}$times] - $low < 2 * $balance_step} { continue }
     set leaf [$block findInst $name]
-    if {![string match BUF* [[$leaf getMaster] getName]]} { continue }
-    set late {}
-    set sum_x 0.0
-    set sum_y 0.0
+    if {![string match BUF* [[$leaf getMaster] getName]] || [llength $sinks] < 2} { continue }
+    set points {}
     foreach sink $sinks {
       lassign $sink pin arrival
-      if {$arrival - $low < $balance_step} { continue }
       set iterm [sta::sta_to_db_pin $pin]
-      lappend late $iterm
       lassign [$iterm getAvgXY] found x y
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+      lappend points [list $iterm $arrival $x $y]
     }
+    set times [lmap point $points { lindex $point 1 }]
+    set xs [lmap point $points { lindex $point 2 }]
+    set ys [lmap point $points { lindex $point 3 }]
+    set low [tcl::mathfunc::min {*}$times]
+    set width [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) / double($dbu)}]
+    set height [expr {([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+
+    # Take the late sinks, or else the half of a long net away from its buffer
+    if {[tcl::mathfunc::max {*}$times] - $low >= 2 * $balance_step} {
+      set moved {}
+      foreach point $points {
+        if {[lindex $point 1] - $low >= $balance_step} { lappend moved $point }
+      }
+    } elseif {$width + $height > $leaf_span_limit} {
+      set axis [expr {$width >= $height ? 2 : 3}]
+      set sorted [lsort -integer -index $axis $points]
+      set half [expr {[llength $sorted] / 2}]
+      set first [lrange $sorted 0 [expr {$half - 1}]]
+      set second [lrange $sorted $half end]
+      set leaf_position [lindex [$leaf getLocation] [expr {$axis - 2}]]
+      set first_mean [expr {[tcl::mathop::+ {*}[lmap point $first { lindex $point $axis }]] / double($half)}]
+      set second_mean [expr {[tcl::mathop::+ {*}[lmap point $second { lindex $point $axis }]] / \
+        double([llength $second])}]
+      set moved [expr {abs($first_mean - $leaf_position) > abs($second_mean - $leaf_position) ? $first : $second}]
+    } else {
+      continue
+    }
+    if {![llength $moved]} { continue }
+
+    set sum_x [tcl::mathop::+ {*}[lmap point $moved { lindex $point 2 }]]
+    set sum_y [tcl::mathop::+ {*}[lmap point $moved { lindex $point 3 }]]
     set input [[clock_input $leaf] getNet]
-    set net [add_clock_buffer [$leaf getMaster] "clkbuf_split_${split}_$clock" [expr {$sum_x / [llength $late]}] \
-      [expr {$sum_y / [llength $late]}] $input]
-    foreach iterm $late {
+    set net [add_clock_buffer [$leaf getMaster] "clkbuf_split_${split_count}_$clock" \
+      [expr {double($sum_x) / [llength $moved]}] [expr {double($sum_y) / [llength $moved]}] $input]
+    foreach point $moved {
+      set iterm [lindex $point 0]
       $iterm disconnect
       $iterm connect $net
     }
     incr split
+    incr split_count
   }
   estimate_parasitics -placement
-  puts "Split $split wide leaf nets of $clock"
+  puts "Split $split leaf nets of $clock"
+  return $split
 }
 
+# Split until every leaf net is short enough, a half at a time
 estimate_parasitics -placement
-split_wide_leaves clk_core
+foreach clock {clk_core clk_emu clk_cfg} {
+  for {set round 1} {$round <= $split_rounds} {incr round} {
+    if {[split_wide_leaves $clock] == 0} { break }
+  }
+}
 for {set round 1} {$round <= $balance_rounds} {incr round} {
   if {[balance_clock clk_core $round] == 0} { break }
 }

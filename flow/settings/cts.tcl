@@ -10,6 +10,9 @@ set clock_routing_layers M4-M7
 set sink_cluster_size 24
 set sink_cluster_diameter 40
 
+# Longest half perimeter of a leaf net's sinks in um, and rounds of halving the longer ones
+set leaf_span_limit 45
+set split_rounds 4
 # Repair margins in ps after the tree; hold keeps room for the extracted parasitics
 set cts_setup_margin 5
 set cts_hold_margin 15
