@@ -14,7 +14,7 @@ export ECO_INPUT
 
 flow_inputs_eco = flow/eco.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
   flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl \
-  flow/settings/eco.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/$(ECO_INPUT).odb
+  flow/settings/hold.tcl flow/settings/eco.tcl flow/hold.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/$(ECO_INPUT).odb
 
 .PHONY: eco
 

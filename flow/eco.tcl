@@ -1,6 +1,7 @@
 # Timing ECO on the routed database
-set stage_settings {floorplan pdn global_place place cts route eco}
+set stage_settings {floorplan pdn global_place place cts route hold eco}
 source flow/open.tcl
+source flow/hold.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
 
 # Start from the repaired checkpoint when ECO_RESUME is set, so that a failed route can be run again
@@ -49,25 +50,6 @@ proc read_parasitics {tag} {
   est::set_parasitics_src placement
 }
 
-# Worst slack of each endpoint below a limit, keyed by pin name
-proc endpoint_slacks {path_delay limit args} {
-  set slacks [dict create]
-  foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 \
-                      -slack_max $limit {*}$args] {
-    set slack [get_property $path_end slack]
-    set pin [get_property $path_end endpoint]
-    set name [get_full_name $pin]
-    if {![dict exists $slacks $name] || $slack < [lindex [dict get $slacks $name] 0]} {
-      dict set slacks $name [list $slack $pin]
-    }
-  }
-  return $slacks
-}
-
-proc is_scan_in {pin} {
-  expr {[get_property $pin lib_pin_name] eq "SI"}
-}
-
 # Record setup and hold at each corner, with the misses split into scan-in pins and the rest
 proc record_timing {state} {
   global timing_rows corners
@@ -106,11 +88,6 @@ proc footprint {master_name} {
 
 proc net_signature {net} {
   list [lsort -integer [lmap iterm [$net getITerms] { $iterm getId }]] [llength [$net getBTerms]]
-}
-
-proc cell_area {master} {
-  global dbu
-  expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}
 }
 
 proc peak_memory_gb {} {
@@ -215,77 +192,8 @@ if {$resuming} {
   # Free the HB delay cells in this stage only. The platform bars every *xp* cell, but HB4xp67 gives about
   # twice the hold delay of BUFx2 for its area, and the tree stage's hold repair with BUFx2 stopped short
   # after more than 13,000 buffers.
-  set delay_masters [lmap entry $eco_delay_cells { lindex $entry 0 }]
+  set delay_masters [lmap entry $delay_cells { lindex $entry 0 }]
   unset_dont_use $delay_masters
-
-  # Choose delay cells for a hold miss: the longest cell while more than its delay is missing, then the
-  # shortest cell that covers the rest, and drop cells from the end until the SS delay fits the setup slack
-  proc delay_chain {missing setup_room} {
-    global eco_delay_cells eco_max_delay_cells
-    lassign [lindex $eco_delay_cells end] longest longest_hold longest_setup
-    set chain {}
-    set setup_delays {}
-    while {$missing > 0 && [llength $chain] < $eco_max_delay_cells} {
-      if {$missing > $longest_hold} {
-        lappend chain $longest
-        lappend setup_delays $longest_setup
-        set missing [expr {$missing - $longest_hold}]
-        continue
-      }
-      foreach entry $eco_delay_cells {
-        lassign $entry cell hold setup
-        if {$hold >= $missing} { break }
-      }
-      lappend chain $cell
-      lappend setup_delays $setup
-      set missing 0
-    }
-    while {[llength $chain] && [tcl::mathop::+ {*}$setup_delays] > $setup_room} {
-      set chain [lrange $chain 0 end-1]
-      set setup_delays [lrange $setup_delays 0 end-1]
-    }
-    return $chain
-  }
-
-  # Put delay cells in front of every endpoint pin below the hold margin, measuring again after each round.
-  # Count the scan-in pins apart from the rest, both as found in the first round and as left in the last.
-  set delay_counts [dict create]
-  set delay_area 0.0
-  proc add_delay_cells {} {
-    global eco_delay_rounds eco_hold_margin eco_setup_margin dbu delay_counts delay_area
-    set pins [dict create found_SI 0 found_other 0 left_SI 0 left_other 0]
-    for {set round 1} {$round <= $eco_delay_rounds} {incr round} {
-      # Read every pin's setup slack before the first insertion, which would make each later reading retime
-      set misses {}
-      dict for {name entry} [endpoint_slacks min $eco_hold_margin] {
-        lassign $entry slack pin
-        lappend misses [list $slack $pin [get_property $pin slack_max] [expr {[is_scan_in $pin] ? "SI" : "other"}]]
-      }
-      puts "Delay round $round: [llength $misses] pins below the hold margin"
-      dict set pins left_SI 0
-      dict set pins left_other 0
-      foreach miss $misses {
-        lassign $miss slack pin setup_slack kind
-        if {$round == 1} { dict incr pins found_$kind }
-        set iterm [sta::sta_to_db_pin $pin]
-        set chain [delay_chain [expr {$eco_hold_margin - $slack}] [expr {$setup_slack - $eco_setup_margin}]]
-        if {$iterm eq "NULL" || [[$iterm getNet] isDoNotTouch] || ![llength $chain]} {
-          dict incr pins left_$kind
-          continue
-        }
-        lassign [$iterm getAvgXY] found x y
-        set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-        foreach cell $chain {
-          insert_buffer -load_pins $pin -buffer_cell $cell -location $location -buffer_name eco_hold_delay \
-            -net_name eco_hold_delay
-          dict incr delay_counts $cell
-          set delay_area [expr {$delay_area + [cell_area [[ord::get_db] findMaster $cell]]}]
-        }
-      }
-      if {[dict get $pins left_SI] + [dict get $pins left_other] == [llength $misses]} { break }
-    }
-    return $pins
-  }
 
   proc note_delay_pins {pins pass} {
     global eco_notes
@@ -296,7 +204,7 @@ if {$resuming} {
   }
 
   # Fix the hold misses, most of them on scan-in pins, with delay cells at the endpoint pins
-  note_delay_pins [add_delay_cells] "first pass"
+  note_delay_pins [add_delay_cells $eco_hold_margin $eco_setup_margin] "first pass"
 
   # Repair what is left with the general hold repair, which can also delay a branch that feeds several
   # endpoints. Bar the delay cells and keep a wide setup margin there, because its setup check underrates the
@@ -328,7 +236,7 @@ if {$resuming} {
 
   # Put delay cells in front of the pins that the setup repair took below the hold margin
   unset_dont_use $delay_masters
-  note_delay_pins [add_delay_cells] "second pass"
+  note_delay_pins [add_delay_cells $eco_hold_margin $eco_setup_margin] "second pass"
   set_dont_use $delay_masters
   dict for {cell count} $delay_counts { lappend eco_notes "delay cells $cell" $count }
   lappend eco_notes "delay cell area (um2)" [format %.2f $delay_area]

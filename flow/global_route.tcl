@@ -1,6 +1,7 @@
 # Global routing and repair
-set stage_settings {floorplan pdn global_place place cts route}
+set stage_settings {floorplan pdn global_place place cts route hold}
 source flow/open.tcl
+source flow/hold.tcl
 open_stage cts
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -12,15 +13,46 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_rou
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
 global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 
-# Report the slack on the global routes. Timing repair is left to the ECO stage on the routed database,
-# because hold repair here on the scan-in paths ran 40 minutes without converging.
+# Repair slew, capacitance and setup on the global routes, then route the changed nets again. The slew
+# margin covers the extraction: these estimates found 17 slew misses on the release run's database, whose
+# extracted wires had 195 at SS.
+estimate_parasitics -global_routing
+repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_design.rpt
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $max_utilization
+
+# Put delay cells at the hold misses first, most of them scan-in pins. The HB cells, which the platform
+# bars, are freed here only. repair_timing -hold with BUFx2 alone ran 40 minutes on the scan-in pins
+# without converging.
+# The new nets are estimated from placement while the cells go in, because an estimate from the global
+# routes after each insertion took over 20 minutes for the first 9,576 pins.
+set delay_masters [lmap entry $delay_cells { lindex $entry 0 }]
+unset_dont_use $delay_masters
+est::set_parasitics_src placement
+set delay_pins [add_delay_cells $grt_hold_margin $grt_setup_margin]
+set_dont_use $delay_masters
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_delay.rpt
+estimate_parasitics -global_routing
+puts "Delay cells: $delay_counts, [format %.2f $delay_area] um2; pins $delay_pins"
+
+# Repair the rest with the general hold repair, with a wide setup margin because its setup check
+# underrates the SS delay of what it adds
+repair_timing -hold -setup_margin $grt_hold_setup_margin -hold_margin $grt_hold_margin \
+  -max_utilization $max_utilization
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_timing.rpt
 estimate_parasitics -global_routing
 check_placement -verbose
 global_connect
 check_supplies
 
 # Report timing on the global routes
-estimate_parasitics -global_routing
 set timing [open $build_dir/grt_timing.rpt w]
 puts $timing [format "worst setup slack at ss (ps)  %.1f" [sta::worst_slack -max -corner ss]]
 puts $timing [format "worst hold slack at ff (ps)   %.1f" [sta::worst_slack -min -corner ff]]

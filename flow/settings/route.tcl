@@ -3,6 +3,16 @@
 # Share of each layer's tracks held back from global routing
 set layer_adjustment 0.25
 
+# Repair margins in ps on the global routes, and the setup slack that the general hold repair must leave.
+# In the release run of 2026-12-23 the worst clk_core setup path lost 48 ps from the global routes to the
+# extracted wires, and the worst hold 7 ps.
+set grt_setup_margin 30
+set grt_hold_margin 10
+set grt_hold_setup_margin 50
+
+# Slew and capacitance margin of the repair on the global routes, in percent of the limits
+set grt_slew_margin 25
+
 # Detailed routing threads and passes
 set route_threads 12
 set route_end_iteration 64

@@ -1,0 +1,14 @@
+# Hold repair settings
+
+# Delay cells for the hold misses, shortest first, with their delay in ps at FF (early derate) and at SS
+# (late derate), each driving one more delay cell
+set delay_cells {
+  {HB1xp67_ASAP7_75t_R 18 42}
+  {HB2xp67_ASAP7_75t_R 25 60}
+  {HB3xp67_ASAP7_75t_R 32 76}
+  {HB4xp67_ASAP7_75t_R 40 93}
+}
+
+# Longest chain in front of one pin, and the rounds of measuring and adding cells
+set max_delay_cells 6
+set delay_rounds 3
