@@ -13,10 +13,17 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $clock_rou
 set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer $layer_adjustment
 global_route -congestion_report_file $build_dir/grt_congestion.rpt -verbose
 
+# Read the constraints again on the global-route parasitics. The port budgets and the reset bound to the
+# outputs take the mean clock arrival when they are read, and read without wires it left the reset bound
+# 159 ps short. Clear the cached references, as the tree stage does.
+estimate_parasitics -global_routing
+unset -nocomplain ::outside
+read_constraints
+estimate_parasitics -global_routing
+
 # Repair slew, capacitance and setup on the global routes, then route the changed nets again. The slew
 # margin covers the extraction: these estimates found 17 slew misses on the release run's database, whose
 # extracted wires had 195 at SS.
-estimate_parasitics -global_routing
 repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin -max_utilization $max_utilization
 global_route -start_incremental
 detailed_placement
