@@ -34,11 +34,10 @@ repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $max_utili
 # Put delay cells at the hold misses first, most of them scan-in pins. The HB cells, which the platform
 # bars, are freed here only. repair_timing -hold with BUFx2 alone ran 40 minutes on the scan-in pins
 # without converging.
-# The new nets are estimated from placement while the cells go in, because an estimate from the global
-# routes after each insertion took over 20 minutes for the first 9,576 pins.
+# Keep the global routes as the source of the new nets' parasitics. With placement estimates instead,
+# the global router did not know the new nets and crashed in the legalization that follows (addDirtyNet).
 set delay_masters [lmap entry $delay_cells { lindex $entry 0 }]
 unset_dont_use $delay_masters
-est::set_parasitics_src placement
 set delay_pins [add_delay_cells $grt_hold_margin $grt_setup_margin]
 set_dont_use $delay_masters
 global_route -start_incremental
