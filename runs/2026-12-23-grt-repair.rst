@@ -1,0 +1,86 @@
+Repair on the global routes, run 3 and run 4
+============================================
+
+Run 3 built commit c1e2357 in a fresh clone with an empty build folder (``make signoff
+SIGNOFF_JOBS=12``) and took the later commits of the global-route stage (c1df199, ac7a606, 317bc27)
+without rebuilding the earlier stages, whose inputs those commits do not change. The machine was
+replaced during its fourth global-route attempt, which ended the run. Run 4 built commit 317bc27 the
+same way from synthesis, since the build folder was lost with the machine.
+
+Why the global-route stage repairs
+----------------------------------
+
+In the release run of 2026-12-23 (commit 5257c88) the global-route stage only routed. From the tree
+to the extracted wires the worst ``clk_core`` setup path lost 99 ps (-43.6 to -142.8 ps at SS) and the
+worst hold 17 ps (-32.3 to -49.8 ps at FF), and 195 pins came out over the slew limit at SS, against 17
+that the global-route estimates found on the same database. Commit c1df199 therefore makes the stage
+repair, in this order, on the global-route parasitics:
+
+- ``repair_design`` with 25% slew and capacitance margin, then the changed nets routed again;
+- ``repair_timing -setup`` with 30 ps of margin (release run: 48 ps lost from the global routes to
+  the extracted wires on the worst ``clk_core`` path);
+- delay cells (HB1 to HB4, freed in this stage only) in front of each endpoint pin below 10 ps of hold
+  slack, chosen so that their SS delay fits the pin's setup slack, in up to 3 rounds
+  (``flow/hold.tcl``);
+- ``repair_timing -hold`` for the rest, with 50 ps of setup margin;
+- the changed nets routed again, legalization, and the supply checks.
+
+Run 3: stages
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synth, floorplan, pdn
+     - 216, 27, 167
+     - as in the release run (same inputs but the M8 strap pitch)
+   * - global_place, place
+     - 1,160, 326
+     - setup +4.3 ps at SS, hold +5.2 ps at FF, 39,563 um2 with macros (same as the release run)
+   * - cts
+     - 3,623
+     - setup -2.4 ps at SS (``line_buffer.bank[1]`` ``wd_in[216]``), hold -25.7 ps at FF (TNS -5.64 ns)
+       after 5,155 hold buffers (11,873 in the release run), 40,939 um2, 55% of the core
+
+The reset bound of commit b1de20b took the reset-to-output paths off the top of the tree stage's
+report: its worst setup path is now a ``clk_core`` path, and the stage took about the same time.
+
+Run 3: global-route attempts
+----------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Script
+     - Outcome
+   * - 1
+     - c1df199 as first written
+     - stopped by hand: repair on constraints read before the global routes
+   * - 2
+     - c1df199
+     - stopped by hand: the reset bound to the outputs read -159.5 ps (``lnk_tx_valid``), because the
+       constraints were read before the wires and the bound takes the mean clock arrival at read time
+   * - 3
+     - ac7a606 (constraints read again on the global-route parasitics)
+     - global route 1,207,971 um with no overflow; ``repair_design`` found 154 slew misses and added
+       294 buffers; setup repair from -82.7 to +30.0 ps at SS (no violating endpoint); delay cells in
+       3 rounds at 3,584, 567 and 187 pins; then the legalization inside ``global_route
+       -start_incremental`` stopped with SIGSEGV in ``grt::GlobalRouter::addDirtyNet``
+   * - 4
+     - 317bc27 (global-route parasitics kept while the delay cells go in)
+     - ended when the machine was replaced, with no result
+
+In attempt 3 the delay cells went in on placement estimates, which had been chosen because the first
+round of 9,576 pins at 20 ps of margin had run over 20 minutes on global-route parasitics. The global
+router did not know the new nets, and the legalization that follows crashed on the first of them.
+Commit 317bc27 keeps the global-route parasitics throughout, as the stock flow does for its own repair.
+
+Run 4
+-----
+
+Started at 17:59 UTC 2026-12-23 from a fresh clone of commit 317bc27 with an empty build folder. Its
+results follow when it ends.

@@ -29,3 +29,5 @@ last column.
 | 2026-12-23 | 5257c88 | sign-off (release run) | -394.9 (reset to outputs), -142.8 (clk_core) | | -41.7 at SS, -49.8 at FF | 0 | deck passes on 160 of 800 windows | 81,416 synthesized | | [release](2026-12-23-release.rst) |
 | 2026-12-23 | b1de20b (SDC only, on the final database of 2026-12-22) | sign-off timing | +163.0 (reset to outputs), -212.1 (clk_core) | | -130.8 at FF | | | | | [reset-bound](2026-12-23-reset-bound.rst) |
 | 2026-12-23 | ECO repair without route, on the routed database of 2026-12-22 | ECO repair (estimates for changed nets) | -27.1 | -0.09 | +6.3 | | | | +465.4 | [release](2026-12-23-release.rst) |
+| 2026-12-23 | c1e2357 (run 3) | clock tree | -2.4 (clk_core) | | -25.7 after 5,155 hold buffers | | | | 40,939 with macros | [grt-repair](2026-12-23-grt-repair.rst) |
+| 2026-12-23 | ac7a606 (run 3, stage only) | global route with repair (crashed in legalization after the delay cells) | +30.0 after setup repair, global-route parasitics | | | 0 | | | | [grt-repair](2026-12-23-grt-repair.rst) |
