@@ -99,7 +99,8 @@ $(FLOW_BUILD)/cts.odb: $(FLOW_BUILD)/cts.inputs
 	@head -4 $(FLOW_BUILD)/cts_timing.rpt
 
 $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
-	$(call flow_run,grt,$(FLOW_OPENROAD) flow/global_route.tcl)
+	$(call flow_run,grt,GRT_PART=repair $(FLOW_OPENROAD) flow/global_route.tcl)
+	$(call flow_run,grt_hold,GRT_PART=hold $(FLOW_OPENROAD) flow/global_route.tcl)
 	@head -4 $(FLOW_BUILD)/grt_timing.rpt
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
