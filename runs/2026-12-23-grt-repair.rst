@@ -82,5 +82,35 @@ Commit 317bc27 keeps the global-route parasitics throughout, as the stock flow d
 Run 4
 -----
 
-Started at 17:59 UTC 2026-12-23 from a fresh clone of commit 317bc27 with an empty build folder. Its
-results follow when it ends.
+Started at 17:59 UTC 2026-12-23 from a fresh clone of commit 317bc27 with an empty build folder, on a
+faster machine than run 3's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - synth, floorplan, pdn
+     - 131, 19, 110
+     - core 311.742 x 240.030 um, 51.97% utilization
+   * - global_place, place
+     - 595, 190
+     - setup +4.3 ps at SS, hold +5.2 ps at FF (as run 3)
+   * - cts
+     - 1,577
+     - setup -2.4 ps at SS, hold -25.7 ps at FF, hold TNS -5.64 ns (as run 3); leaf nets split in
+       rounds of 53, 6, 5 and 3 on ``clk_core``
+
+Its first global-route attempt (commit 317bc27) routed 1,207,971 um with no overflow, added 294
+buffers for 154 slew misses, and repaired setup at 1,161 endpoints. The first delay round (3,584 pins)
+had not ended after 25 minutes and was stopped. Stacks of the process showed every ``insert_buffer``
+inside ``est::IncrementalParasiticsGuard``, which calls ``grt::GlobalRouter::updateDirtyRoutes`` and
+runs FastRoute with its whole-grid overflow checks (``FastRouteCore::getOverflow2D``,
+``check2DEdgesUsage``) once per inserted cell.
+
+Commit ea36a5b splits the stage in two sessions. The first routes, repairs slew and setup on the
+global routes, then puts the delay cells in on placement estimates and saves ``grt_delay`` without
+legalizing. The second legalizes them, routes again from scratch, repairs the remaining hold misses on
+the global routes and saves ``grt``. The global router then never meets a net that it did not create,
+which is what crashed in run 3. Run 4 went on from its tree database with this stage at 19:40 UTC.
