@@ -53,14 +53,18 @@ if {$part eq "repair"} {
   reroute_changed grt_congestion_design.rpt
   repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $max_utilization
 
-  # Put delay cells at the hold misses, most of them scan-in pins, on placement estimates. The HB cells,
-  # which the platform bars, are freed here only. repair_timing -hold with BUFx2 alone ran 40 minutes on
-  # the scan-in pins without converging.
-  est::set_parasitics_src placement
-  estimate_parasitics -placement
+  # Put delay cells at the hold misses, most of them scan-in pins. The HB cells, which the platform bars,
+  # are freed here only. repair_timing -hold with BUFx2 alone ran 40 minutes on the scan-in pins without
+  # converging. The first round reads its slacks on the global routes and inserts on placement estimates;
+  # the later rounds read and insert on placement estimates. In run 4, delay cells chosen wholly on
+  # placement estimates left 1,668 endpoints below the 10 ps margin on the global routes (worst -25.0 ps),
+  # and repair_timing -hold reroutes the dirty nets after every buffer, too slowly for that many.
   set delay_masters [lmap entry $delay_cells { lindex $entry 0 }]
   unset_dont_use $delay_masters
-  set delay_pins [add_delay_cells $grt_hold_margin $grt_setup_margin]
+  set delay_pins [add_delay_cells $grt_hold_margin $grt_setup_margin {
+    est::set_parasitics_src placement
+    estimate_parasitics -placement
+  }]
   set_dont_use $delay_masters
   puts "Delay cells: $delay_counts, [format %.2f $delay_area] um2; pins $delay_pins"
   save_stage grt_delay

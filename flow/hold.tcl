@@ -55,10 +55,11 @@ proc delay_chain {missing setup_room} {
 
 # Put delay cells in front of every endpoint pin below the hold margin, measuring again after each round.
 # Count the scan-in pins apart from the rest, both as found in the first round and as left in the last.
-# The caller frees the delay cells (unset_dont_use) around this.
+# The caller frees the delay cells (unset_dont_use) around this. A script in after_measure runs once,
+# after the first round's slacks are read and before its first insertion.
 set delay_counts [dict create]
 set delay_area 0.0
-proc add_delay_cells {hold_margin setup_margin} {
+proc add_delay_cells {hold_margin setup_margin {after_measure ""}} {
   global delay_rounds delay_counts delay_area
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pins [dict create found_SI 0 found_other 0 left_SI 0 left_other 0]
@@ -70,6 +71,7 @@ proc add_delay_cells {hold_margin setup_margin} {
       lappend misses [list $slack $pin [get_property $pin slack_max] [expr {[is_scan_in $pin] ? "SI" : "other"}]]
     }
     puts "Delay round $round: [llength $misses] pins below the hold margin"
+    if {$round == 1 && $after_measure ne ""} { uplevel #0 $after_measure }
     dict set pins left_SI 0
     dict set pins left_other 0
     foreach miss $misses {
