@@ -114,3 +114,17 @@ global routes, then puts the delay cells in on placement estimates and saves ``g
 legalizing. The second legalizes them, routes again from scratch, repairs the remaining hold misses on
 the global routes and saves ``grt``. The global router then never meets a net that it did not create,
 which is what crashed in run 3. Run 4 went on from its tree database with this stage at 19:40 UTC.
+
+The first session of commit ea36a5b took 1,615 s: setup repaired from -82.7 to +30.0 ps at SS on the
+global routes (1,161 endpoints), and 3,269 delay cells (2,958 HB1, 232 HB2, 70 HB3, 9 HB4; 196.5 um2)
+at 2,913 pins in the first round, 372 in the second and 8 in the third, all on placement estimates,
+leaving 8 pins whose setup slack had no room. The second session legalized them and routed again
+(1,224,455 um, 5 min 42 s), and then found 1,668 endpoints below the 10 ps hold margin on the global
+routes, worst -25.0 ps at ``line_buffer.bank[1]`` ``wd_in[100]`` (TNS -1.11 ns). A trial of the
+second session on the tree database (no delay cells, 3,453 endpoints, worst -38.7 ps) showed that
+``repair_timing -hold`` reroutes the dirty nets after every buffer
+(``rsz::RepairHold::makeHoldDelay`` -> ``updateDirtyRoutes``): it finished no pass in 30 minutes.
+Both were stopped at 20:15 UTC.
+
+Commit 3035485 reads the first delay round's slacks on the global routes and only then switches to
+placement estimates for the insertions and the two later rounds. Run 4 went on with it at 20:15 UTC.
