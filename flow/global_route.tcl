@@ -78,7 +78,7 @@ if {$part eq "repair"} {
 
   # Repair the rest with the general hold repair, with a wide setup margin because its setup check
   # underrates the SS delay of what it adds
-  repair_timing -hold -setup_margin $grt_hold_setup_margin -hold_margin $grt_hold_margin \
+  repair_timing -hold -setup_margin $grt_hold_setup_margin -hold_margin $grt_repair_hold_margin \
     -max_utilization $max_utilization
   reroute_changed grt_congestion_timing.rpt
   check_placement -verbose

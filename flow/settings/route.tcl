@@ -9,6 +9,10 @@ set layer_adjustment 0.25
 set grt_setup_margin 30
 set grt_hold_margin 10
 set grt_hold_setup_margin 50
+# Hold margin of the general hold repair after the delay cells. It reroutes the dirty nets after every
+# buffer, so it takes only the endpoints below zero: in run 4 it found 608 below 10 ps (worst -18.9 ps,
+# TNS -0.17 ns) after the delay cells.
+set grt_repair_hold_margin 0
 
 # Slew and capacitance margin of the repair on the global routes, in percent of the limits
 set grt_slew_margin 25
