@@ -60,7 +60,8 @@ proc delay_chain {missing setup_room} {
 set delay_counts [dict create]
 set delay_area 0.0
 proc add_delay_cells {hold_margin setup_margin {after_measure ""}} {
-  global delay_rounds delay_counts delay_area
+  global delay_rounds delay_counts delay_area macro_pin_driver
+  lassign $macro_pin_driver driver driver_setup
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pins [dict create found_SI 0 found_other 0 left_SI 0 left_other 0]
   for {set round 1} {$round <= $delay_rounds} {incr round} {
@@ -78,11 +79,16 @@ proc add_delay_cells {hold_margin setup_margin {after_measure ""}} {
       lassign $miss slack pin setup_slack kind
       if {$round == 1} { dict incr pins found_$kind }
       set iterm [sta::sta_to_db_pin $pin]
-      set chain [delay_chain [expr {$hold_margin - $slack}] [expr {$setup_slack - $setup_margin}]]
+      set macro_pin [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
+      set setup_room [expr {$setup_slack - $setup_margin - ($macro_pin ? $driver_setup : 0)}]
+      set chain [delay_chain [expr {$hold_margin - $slack}] $setup_room]
       if {$iterm eq "NULL" || [[$iterm getNet] isDoNotTouch] || ![llength $chain]} {
         dict incr pins left_$kind
         continue
       }
+      # A macro pin gets a buffer after the chain, inserted last so that it drives the pin: legalization
+      # moves the cells out of the halo, and a delay cell left to drive that wire is slow
+      if {$macro_pin} { lappend chain $driver }
       lassign [$iterm getAvgXY] found x y
       set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       foreach cell $chain {

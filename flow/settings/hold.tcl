@@ -12,3 +12,9 @@ set delay_cells {
 # Longest chain in front of one pin, and the rounds of measuring and adding cells
 set max_delay_cells 6
 set delay_rounds 3
+
+# Buffer between a delay chain and a macro pin, with its delay in ps at SS driving the wire out of the
+# halo. In run 4 an HB3 cell moved out of the halo drove 5.2 fF to a line-buffer macro's wd_in pin with a
+# 98.5 ps slew and took 120.7 ps at SS, against the 76 ps that its entry above assumes.
+set macro_pin_driver {BUFx4f_ASAP7_75t_R 30}
+
