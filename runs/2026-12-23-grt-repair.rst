@@ -128,3 +128,48 @@ Both were stopped at 20:15 UTC.
 
 Commit 3035485 reads the first delay round's slacks on the global routes and only then switches to
 placement estimates for the insertions and the two later rounds. Run 4 went on with it at 20:15 UTC.
+
+Third attempt (commits 3035485 and 01de838)
+-------------------------------------------
+
+The first session (1,615 s, commit 3035485) read 3,584 pins below the 10 ps margin on the global routes
+in its first delay round, then 759 and 8 on placement estimates, and put in 4,172 delay cells (3,651
+HB1, 219 HB2, 175 HB3, 127 HB4; 257.2 um2), leaving 8 pins without setup room. The second session found
+608 endpoints below 10 ps on the global routes (worst -18.9 ps, TNS -0.17 ns) and was stopped, since
+the hold repair reroutes after every buffer. Commit 01de838 lets that repair take only the endpoints
+below zero. Its inputs to the first session are the same as 3035485's, so the second session was run
+by hand in run 4 on that first session's ``grt_delay`` database, the stage digest taken from commit
+01de838, and ``make signoff`` went on from there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Result
+   * - second session
+     - 769 s; 38 endpoints below zero, 51 hold buffers; 1,224,455 um routed before the repair
+   * - setup at SS, global routes
+     - -76.6 ps (TNS -2.99 ns), all on SRAM ``wd_in`` pins: ``line_buffer.bank[0]`` ``wd_in[208]``,
+       ``line_buffer.bank[1]`` ``wd_in[155]`` (-75.7), ``data_array.part[0].way[1]`` ``wd_in[32]``
+       (-54.3)
+   * - hold at FF, global routes
+     - -0.1 ps
+   * - area
+     - 41,255 um2 with macros, 55% of the core
+
+Setup at SS was +30.0 ps on the global routes before the delay cells. On ``line_buffer.bank[0]``
+``wd_in[208]`` (placement estimates, ideal clocks, to read the cells) the path ends in a delay cell
+that legalization moved out of the macro's halo:
+
+.. code-block:: text
+
+   Fanout  Cap   Slew  Delay   Time   Description
+        1  0.9    9.6   27.9  861.8 v place9536/Y (BUFx6f_ASAP7_75t_L)
+        1  5.2   98.5  120.7  982.5 v hold_delay34036/Y (HB3xp67_ASAP7_75t_R)
+                 73.9    0.4  982.9 v line_buffer.bank[0].sram.macro/wd_in[208] (fakeram7_64x256)
+
+The HB3 cell takes 120.7 ps at SS driving the 5.2 fF wire to the pin, against the 76 ps of the delay
+table, which assumes one more delay cell as its load. The second and third rounds also read setup
+room on placement estimates, which are kinder than the global routes. Commit 52d4d0e puts a BUFx4f
+after the chain at every macro pin, inserted last so that it drives the pin, and takes its 30 ps off
+the setup room; it is in no full run yet.

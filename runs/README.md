@@ -31,3 +31,5 @@ last column.
 | 2026-12-23 | ECO repair without route, on the routed database of 2026-12-22 | ECO repair (estimates for changed nets) | -27.1 | -0.09 | +6.3 | | | | +465.4 | [release](2026-12-23-release.rst) |
 | 2026-12-23 | c1e2357 (run 3) | clock tree | -2.4 (clk_core) | | -25.7 after 5,155 hold buffers | | | | 40,939 with macros | [grt-repair](2026-12-23-grt-repair.rst) |
 | 2026-12-23 | ac7a606 (run 3, stage only) | global route with repair (crashed in legalization after the delay cells) | +30.0 after setup repair, global-route parasitics | | | 0 | | | | [grt-repair](2026-12-23-grt-repair.rst) |
+| 2026-12-23 | 317bc27 (run 4) | clock tree | -2.4 (clk_core) | | -25.7 after the tree's hold repair | | | | 40,939 with macros | [grt-repair](2026-12-23-grt-repair.rst) |
+| 2026-12-23 | 3035485 + 01de838 (run 4) | global route with repair, global-route parasitics | -76.6 (SRAM wd_in) | -3.0 | -0.1 after 4,172 delay cells and 51 hold buffers | 0 | | | 41,255 with macros | [grt-repair](2026-12-23-grt-repair.rst) |
