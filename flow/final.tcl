@@ -6,6 +6,21 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
 
+# Give a net its own name where an instance has the same one, which Verilog forbids in one module. The
+# delay cells of run 4 took the same prefix for cells and nets, and 4,163 names fell together in its netlist,
+# which stopped the netlist reader of the power run.
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    while {[$block findNet $new_name] ne "NULL"} { append new_name _ }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "Renamed $renamed nets that shared an instance's name"
+
 # Write the database, netlist, DEF and constraints before extraction, which drops the router's patches
 save_stage final
 write_verilog $build_dir/final.v
