@@ -93,7 +93,7 @@ proc add_delay_cells {hold_margin setup_margin {after_measure ""}} {
       set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       foreach cell $chain {
         insert_buffer -load_pins $pin -buffer_cell $cell -location $location -buffer_name hold_delay \
-          -net_name hold_delay
+          -net_name hold_delay_net
         dict incr delay_counts $cell
         set delay_area [expr {$delay_area + [cell_area [[ord::get_db] findMaster $cell]]}]
       }
