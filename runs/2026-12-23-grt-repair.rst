@@ -173,3 +173,42 @@ table, which assumes one more delay cell as its load. The second and third round
 room on placement estimates, which are kinder than the global routes. Commit 52d4d0e puts a BUFx4f
 after the chain at every macro pin, inserted last so that it drives the pin, and takes its 30 ps off
 the setup room; it is in no full run yet.
+
+Run 4: detailed route and final stage
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Time (s)
+     - Result
+   * - route
+     - 2,370
+     - 12 threads, 1,144,034 vias, 1 violation: M6 spacing of net ``net13247`` to the keep-out's
+       obstruction at (131.883, 12.672) um, 68 nm left of the obstruction's west edge (131.951 um), as
+       in the release run (net ``_007110_`` at y 16.384 um)
+   * - final (commit 01de838)
+     - 203
+     - flow extraction: setup -136.3 ps at SS (TNS -10.81 ns), all of the worst on SRAM ``wd_in``
+       pins (``line_buffer.bank[1]`` ``wd_in[155]``); hold -11.7 ps at FF (TNS -0.25 ns) on scan-in
+       pins (``link_rx.rx_data[84]`` SI)
+
+Against the release run (flow extraction, commit 5257c88), the worst hold at FF went from -49.8 to
+-11.7 ps and the setup TNS at SS from -53.9 to -10.8 ns; the worst setup stayed about the same
+(-142.8 to -136.3 ps) but moved to the SRAM write-data pins that the delay cells drive (see above).
+
+The first sign-off on this database (21:47 to 22:15 UTC) stopped rtl, structure, crossings, equiv,
+gatesim (final netlist), power and ir with an error: sign-off's netlist reader failed on
+``hold_delay33731``, a name that the final netlist gives both a wire and an instance. ``insert_buffer``
+numbered the delay cells and their nets from one prefix, and 4,163 names fell together. Before it was
+stopped it passed lock, size, design, bench, coverage, mutants, lvs, drc (160 of 800 windows), grid and
+placement. Commit a6d44fd renames each such net in the final stage, and commit 2cb0487 names the delay
+cells' nets apart for the next runs.
+
+When run 4 pulled a6d44fd it also took commit 52d4d0e (the buffer at macro pins), which changes the
+global-route stage's inputs, and the stage began again; it was stopped within four minutes, the two
+files of 52d4d0e were checked out at commit 01de838 in run 4's clone, the stage digest was taken again
+from them and the global-route database's date renewed, so that the route was kept. Sign-off then ran
+again from the final stage at 22:54 UTC: run 4's final database and sign-off are therefore commit
+a6d44fd without 52d4d0e, on the global-route database of 3035485 and 01de838.

@@ -33,3 +33,4 @@ last column.
 | 2026-12-23 | ac7a606 (run 3, stage only) | global route with repair (crashed in legalization after the delay cells) | +30.0 after setup repair, global-route parasitics | | | 0 | | | | [grt-repair](2026-12-23-grt-repair.rst) |
 | 2026-12-23 | 317bc27 (run 4) | clock tree | -2.4 (clk_core) | | -25.7 after the tree's hold repair | | | | 40,939 with macros | [grt-repair](2026-12-23-grt-repair.rst) |
 | 2026-12-23 | 3035485 + 01de838 (run 4) | global route with repair, global-route parasitics | -76.6 (SRAM wd_in) | -3.0 | -0.1 after 4,172 delay cells and 51 hold buffers | 0 | | | 41,255 with macros | [grt-repair](2026-12-23-grt-repair.rst) |
+| 2026-12-23 | 01de838 (run 4) | detailed route and final, flow extraction | -136.3 (SRAM wd_in) | -10.8 | -11.7 | 0 | 1 (M6 spacing to the keep-out) | | | [grt-repair](2026-12-23-grt-repair.rst) |
