@@ -212,3 +212,8 @@ files of 52d4d0e were checked out at commit 01de838 in run 4's clone, the stage 
 from them and the global-route database's date renewed, so that the route was kept. Sign-off then ran
 again from the final stage at 22:54 UTC: run 4's final database and sign-off are therefore commit
 a6d44fd without 52d4d0e, on the global-route database of 3035485 and 01de838.
+
+The final stage of a6d44fd renamed 4,163 nets and read setup -141.1 ps at SS (TNS -12.08 ns) and hold
+-11.7 ps at FF (TNS -0.23 ns) on the same routed database, against -136.3 ps and -10.81 ns from the
+final stage of 01de838. Only net names differ between the two; the cause of the 4.8 ps was not
+looked into.
