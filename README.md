@@ -20,35 +20,37 @@ registers in [doc/interface.rst](doc/interface.rst), the review of the plan in
 The design is not signed off. The RTL is frozen at commit 0a43c5a, and the core outline is frozen at
 311.742 x 240.030 um (die 313.902 x 242.190 um, see the specification's "Outline and RTL freeze"
 section). The release run, `make signoff` from a clean clone of commit 5257c88, rebuilt every stage
-to the GDS and ran every sign-off group in both modes (record
-[release](runs/2026-12-23-release.rst), figures in `runs/signoff.csv`). It ended in SIGNOFF FAIL. rtl,
-lvs and drc failed only on pending rows left from the run before, whose checks now pass. Static drop
-fails at 3.3%, and setup, hold, clock slew, slew and one routing marker are open. The reset bound of
-commit b1de20b and the ECO stage (`flow/eco.tcl`, repair tried, detailed route unfinished) are not in
-that run.
+to the GDS and ran every sign-off group in both modes (record [release](runs/2026-12-23-release.rst)).
+Run 4 of 2026-12-23 rebuilt every stage again from an empty build folder with the later flow
+(commit a6d44fd, whose global-route stage is that of 01de838; record
+[grt-repair](runs/2026-12-23-grt-repair.rst), figures in `runs/signoff.csv`). It ended in SIGNOFF FAIL
+with 23 groups passed: static drop and clock-pin slew now pass (their pending rows were removed
+after it), and setup at SS on SRAM write-data pins, hold at FF on scan-in pins, 67 slew pins and one
+routing marker are open. The buffer at macro pins after the delay cells (commit 52d4d0e) and the ECO
+stage are in no full run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | -142.8 ps on `clk_core`, -394.9 ps on the reset bound to `lnk_tx_valid` (+163.0 ps with commit b1de20b, [trial](runs/2026-12-23-reset-bound.rst)) | [release](runs/2026-12-23-release.rst) |
-| Setup at TT and FF | slack >= 0 | -186.5 and -70.7 ps, reset bound only | same |
-| Hold at SS, TT and FF | slack >= 0 | -41.7, -47.8, -49.8 ps, scan-in pins | same |
-| Shift mode setup and hold | slack >= 0 | setup +5.166 ns at SS, hold as above | same |
-| Clock skew at port registers | <= 55.6 ps | passes | same |
-| Clock-pin slew at TT | <= 60 ps | 127.8 ps at 48 registers | same |
-| Global routing overflow on M2 to M7 | 0 | 0 (21.21% of tracks used) | same run, `make grt` |
-| Detailed routing violations | 0 | 1 (M6 spacing to the keep-out) after 49 passes | same run, `make route` |
-| DRC of the GDS (kit deck) | no marker beyond a stock block's | passes on 160 of 800 windows | same |
-| Layout against the database (lvs) | every pin and port on its net | passes | same |
-| Static IR drop per rail | <= 3% | VDD 3.01%, VSS 3.33% | same |
-| Power on the workload run at TT | | 113.7 mW | same |
-| Dataless snoop latency | <= 6 cycles | 6 on the routed netlist | gatesim of the same run (`FIGURE` lines) |
-| First data beat of a snoop hit | <= 7 cycles | 6 on the routed netlist | same |
-| Receive line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | same, run `workload` |
-| Transmit line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | same, run `workload` |
-| Cells | about 50,000 | 81,416 synthesized | same run, `make synth` |
-| Utilization at the floorplan | 52% | 51.97% | same run, `make floorplan` |
-| SLVT share | <= 32% of cells | 31 of 94,172 instances after placement | same run, `make place` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | same run, mutants group |
+| Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | -141.1 ps on `clk_core` (SRAM `wd_in` pins, 309 endpoints); reset bound to the outputs +35.6 ps | run 4 ([grt-repair](runs/2026-12-23-grt-repair.rst)) |
+| Setup at TT and FF | slack >= 0 | +136.2 and +258.5 ps | run 4 |
+| Hold at SS, TT and FF | slack >= 0 | +15.3, +5.1, -11.7 ps (scan-in pins, 75 endpoints at FF) | run 4 |
+| Shift mode setup and hold | slack >= 0 | setup +6.417 ns at SS, hold as above | run 4 |
+| Clock skew at port registers | <= 55.6 ps | passes | run 4 |
+| Clock-pin slew at TT | <= 60 ps | 55.9 ps | run 4 |
+| Global routing overflow on M2 to M7 | 0 | 0 | run 4, `make grt` |
+| Detailed routing violations | 0 | 1 (M6 spacing to the keep-out) | run 4, `make route` |
+| DRC of the GDS (kit deck) | no marker beyond a stock block's | passes on 160 of 800 windows | run 4 |
+| Layout against the database (lvs) | every pin and port on its net | passes | run 4 |
+| Static IR drop per rail | <= 3% | VDD 1.99%, VSS 1.81% | run 4 |
+| Power on the workload run at TT | | 113.9 mW | run 4 |
+| Dataless snoop latency | <= 6 cycles | 6 on the routed netlist | gatesim of run 4 (`FIGURE` lines) |
+| First data beat of a snoop hit | <= 7 cycles | 6 on the routed netlist | run 4 |
+| Receive line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 4, run `workload` |
+| Transmit line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 4, run `workload` |
+| Cells | about 50,000 | 81,393 synthesized | run 4, `make synth` |
+| Utilization at the floorplan | 52% | 51.97% | run 4, `make floorplan` |
+| SLVT share | <= 32% of cells | 31 of 94,172 instances after placement | release run, `make place` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | release run, mutants group (run 4: group passes) |
 | Line and branch coverage | 90%, 90% | 96.2%, 94.0% | `signoff ... --only coverage`, in CI |
 
 The latency and line-rate figures come from a gate-level run without cell delays. Power and IR drop
