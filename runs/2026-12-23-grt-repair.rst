@@ -217,3 +217,72 @@ The final stage of a6d44fd renamed 4,163 nets and read setup -141.1 ps at SS (TN
 -11.7 ps at FF (TNS -0.23 ns) on the same routed database, against -136.3 ps and -10.81 ns from the
 final stage of 01de838. Only net names differ between the two; the cause of the 4.8 ps was not
 looked into.
+
+Run 4: sign-off
+---------------
+
+``make signoff SIGNOFF_JOBS=12`` from the final stage, 22:54 to 00:32 UTC (sign-off itself about 93
+minutes). It ended ``SIGNOFF FAIL ruteng_ra (not signed off): 23 passed; failed: ir, clocks; open:
+routing, slack, electrical``. ir and clocks failed only on their pending rows, whose checks passed,
+and the rows have been removed since. The clone's ``runs/signoff.csv`` is committed as the run wrote it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Result
+   * - lock, size, structure, design, bench, coverage, equiv, mutants, gatesim (22 of 22), placement,
+       crossings, lvs, rtl, drc (160 of 800 windows), grid, parasitics, corners, exceptions,
+       constrained, sdc, power, macros, goals
+     - PASS
+   * - ir
+     - drop 1.99% on VDD (13.9 mV) and 1.81% on VSS (12.7 mV) against 3%, at
+       ``pending_table.payload.macro`` (release run: 3.01% and 3.33%); FAIL on the pending row only
+   * - clocks
+     - clock-pin slew 55.9 ps at TT against 60 ps (release run: 127.8 ps); FAIL on the pending row only
+   * - slack
+     - OPEN, 39 of 42 items
+   * - electrical
+     - OPEN, 7 of 13 items: 67 pins over the slew limit at SS (worst 0.443 ns), 47 at TT and FF
+   * - routing
+     - OPEN: the router's one M6 spacing marker
+
+Worst slack per mode and corner (ns):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS
+     - Setup TT
+     - Setup FF
+     - Hold SS
+     - Hold TT
+     - Hold FF
+   * - func
+     - -0.141
+     - +0.136
+     - +0.259
+     - +0.015
+     - +0.005
+     - -0.012
+   * - shift
+     - +6.417
+     - +6.833
+     - +7.065
+     - +0.015
+     - +0.005
+     - -0.012
+
+Setup at SS misses at 309 of 32,790 endpoints, worst ``link_rx.lookup_select[5]`` to
+``line_buffer.bank[1]`` ``wd_in[155]``; the reset bound to the outputs passes (+35.6 ps at SS). Hold
+at FF misses at 75 endpoints, worst ``line_buffer.bank[0].held_data[52]`` to ``link_rx.rx_data[84]``
+SI. Power on the workload run at TT is 113.9 mW; the bench's figures are 6 and 6 cycles and 2.00 cycles
+a line.
+
+Own checks after the command: scan-shift, xcheck and check-floorplan-final pass (8 chains, 52.0% at the
+floorplan, 54.6% of the core in cells and macros, SLVT 0.6% of 100,520 cells). clock-report fails on
+clk_core: skew 72.0 ps at SS and 60.9 ps at TT against 55.6 ps (53.8 ps at FF), insertion up to 589.3
+ps at SS against 555.5 ps. Its output labels every clk_core line "ff" whatever the corner of its
+section; the figures differ by section, and the labelling was not corrected. bus-plan was still running
+when this record was written.
