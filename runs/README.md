@@ -34,3 +34,4 @@ last column.
 | 2026-12-23 | 317bc27 (run 4) | clock tree | -2.4 (clk_core) | | -25.7 after the tree's hold repair | | | | 40,939 with macros | [grt-repair](2026-12-23-grt-repair.rst) |
 | 2026-12-23 | 3035485 + 01de838 (run 4) | global route with repair, global-route parasitics | -76.6 (SRAM wd_in) | -3.0 | -0.1 after 4,172 delay cells and 51 hold buffers | 0 | | | 41,255 with macros | [grt-repair](2026-12-23-grt-repair.rst) |
 | 2026-12-23 | 01de838 (run 4) | detailed route and final, flow extraction | -136.3 (SRAM wd_in) | -10.8 | -11.7 | 0 | 1 (M6 spacing to the keep-out) | | | [grt-repair](2026-12-23-grt-repair.rst) |
+| 2026-12-23 | a6d44fd (run 4) | sign-off | -141.1 (clk_core, SRAM wd_in) | -11.6 | +15.3 at SS, -11.7 at FF | 0 | 1 routing marker; deck passes on 160 of 800 windows | 81,393 synthesized | 13,562 cells (sign-off) | [grt-repair](2026-12-23-grt-repair.rst) |
