@@ -284,5 +284,6 @@ Own checks after the command: scan-shift, xcheck and check-floorplan-final pass 
 floorplan, 54.6% of the core in cells and macros, SLVT 0.6% of 100,520 cells). clock-report fails on
 clk_core: skew 72.0 ps at SS and 60.9 ps at TT against 55.6 ps (53.8 ps at FF), insertion up to 589.3
 ps at SS against 555.5 ps. Its output labels every clk_core line "ff" whatever the corner of its
-section; the figures differ by section, and the labelling was not corrected. bus-plan was still running
-when this record was written.
+section; the figures differ by section, and the labelling was not corrected. bus-plan fails: no bus
+station stands in its region (for example 258 of 335 link-receive stations out, repeaters up to 151.4
+um apart against 100 um). ``make signoff`` ended with exit status 2 (command 1, own checks 2).
