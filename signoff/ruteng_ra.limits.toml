@@ -2,7 +2,8 @@
 kind = "block"
 kit = "asap7"
 
-# Planned size about 50,000 cells; the ceiling is twice that
+# Planned size about 50,000 cells, and the setting twice that; the first synthesis gave 81,400
+# at the smallest pending-table size
 cells = 100000
 
 [limits]
@@ -88,3 +89,9 @@ max = 2.0
 [[goal]]
 figure = "bench_max_tx_cycles_per_line"
 max = 2.0
+
+# Outline frozen at RTL freeze: core 311.742 x 240.030 um at 52% utilization and 1.3:1,
+# die 313.902 x 242.190 um
+[[goal]]
+figure = "die_area_um2"
+max = 76024
