@@ -243,8 +243,33 @@ cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
 # Block the keep-out and its halo for cells, and for wires on M1 to M7 down to the die edge
 lassign $keepout_box k1 k2 k3 k4
 odb::dbBlockage_create $block $k1 [expr {round($core_margin * $dbu)}] $k3 $k4
+# Each layer's obstruction is snapped outward to that layer's track grid, so that its edges fall on tracks
+# and a wire beside them keeps the layer's spacing (run 4 left one M6 spacing marker beside the west edge at
+# x 131.951 um, off the M6 grid)
+proc grid_floor {coords value} {
+  set best {}
+  foreach c $coords { if {$c <= $value && ($best eq {} || $c > $best)} { set best $c } }
+  if {$best eq {}} { error "no track at or below $value" }
+  return $best
+}
+proc grid_ceil {coords value} {
+  set best {}
+  foreach c $coords { if {$c >= $value && ($best eq {} || $c < $best)} { set best $c } }
+  if {$best eq {}} { error "no track at or above $value" }
+  return $best
+}
 for {set level 1} {$level <= 7} {incr level} {
-  odb::dbObstruction_create $block [$tech findLayer M$level] $k1 $k2 $k3 $k4
+  set layer [$tech findLayer M$level]
+  set grid [$block findTrackGrid $layer]
+  if {$grid eq "NULL" || $grid eq ""} { error "no track grid on M$level" }
+  set xs [$grid getGridX]
+  set ys [$grid getGridY]
+  set o1 [grid_floor $xs $k1]
+  set o3 [grid_ceil $xs $k3]
+  set o4 [grid_ceil $ys $k4]
+  odb::dbObstruction_create $block $layer $o1 $k2 $o3 $o4
+  puts [format "Keep-out obstruction on M%d: %.3f %.3f %.3f %.3f um" $level \
+    [expr {$o1 / double($dbu)}] [expr {$k2 / double($dbu)}] [expr {$o3 / double($dbu)}] [expr {$o4 / double($dbu)}]]
 }
 
 # Cut the rows that cross the keep-out and its halo
