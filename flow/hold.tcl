@@ -1,6 +1,7 @@
 # Hold repair with delay cells
 
-# Worst slack of each endpoint below a limit, keyed by pin name
+# Worst slack of each endpoint below a limit, keyed by pin name, with the pins of its worst path from the
+# endpoint back to the clock
 proc endpoint_slacks {path_delay limit args} {
   set slacks [dict create]
   foreach path_end [find_timing_paths -path_delay $path_delay -group_path_count 1000000 -endpoint_path_count 1 \
@@ -9,10 +10,25 @@ proc endpoint_slacks {path_delay limit args} {
     set pin [get_property $path_end endpoint]
     set name [get_full_name $pin]
     if {![dict exists $slacks $name] || $slack < [lindex [dict get $slacks $name] 0]} {
-      dict set slacks $name [list $slack $pin]
+      dict set slacks $name [list $slack $pin [[$path_end path] pins] [get_property $path_end startpoint]]
     }
   }
   return $slacks
+}
+
+# Input pins of a hold path from its endpoint back to its start, each with its worst setup slack, as long as
+# the pin can take cells in front of it
+proc path_inputs {path_pins startpoint} {
+  set start_iterm [sta::sta_to_db_pin $startpoint]
+  set start_inst [expr {$start_iterm eq "NULL" ? "" : [$start_iterm getInst]}]
+  set inputs {}
+  foreach pin $path_pins {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || [$iterm getInst] eq $start_inst} break
+    if {[get_property $pin direction] ne "input" || [[$iterm getNet] isDoNotTouch]} continue
+    lappend inputs [list $pin $iterm [get_property $pin slack_max]]
+  }
+  return $inputs
 }
 
 proc is_scan_in {pin} {
@@ -59,45 +75,75 @@ proc delay_chain {missing setup_room} {
 # after the first round's slacks are read and before its first insertion.
 set delay_counts [dict create]
 set delay_area 0.0
+set upstream_count 0
 proc add_delay_cells {hold_margin setup_margin {after_measure ""}} {
-  global delay_rounds delay_counts delay_area macro_pin_driver
+  global delay_rounds delay_counts delay_area macro_pin_driver scan_in_extra_margin upstream_count
   lassign $macro_pin_driver driver driver_setup
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   set pins [dict create found_SI 0 found_other 0 left_SI 0 left_other 0]
   for {set round 1} {$round <= $delay_rounds} {incr round} {
-    # Read every pin's setup slack before the first insertion, which would make each later reading retime
+    # Read every pin's setup slack before the first insertion, which would make each later reading retime.
+    # Scan-in pins take a wider margin: shift leaves them the room, and run 4 lost up to 12 ps of hold there
+    # from the global routes to the extraction.
     set misses {}
-    dict for {name entry} [endpoint_slacks min $hold_margin] {
-      lassign $entry slack pin
-      lappend misses [list $slack $pin [get_property $pin slack_max] [expr {[is_scan_in $pin] ? "SI" : "other"}]]
+    dict for {name entry} [endpoint_slacks min [expr {$hold_margin + $scan_in_extra_margin}]] {
+      lassign $entry slack pin path_pins startpoint
+      set kind [expr {[is_scan_in $pin] ? "SI" : "other"}]
+      set margin [expr {$kind eq "SI" ? $hold_margin + $scan_in_extra_margin : $hold_margin}]
+      if {$slack >= $margin} continue
+      lappend misses [list [expr {$margin - $slack}] $pin $kind [path_inputs $path_pins $startpoint]]
     }
     puts "Delay round $round: [llength $misses] pins below the hold margin"
     if {$round == 1 && $after_measure ne ""} { uplevel #0 $after_measure }
     dict set pins left_SI 0
     dict set pins left_other 0
+    set delayed [dict create]
     foreach miss $misses {
-      lassign $miss slack pin setup_slack kind
+      lassign $miss missing pin kind inputs
       if {$round == 1} { dict incr pins found_$kind }
-      set iterm [sta::sta_to_db_pin $pin]
-      set macro_pin [expr {$iterm ne "NULL" && [[[$iterm getInst] getMaster] isBlock]}]
-      set setup_room [expr {$setup_slack - $setup_margin - ($macro_pin ? $driver_setup : 0)}]
-      set chain [delay_chain [expr {$hold_margin - $slack}] $setup_room]
-      if {$iterm eq "NULL" || [[$iterm getNet] isDoNotTouch] || ![llength $chain]} {
+
+      # Put the cells on the input of the path with the most setup slack, so that a short path shares
+      # them with no long one: a write-data pin of a macro then gets them on its holding register's branch
+      # rather than on the pin, which the long path from the link also reaches
+      set best {}
+      set best_room {}
+      foreach input $inputs {
+        lassign $input input_pin iterm setup_slack
+        set macro_pin [[[$iterm getInst] getMaster] isBlock]
+        set room [expr {$setup_slack - $setup_margin - ($macro_pin ? $driver_setup : 0)}]
+        if {$best eq {} || $room > $best_room} {
+          set best [list $input_pin $iterm $macro_pin]
+          set best_room $room
+        }
+      }
+      if {$best eq {}} {
         dict incr pins left_$kind
         continue
       }
+      lassign $best input_pin iterm macro_pin
+      set input_name [get_full_name $input_pin]
+      if {[dict exists $delayed $input_name]} continue
+      set chain [delay_chain $missing $best_room]
+      if {![llength $chain]} {
+        dict incr pins left_$kind
+        continue
+      }
+      dict set delayed $input_name 1
+      if {$input_name ne [get_full_name $pin]} { incr upstream_count }
+
       # A macro pin gets a buffer after the chain, inserted last so that it drives the pin: legalization
       # moves the cells out of the halo, and a delay cell left to drive that wire is slow
       if {$macro_pin} { lappend chain $driver }
       lassign [$iterm getAvgXY] found x y
       set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       foreach cell $chain {
-        insert_buffer -load_pins $pin -buffer_cell $cell -location $location -buffer_name hold_delay \
+        insert_buffer -load_pins $input_pin -buffer_cell $cell -location $location -buffer_name hold_delay \
           -net_name hold_delay_net
         dict incr delay_counts $cell
         set delay_area [expr {$delay_area + [cell_area [[ord::get_db] findMaster $cell]]}]
       }
     }
+    puts "Delay round $round: [dict size $delayed] pins delayed, $upstream_count of them ahead of the endpoint so far"
     if {[dict get $pins left_SI] + [dict get $pins left_other] == [llength $misses]} { break }
   }
   return $pins

@@ -18,3 +18,7 @@ set delay_rounds 3
 # 98.5 ps slew and took 120.7 ps at SS, against the 76 ps that its entry above assumes.
 set macro_pin_driver {BUFx4f_ASAP7_75t_R 30}
 
+
+# Extra hold margin of the scan-in pins over the others, in ps. Shift leaves them the setup room, and in
+# run 4 their hold read up to 12 ps worse on the extracted wires than on the global routes.
+set scan_in_extra_margin 20
