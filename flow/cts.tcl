@@ -371,16 +371,8 @@ check_supplies
 # Report the tree and timing
 estimate_parasitics -placement
 report_clock_skew > $build_dir/cts_skew.rpt
-set timing [open $build_dir/cts_timing.rpt w]
-puts $timing [format "worst setup slack at ss (ps)  %.1f" [sta::worst_slack -max -corner ss]]
-puts $timing [format "worst hold slack at ff (ps)   %.1f" [sta::worst_slack -min -corner ff]]
-puts $timing [format "setup TNS at ss (ps)          %.1f" [sta::total_negative_slack -max -corner ss]]
-puts $timing [format "hold TNS at ff (ps)           %.1f" [sta::total_negative_slack -min -corner ff]]
-close $timing
-report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format end \
-  >> $build_dir/cts_timing.rpt
+report_stage_timing cts
 report_checks -path_delay max -corner ss -group_path_count 5 -fields {fanout} > $build_dir/cts_paths.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $build_dir/cts_timing.rpt
 report_design_area
 puts [exec cat $build_dir/cts_timing.rpt]
 puts [exec cat $build_dir/cts_skew.rpt]

@@ -115,6 +115,125 @@ proc write_report {} {
   puts [exec cat $build_dir/eco_timing.rpt]
 }
 
+# Cell of another threshold voltage for a master, or an empty string where the kit has none
+proc vt_master {master_name tag} {
+  global vt_tags
+  if {![regexp "^(.*)_([join $vt_tags |])\$" $master_name -> base]} { return "" }
+  set lib_cell [get_lib_cells -quiet */${base}_$tag]
+  if {![llength $lib_cell]} { return "" }
+  return ${base}_$tag
+}
+
+# Pins over the slew limit at one corner, read from the checks report
+proc slew_violators {corner} {
+  set pins {}
+  with_output_to_variable text { report_check_types -max_slew -violators -no_line_splits -scenes $corner }
+  foreach line [split $text "\n"] {
+    if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin slack]} {
+      lappend pins $pin
+    } elseif {[string match "*VIOLATED*" $line]} {
+      error "unparsed slew check line: $line"
+    }
+  }
+  return $pins
+}
+
+proc swap_vt {inst tag} {
+  global vt_changes
+  set master [[$inst getMaster] getName]
+  set faster [vt_master $master $tag]
+  if {$faster eq "" || $faster eq $master} { return 0 }
+  if {![dict exists $vt_changes [$inst getName]]} { dict set vt_changes [$inst getName] $master }
+  replace_cell [$inst getName] $faster
+  return 1
+}
+
+proc eco_vt {} {
+  global block build_dir corners eco_notes eco_setup_margin eco_slew_corners timing_rows vt_changes
+  set vt_changes [dict create]
+  set placed [dict create]
+  foreach inst [$block getInsts] { dict set placed [$inst getName] [inst_state $inst] }
+
+  # Hide the routes from repair_timing, so that it estimates a changed net from placement and not from the
+  # guides (RSZ-0074 on a resized pin outside them)
+  rename design_is_routed design_is_routed_by_wires
+  proc design_is_routed {args} { return 0 }
+
+  # Repair setup by threshold-voltage swaps alone
+  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin
+  record_timing vt_setup
+
+  # Swap the driver of every pin over the slew limit to SLVT
+  set slew_swaps 0
+  foreach corner $eco_slew_corners {
+    foreach pin_name [slew_violators $corner] {
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin]} { continue }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+        set iterm [sta::sta_to_db_pin $driver]
+        if {$iterm eq "NULL"} { continue }
+        set inst [$iterm getInst]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} { continue }
+        incr slew_swaps [swap_vt $inst SL]
+      }
+    }
+  }
+  lappend eco_notes "drivers swapped to SLVT for slew" $slew_swaps
+
+  # Undo the swaps on every hold path that the swaps took below zero
+  set undone 0
+  foreach corner $corners {
+    dict for {name entry} [endpoint_slacks min 0 -corner $corner] {
+      lassign $entry slack pin path_pins
+      foreach path_pin $path_pins {
+        set iterm [sta::sta_to_db_pin $path_pin]
+        if {$iterm eq "NULL"} { continue }
+        set inst_name [[$iterm getInst] getName]
+        if {![dict exists $vt_changes $inst_name]} { continue }
+        replace_cell $inst_name [dict get $vt_changes $inst_name]
+        dict unset vt_changes $inst_name
+        incr undone
+      }
+    }
+  }
+  lappend eco_notes "swaps undone on hold paths" $undone
+
+  # Stop on any change beyond a threshold-voltage swap, since no router runs
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $placed $name]} { error "the ECO added $name, which would need routing" }
+    set before [dict get $placed $name]
+    set after [inst_state $inst]
+    if {[lrange $before 1 end] ne [lrange $after 1 end] || [footprint [lindex $before 0]] ne [footprint [lindex $after 0]]} {
+      error "the ECO moved or resized $name, which would need routing"
+    }
+  }
+  if {[llength [$block getInsts]] != [dict size $placed]} { error "the ECO removed cells" }
+  set counts [dict create]
+  dict for {name master} $vt_changes {
+    set now [[[$block findInst $name] getMaster] getName]
+    dict incr counts "[lindex [split $master _] end] to [lindex [split $now _] end]"
+  }
+  dict for {change count} $counts { lappend eco_notes "threshold-voltage swaps $change" $count }
+  lappend eco_notes "threshold-voltage swaps" [dict size $vt_changes]
+  rename design_is_routed {}
+  rename design_is_routed_by_wires design_is_routed
+  if {![design_is_routed -verbose]} { error "the database has nets without routes" }
+  save_stage eco
+
+  # Report timing on the extracted wires after the change
+  if {[catch {
+    read_parasitics after
+    record_timing after
+    report_design_area
+    lappend eco_notes "peak memory of the session (GB)" [peak_memory_gb]
+    write_report
+  } message]} {
+    file delete $build_dir/eco.odb
+    error "reporting after the ECO failed: $message"
+  }
+}
+
 if {$resuming} {
   source $build_dir/eco_state.tcl
   puts "Resuming from $build_dir/eco_repaired.odb: [llength $reroute_nets] nets to route again"
@@ -127,6 +246,13 @@ if {$resuming} {
     "TNS (ps)" "SI misses" "SI TNS" "others" "others TNS"]
   record_timing before
   report_design_area
+
+  # Threshold-voltage ECO: change only the cells' threshold voltage, whose flavours share every pin and
+  # obstruction, so the routed wires stay as they are and no router runs
+  if {$eco_mode eq "vt"} {
+    eco_vt
+    exit
+  }
 
   # Take out the fillers and record every cell and net
   remove_fillers

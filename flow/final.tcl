@@ -1,7 +1,7 @@
 # Extraction, final reports and views
 set stage_settings {floorplan pdn global_place place cts route}
 source flow/open.tcl
-open_stage route
+open_stage eco
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints
@@ -38,15 +38,7 @@ foreach corner $corners {
 }
 
 # Report timing on the extracted wires
-set timing [open $build_dir/final_timing.rpt w]
-puts $timing [format "worst setup slack at ss (ps)  %.1f" [sta::worst_slack -max -corner ss]]
-puts $timing [format "worst hold slack at ff (ps)   %.1f" [sta::worst_slack -min -corner ff]]
-puts $timing [format "setup TNS at ss (ps)          %.1f" [sta::total_negative_slack -max -corner ss]]
-puts $timing [format "hold TNS at ff (ps)           %.1f" [sta::total_negative_slack -min -corner ff]]
-close $timing
-report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format end \
-  >> $build_dir/final_timing.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $build_dir/final_timing.rpt
+report_stage_timing final
 report_design_area
 puts [exec cat $build_dir/final_timing.rpt]
 

@@ -32,9 +32,12 @@ flow_inputs_grt = flow/global_route.tcl flow/open.tcl flow/hold.tcl flow/setting
 flow_inputs_route = flow/route.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
   flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_COMMON) \
   $(FLOW_BUILD)/grt.odb
+flow_inputs_eco = flow/eco.tcl flow/open.tcl flow/hold.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
+  flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl \
+  flow/settings/hold.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/route.odb
 flow_inputs_final = flow/final.tcl flow/open.tcl flow/gds.sh flow/settings/floorplan.tcl flow/settings/pdn.tcl \
   flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_COMMON) \
-  $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/route.odb
+  $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/eco.odb
 
 # Run one stage with its log in the build folder, and print its time
 define flow_run
@@ -44,7 +47,7 @@ define flow_run
 	echo "== $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan global_place place cts grt route final check-floorplan test-check-floorplan flow-force
+.PHONY: synth floorplan global_place place cts grt route eco final check-floorplan test-check-floorplan flow-force
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/pdn.odb
@@ -53,6 +56,7 @@ place: $(FLOW_BUILD)/place.odb
 cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
+eco: $(FLOW_BUILD)/eco.odb
 final: $(FLOW_BUILD)/final.gds
 
 # Renew a stage's digest only when its inputs' content changed. The stage hangs on the digest, not on the
@@ -72,7 +76,8 @@ $(FLOW_BUILD)/place.inputs: $(FLOW_BUILD)/global_place.odb
 $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/grt.odb
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	$(call flow_run,synth,$(FLOW_YOSYS) flow/synth.tcl)
@@ -105,6 +110,12 @@ $(FLOW_BUILD)/grt.odb: $(FLOW_BUILD)/grt.inputs
 
 $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 	$(call flow_run,route,$(FLOW_OPENROAD) flow/route.tcl)
+
+# ECO_RESUME=1 skips the repair of a full ECO and routes again from eco_repaired.odb and eco_state.tcl,
+# which the stage writes before it removes any wire
+$(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
+	$(call flow_run,eco,$(FLOW_OPENROAD) flow/eco.tcl)
+	@head -4 $(FLOW_BUILD)/eco_timing.rpt
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.inputs
 	$(call flow_run,final,$(FLOW_OPENROAD) flow/final.tcl)

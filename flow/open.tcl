@@ -73,3 +73,17 @@ proc check_supplies {{floorplanning 0}} {
     if {[catch {check_power_grid -net $net {*}$options} message]} { error "power grid $net: $message" }
   }
 }
+
+# Write a stage's worst slacks and worst paths to its timing report, and print it
+proc report_stage_timing {stage} {
+  global build_dir
+  set report $build_dir/${stage}_timing.rpt
+  set timing [open $report w]
+  puts $timing [format "worst setup slack at ss (ps)  %.1f" [sta::worst_slack -max -corner ss]]
+  puts $timing [format "worst hold slack at ff (ps)   %.1f" [sta::worst_slack -min -corner ff]]
+  puts $timing [format "setup TNS at ss (ps)          %.1f" [sta::total_negative_slack -max -corner ss]]
+  puts $timing [format "hold TNS at ff (ps)           %.1f" [sta::total_negative_slack -min -corner ff]]
+  close $timing
+  report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format end >> $report
+  report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $report
+}

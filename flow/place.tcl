@@ -66,17 +66,9 @@ check_supplies
 
 # Report timing and cells
 estimate_parasitics -placement
-set timing [open $build_dir/place_timing.rpt w]
-puts $timing [format "worst setup slack at ss (ps)  %.1f" [sta::worst_slack -max -corner ss]]
-puts $timing [format "worst hold slack at ff (ps)   %.1f" [sta::worst_slack -min -corner ff]]
-puts $timing [format "setup TNS at ss (ps)          %.1f" [sta::total_negative_slack -max -corner ss]]
-puts $timing [format "hold TNS at ff (ps)           %.1f" [sta::total_negative_slack -min -corner ff]]
-close $timing
-report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -format end \
-  >> $build_dir/place_timing.rpt
+report_stage_timing place
 report_checks -path_delay max -corner ss -group_path_count 10 -endpoint_path_count 1 -fields {fanout} \
   > $build_dir/place_paths.rpt
-report_checks -path_delay min -corner ff -group_path_count 5 -format end >> $build_dir/place_timing.rpt
 puts [exec cat $build_dir/place_timing.rpt]
 
 set counts [dict create all 0 taps 0 R 0 L 0 SL 0]
