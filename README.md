@@ -74,7 +74,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
 | `make xcheck` | Four-state Icarus run: no control output is unknown after reset |
 | `make model` | Runs the two Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`, `make route`, `make final` | The flow stages, each saving its database in `build/flow/`; `final` also streams `build/flow/final.gds` |
+| `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | The flow stages, each saving its database in `build/flow/`; `eco` is the threshold-voltage ECO on the routed database, and `final` also streams `build/flow/final.gds` |
 | `make scan-shift` | Flushes a pattern through every scan chain of `build/flow/final.v` (`SCAN_NETLIST=` for another netlist); `make test-scan-shift` shows it failing on damaged netlists |
 | `make views` | Writes the hand-off views into `build/views/`: LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, SDC and GDS, see [doc/handoff.rst](doc/handoff.rst) |
 | `make signoff` | Builds to GDS, runs `signoff run signoff/ruteng_ra.toml --record` and the project's own checks, see [doc/signoff.rst](doc/signoff.rst) |
