@@ -33,8 +33,8 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
 # Continuous integration
-ci: bench signoff-ci xcheck place early check-floorplan
-	@echo "ci: 6 passed, 0 failed"
+ci: bench parity signoff-ci xcheck place early check-floorplan
+	@echo "ci: 7 passed, 0 failed"
 
 clean:
 	rm -rf build/*

@@ -92,7 +92,7 @@ Lesser points
      - Bench run ``reset_core``
    * - A tag parity error on a snoop needs a response inside the bound.
      - The faulty way counts as invalid, the response carries ``error``, and the way is repaired.
-     - Not reachable from the ports (*open*, see the verification plan)
+     - Tag parity run (``make parity``), which corrupts stored tag words
    * - A snoop to a line whose fill is buffered but not installed must still match.
      - The install is in the write queue, which every lookup bypasses.
      - Pipeline model; bench run ``snoop_races``

@@ -36,6 +36,11 @@ Structure
    * - ``model/make_cases.py``
      - Builds each run from the reference model and writes ``tests/cases/NAME.stim.hex`` and
        ``tests/cases/NAME.expect.hex``
+   * - ``tb/ra_parity_tb.sv``
+     - The tag parity bench: ``ruteng_ra_tb`` as an instance, with bits flipped in the tag macros'
+       storage (see Tag parity run)
+   * - ``tests/parity/make_parity_case.py``
+     - Builds the ``parity`` run and its list of corrupted words
 
 ``clk_core`` runs at the period given by ``+period_ns`` (1.111 ns), ``clk_emu`` at 4.0 ns and
 ``clk_cfg`` at 10 ns, with unrelated phases. The bench drives its inputs at the falling edge of each
@@ -390,6 +395,86 @@ The phases of a reset in mid-traffic are checked loosely: every message must sti
 answer an outstanding request, and carry the line as memory holds it (only clean lines are used
 there). The lines touched are then invalidated by ``SnpUnique`` before exact checking resumes.
 
+Tag parity run
+--------------
+
+Only the engine writes the tag words, so no stimulus at the ports can make a parity error. The bench
+``ra_parity_tb`` therefore holds ``ruteng_ra_tb`` as its instance ``bench`` and flips one bit of a
+stored tag word in the storage array of the ``fakeram7_256x34`` model, through a hierarchical
+reference into ``bench.dut``. The sign-off bench may not reach inside the design, so this bench stays
+out of ``design.json`` and is built under its own top. Its run, ``test=parity``, comes from
+``tests/parity/make_parity_case.py``. The script uses the reference model and the case writer of
+``model/make_cases.py``, adds the parity outcomes that the reference model leaves out, and writes
+``tests/cases/parity.stim.hex``, ``parity.expect.hex`` and ``parity.plusargs``. The plusargs name each
+corrupted word (``+corruptN=PHASE,LINE,BIT,REPAIRED``): the bit is flipped at the start of that phase
+in the way that holds the line, and with REPAIRED set the way must hold state I with even parity when
+the next phase starts.
+
+The expected outcome is the one that :doc:`interface` states. The way with the error counts as
+invalid, the snoop response is computed from the other ways with ``error`` (header bit 51) set, and
+the way is written invalid. The error is counted in ``PARITY_ERRORS``, recorded in ``PARITY_SET``
+(bits 7:0 set, bits 9:8 way) and reported by ``MParity``, whose address field gives the set in bits
+25:18 and the way in bits 27:26. A model lookup that finds an error is repaired in the same way and
+replayed. Every check of the other runs applies too, so each response must be exact and within the
+latency bounds, and ``MParity`` must arrive inside a stop phase.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Section
+     - Word corrupted
+     - Checked
+   * - ``parity snoop miss``
+     - Bit 33 (parity) of way 2, the only way that holds a UC line
+     - ``SnpShared`` to the line answered ``SnpResp`` I with ``error`` set, no ``MNotice``, and
+       ``MParity`` for the set and way 2
+   * - ``parity repaired``
+     -
+     - Way 2 holds state I with even parity. ``PARITY_ERRORS`` reads 1 and ``PARITY_SET`` the set and
+       way 2. A second ``SnpShared`` to the line gets ``SnpResp`` I without ``error``, and the UC line
+       in way 1 of the set answers SC as usual
+   * - ``parity other way``
+     - Bit 29 (tag) of way 3, while ``SnpShared`` hits a UD line in way 1 of the same set
+     - ``SnpRespData`` SD with the line's data and ``error`` set, ``MNotice`` SD, and ``MParity`` for
+       way 3
+   * - ``parity way gone``
+     -
+     - Way 3 holds state I with even parity. ``PARITY_ERRORS`` reads 2 and ``PARITY_SET`` way 3.
+       ``SnpUnique`` to the lost line gets ``SnpResp`` I without ``error``
+   * - ``parity model read``
+     - Bit 31 (state, UC read as SC) of way 1, then ``MRead`` of the line
+     - ``MParity`` for way 1, then ``ReadShared`` for the line and ``MData`` with the filled line,
+       because the lookup is replayed as a miss
+   * - ``parity read back``
+     -
+     - ``PARITY_ERRORS`` reads 3 and ``PARITY_SET`` way 1. ``MRead`` of the line hits.
+       ``CONTROL`` is written 0
+   * - ``parity check off``
+     - Bit 33 of way 0, a UC line, with the check off
+     - ``SnpShared`` answered ``SnpResp`` SC without ``error``, ``MNotice`` SC, and no ``MParity``
+   * - ``parity counters``
+     -
+     - ``PARITY_ERRORS`` still reads 3 and ``PARITY_SET`` is unchanged. ``CONTROL`` is set to 1 again,
+       and a write to ``PARITY_ERRORS`` clears it while ``PARITY_SET`` keeps its value
+
+Run ``make parity`` to build the bench with Verilator into ``build/parity`` (``PARITY_DIR`` moves it)
+and run it. The bench prints each word before and after its bit is flipped, each snoop response with
+its ``error`` bit and latency, each ``MParity`` and each access to ``CONTROL``, ``PARITY_ERRORS`` and
+``PARITY_SET``. ``make ci`` includes this run. ``make parity-case`` rewrites the three case files.
+``make test-parity`` runs the same case with ``+parity_skip``, which leaves every word intact. It passes
+only when the run ends in ``BENCH FAIL`` with the first snoop answered ``SnpResp`` SC without ``error``
+and ``MParity`` missing, so the run is seen to fail when no error is injected.
+
+On 2026-12-24, with the RTL of commit 0a43c5a and the bench of commit 15e0e33 (both unchanged at
+1a3ee5c), ``make parity PARITY_DIR=/var/cache/ruteng_ra/parity`` built in 30 s on four threads and passed
+in 1,973 core cycles. The engine behaved as specified in all eight sections. The snoops that met a
+parity error were answered after 5 cycles (dataless) and 6 cycles (with data), against bounds of 6
+and 7. ``make test-parity`` passed, with its run failing on four errors as intended.
+
+The run is made on the RTL only, because the hierarchical path names the model's array in the RTL
+hierarchy. It is not among the sign-off runs, so the coverage and mutant figures below leave it out.
+
 Mutants and coverage
 --------------------
 
@@ -443,11 +528,10 @@ Not covered
 - Malformed model requests are not sent, because the interface does not say how the engine treats
   them.
 
-- The tag parity error path cannot be reached from the ports, because the tag macros are inside the
-  block and only the engine writes them. The ``error`` bit of snoop responses, ``MParity``,
-  ``PARITY_ERRORS`` counting and ``PARITY_SET`` are therefore not tested; only the ``CONTROL`` enable
-  is. This path needs a test that can corrupt a tag word, such as a block-level bench of
-  ``ra_directory``.
+- The tag parity error path is tested by the separate parity run only (see Tag parity run). It does
+  not make a second error while an ``MParity`` waits in its holding register, which must be dropped and
+  counted in ``NOTICES_DROPPED``, errors in two ways of one set at once, or state codes 6 and 7 stored
+  with even parity, which need more than one flipped bit.
 - A fill for an orphaned entry is installed as granted, but the bench only checks that its data never
   reaches the restarted model, and invalidates these lines with ``SnpUnique`` under loose checking.
 - The counter values across a core reset are left open, so the bench clears them after one. The
