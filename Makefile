@@ -33,7 +33,10 @@ early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_BUILD)/place.odb --out build/signoff/early
 
 # Continuous integration
-ci: bench parity signoff-ci xcheck place early check-floorplan
+# Run the simulations beside the flow, whose stages follow one another: the flow took most of CI's
+# 22 minutes when the two ran in turn
+ci:
+	$(MAKE) -j 3 --output-sync=target bench parity signoff-ci xcheck early check-floorplan
 	@echo "ci: 7 passed, 0 failed"
 
 clean:
