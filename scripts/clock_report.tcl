@@ -1,6 +1,9 @@
 # Clock skew and insertion delay at one corner
 source flow/settings/common.tcl
-set corner $::env(CLOCK_CORNER)
+
+# Keep the corner under a name of its own, because the constraints loop over the flow's corners in a
+# global variable called corner and leave it at ff
+set report_corner $::env(CLOCK_CORNER)
 set database $::env(CLOCK_ODB)
 set report_path $::env(CLOCK_REPORT)
 set_thread_count 2
@@ -12,17 +15,17 @@ proc say {line} {
 }
 
 proc give_up {message} {
-  say "FAIL  $::corner: $message"
+  say "FAIL  $::report_corner: $message"
   close $::report
   exit 1
 }
 
 # Map the typical corner, which the flow itself never times
 dict set corner_code tt TT
-if {![dict exists $corner_code $corner]} { give_up "unknown corner $corner" }
+if {![dict exists $corner_code $report_corner]} { give_up "unknown corner $report_corner" }
 
 # Stop when a library of the corner is missing
-set libraries [concat [stdcell_libs $corner] [macro_libs]]
+set libraries [concat [stdcell_libs $report_corner] [macro_libs]]
 set missing {}
 foreach library $libraries {
   if {![file exists $library]} { lappend missing [file tail $library] }
@@ -42,8 +45,10 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 unset_timing_derate
 
-# Take the corner's extracted parasitics when the flow wrote them
-set spef [file dirname $database]/final_$corner.spef
+# Take the corner's extracted parasitics when the flow wrote them. The kit has one set of extraction
+# rules, so the typical corner, which the flow does not extract, reads the flow's single final.spef.
+set spef [file dirname $database]/final_$report_corner.spef
+if {![file exists $spef]} { set spef [file dirname $database]/final.spef }
 if {[file tail $database] eq "final.odb" && [file exists $spef]} {
   read_spef $spef
   set parasitics $spef
@@ -54,7 +59,7 @@ if {[file tail $database] eq "final.odb" && [file exists $spef]} {
   estimate_parasitics -placement
   set parasitics "placement estimate, clock wires as $clock_wire_layer"
 }
-say "Clock trees of $database at $corner, [llength $libraries] libraries, parasitics: $parasitics"
+say "Clock trees of $database at $report_corner, [llength $libraries] libraries, parasitics: $parasitics"
 
 # Sort the clock pins into registers and macros, by clock. The register search finds only one clock pin
 # of a two-clock macro, so the macros' pins are taken from the macros themselves.
@@ -151,7 +156,7 @@ foreach clock {clk_core clk_emu clk_cfg} {
     set all_times [concat $register_times [latencies $clock $macros]]
   } message]} {
     if {![llength $problems]} { lappend problems $message }
-    say "FAIL  $clock $corner: [join $problems {, }]"
+    say "FAIL  $clock $report_corner: [join $problems {, }]"
     set failed 1
     continue
   }
@@ -164,7 +169,7 @@ foreach clock {clk_core clk_emu clk_cfg} {
   set latest [get_full_name [lindex $all_pins [lsearch -exact -real $all_times $all_high]]]
 
   say ""
-  say [format "%s at %s: period %.0f ps, %d clock buffers" $clock $corner $period $buffers]
+  say [format "%s at %s: period %.0f ps, %d clock buffers" $clock $report_corner $period $buffers]
   say [format "  %-22s %6s %9s %9s %9s %9s" Sinks Count "Min (ps)" "Mean (ps)" "Max (ps)" "Skew (ps)"]
   say [format "  %-22s %6d %9.1f %9.1f %9.1f %9.1f" registers $count $low $mean $high $skew]
   say [format "  %-22s %6d %9.1f %9.1f %9.1f %9.1f" "registers and macros" $all_count $all_low $all_mean $all_high \
@@ -178,10 +183,10 @@ foreach clock {clk_core clk_emu clk_cfg} {
   set summary [format "skew %.1f ps, %.1f ps with %d macro pins, insertion delay %.1f to %.1f ps" \
     $skew $all_skew [llength $macros] $all_low $all_high]
   if {[llength $problems]} {
-    say "FAIL  $clock $corner: [join $problems {, }] ($summary)"
+    say "FAIL  $clock $report_corner: [join $problems {, }] ($summary)"
     set failed 1
   } else {
-    say "PASS  $clock $corner: $summary"
+    say "PASS  $clock $report_corner: $summary"
   }
 }
 
