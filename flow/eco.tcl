@@ -160,7 +160,22 @@ proc eco_vt {} {
   proc design_is_routed {args} { return 0 }
 
   # Repair setup by threshold-voltage swaps alone
-  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin
+  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+
+  # Undo any other resize, which the repair still makes in its last steps
+  set resized 0
+  foreach inst [$block getInsts] {
+    set before [lindex [dict get $placed [$inst getName]] 0]
+    set now [[$inst getMaster] getName]
+    if {[footprint $before] ne [footprint $now]} {
+      replace_cell [$inst getName] $before
+      incr resized
+    } elseif {$before ne $now && ![dict exists $vt_changes [$inst getName]]} {
+      dict set vt_changes [$inst getName] $before
+    }
+  }
+  lappend eco_notes "resizes by the repair undone" $resized
   record_timing vt_setup
 
   # Swap the driver of every pin over the slew limit to SLVT
