@@ -55,7 +55,7 @@ check_placement -verbose
 # analysis as constants and leaves their nets out of the repair, so they are released for repair_design.
 estimate_parasitics -placement
 unset_case_analysis [get_ports $case_analysis_ports]
-repair_design -max_utilization $max_utilization
+repair_design -max_wire_length $max_wire_length -max_utilization $max_utilization
 set_case_analysis 0 [get_ports $case_analysis_ports]
 repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization

@@ -15,6 +15,10 @@ set case_analysis_ports {scan_en test_mode}
 set tie_cells {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H}
 set tie_separation 2
 
+# Longest wire that one driver may drive, in um: the bus plan's repeater spacing. Run 4's long nets had
+# repeaters up to 151.4 um apart.
+set max_wire_length 100
+
 # Repair margins in ps, and the utilization that repair may reach
 set setup_margin 0
 set hold_margin 5
