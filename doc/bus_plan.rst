@@ -64,6 +64,89 @@ The response buffer (``link_tx.slot``), the fill holding registers and the model
 are loaded from the stations but have no region of their own. Their paths count in the stage slack
 below.
 
+Station placement
+-----------------
+
+The flow places every station inside its region with a fence during global placement
+(``flow/global_place.tcl``). It finds the stations with the plan's own instance patterns and bit
+ranges, the same ones that the check reads, and puts the stations of each region into one fence. A
+fence keeps every other cell out, and the plan's regions overlap (the read-bus station's regions lie
+inside the link regions), so a fence covers only what its stations need. It is a rectangle against one
+edge of its region, with the depth given in ``station_fence_shapes`` (``flow/settings/global_place.tcl``)
+and the length that holds the stations at a density of 0.6. The area is counted for the scan
+flip-flops that replace the stations in the next stage. A link or emulator fence is centred on the
+middle of its bus's ports, and the two halves of the read-bus station stand on either side of y 120
+at the west end of the centre channel. Every fence stays 2 um inside its region.
+
+.. list-table:: Fences on the frozen outline (core coordinates in um)
+   :header-rows: 1
+
+   * - Region
+     - Stations
+     - Edge
+     - x
+     - y
+   * - ``link_west_north``
+     - 335 (``link_rx.rx_*``, ``link_rx.lookup_select``)
+     - west
+     - 2.00 to 10.00
+     - 122.00 to 147.44
+   * - ``link_west_south``
+     - 311 (``link_tx.lnk_tx_*``, ``link_tx.out_valid``)
+     - west
+     - 2.00 to 10.00
+     - 94.38 to 118.00
+   * - ``station_north``
+     - 128 (``data_array.station_data``, bits 127:0)
+     - south
+     - 35.28 to 54.72
+     - 122.00 to 126.00
+   * - ``station_south``
+     - 128 (``data_array.station_data``, bits 255:128)
+     - north
+     - 35.28 to 54.72
+     - 114.00 to 118.00
+   * - ``emulator_east_north``
+     - 1,032 (``emu_bridge.in_word_q``)
+     - east
+     - 291.74 to 309.74
+     - 122.00 to 156.83
+   * - ``emulator_east_south``
+     - 1,160 (``emu_bridge.out_word_q``, ``emu_bridge.out_data_q``)
+     - east
+     - 291.74 to 309.74
+     - 78.85 to 118.00
+
+The fences stand only during global placement, which prints each fence and, afterwards, how many of
+its stations lie inside it. The scan swap at the start of detailed placement replaces every flip-flop
+by a new instance outside any group, and a fence left in the database would then keep its own stations
+out, so the global placement stage removes the fences before it saves the database. Legalization then
+moves each station only locally, and the 2 um margin keeps it inside its region. The script stops if a
+fence meets a macro, its halo, a hard blockage or another fence, or if a station pattern matches
+nothing.
+
+Note that the placer counts every hard blockage of the die against the free area of each fence, which
+leaves the small fences overfull and stops the placer (GPL-0305). The script therefore lifts the
+density limit of the PLL keep-out's placement blockage while the fences stand, and restores it after
+placement. The keep-out has no rows, so no cell enters it meanwhile. Set ``station_fences`` to 0 to
+place the stations freely.
+
+With the fences, on the power-grid database of run 5 of 2026-12-24 (commit 0140f17 with this
+placement code, ``make global_place place`` at 4 threads), the check holds every station in its region
+after detailed placement (``make bus-plan BUS_STAGE=placed``, ideal clocks, placement parasitics):
+
+.. code-block:: text
+
+   bus         | stations         | worst stage slack | layers         | spacing              | result
+   link_rx     | 335 in place     | 95.5 ps           | M1-M6 skipped  | 78.0/100 um          | PASS
+   link_tx     | 311 in place     | 373.8 ps          | M1-M6 skipped  | 115.4/100 um FAIL    | FAIL
+   line_read   | 256 in place     | 21.4 ps           | M1-M7 skipped  | 131.6/100 um FAIL    | FAIL
+   line_write  | 256 in place     | 380.4 ps          | M1-M7 skipped  | 192.1/100 um FAIL    | FAIL
+   emu_in      | 1032 in place    | 261.8 ps          | M1-M6 skipped  | 201.4/100 um FAIL    | FAIL
+   emu_out     | 1160 in place    | 191.9 ps          | M1-M6 skipped  | 140.9/100 um FAIL    | FAIL
+
+The spacing still fails, because the flow inserts no repeaters by distance.
+
 Layers
 ------
 
@@ -259,8 +342,9 @@ match no pin.
 Results
 -------
 
-The placed design of this revision does not meet the plan. Placement is free for every station, and
-it draws the 256-bit registers toward the PLL gap, where their loads meet:
+The figures below were taken on 2026-12-22 (commit ea1821e), before the flow fenced the stations.
+Placement was then free for every station, and it drew the 256-bit registers toward the PLL gap, where
+their loads meet:
 
 .. list-table:: Stations on ``build/flow/place.odb`` (cell centres)
    :header-rows: 1
