@@ -145,7 +145,8 @@ after detailed placement (``make bus-plan BUS_STAGE=placed``, ideal clocks, plac
    emu_in      | 1032 in place    | 261.8 ps          | M1-M6 skipped  | 201.4/100 um FAIL    | FAIL
    emu_out     | 1160 in place    | 191.9 ps          | M1-M6 skipped  | 140.9/100 um FAIL    | FAIL
 
-The spacing still fails, because the flow inserts no repeaters by distance.
+The spacing fails there because that placement stage predates the repair to the 100 um spacing
+(commit d4b03b2).
 
 Layers
 ------
