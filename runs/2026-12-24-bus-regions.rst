@@ -133,7 +133,8 @@ Not checked
 
 The trial stopped at the tree stage. Global routing, detailed routing, extraction and sign-off were not
 run with the fences, so the layer column, the hold repair at global route and the final slack of the
-two stages above are open. The run 5 comparison ran at 8 threads and the trial at 4. The two error
+two stages above are open. The trial's placement stage predates the repair to the 100 um repeater
+spacing (commit d4b03b2), and the two changes have not run together. The run 5 comparison ran at 8 threads and the trial at 4. The two error
 messages of the fence checks were reworded after the trial. The fence checks were seen to stop the
 stage on three damaged settings: a read-bus fence moved onto the link fence, one deeper than its
 region, and a station pattern that matches nothing.
