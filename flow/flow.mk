@@ -18,7 +18,7 @@ flow_inputs_floorplan = flow/floorplan.tcl flow/open.tcl flow/scan.tcl flow/sett
   $(FLOW_BUILD)/synth.v $(FLOW_BUILD)/reset_syncs.txt
 flow_inputs_pdn = flow/pdn.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl $(FLOW_COMMON) \
   $(FLOW_BUILD)/floorplan.odb
-flow_inputs_global_place = flow/global_place.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
+flow_inputs_global_place = flow/global_place.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/settings/bus_plan.tcl \
   flow/settings/global_place.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/pdn.odb
 flow_inputs_place = flow/place.tcl flow/open.tcl flow/scan.tcl flow/image.py flow/settings/floorplan.tcl \
   flow/settings/pdn.tcl flow/settings/global_place.tcl flow/settings/place.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) \
