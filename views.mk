@@ -5,67 +5,138 @@ VIEWS_OUT ?= build/views
 VIEWS_GDS ?= $(VIEWS_FLOW)/final.gds
 VIEWS_ODB ?= $(VIEWS_FLOW)/final.odb
 VIEWS_NETLIST ?= $(VIEWS_FLOW)/final.v
-VIEWS_SDC ?= $(VIEWS_FLOW)/final.sdc
 VIEWS_SPEF ?= $(VIEWS_FLOW)/final_%.spef
 VIEWS_THREADS ?= 4
 VIEWS_WORK = $(VIEWS_OUT)/work
-VIEWS_ENV = VIEWS_OUT=$(VIEWS_OUT) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SDC=$(VIEWS_WORK)/model.sdc \
-  VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_THREADS=$(VIEWS_THREADS)
+VIEWS_FAULTS = $(VIEWS_OUT)/faults
+VIEWS_OPENROAD = openroad -no_init -no_splash -exit flow/views.tcl
+VIEWS_ENV = VIEWS_OUT=$(VIEWS_OUT) VIEWS_ODB=$(VIEWS_ODB) VIEWS_SPEF=$(VIEWS_SPEF) VIEWS_THREADS=$(VIEWS_THREADS)
+VIEWS_PROGRESS = ^(SDC|LEF|Keep-out|Liberty|No TT|Parasitics|Own|Views|Netlist|FAULT) 
 
 # Run one step of flow/views.tcl with its log in the work folder
 define views_run
 	@echo "== views: $(1)"
-	@$(VIEWS_ENV) $(2) > $(VIEWS_WORK)/$(3).log 2>&1 || \
-	  { tail -30 $(VIEWS_WORK)/$(3).log; echo "== views: $(1) FAILED, see $(VIEWS_WORK)/$(3).log"; exit 1; }
-	@grep -E "^(LEF|Liberty|No TT|Keep-out) " $(VIEWS_WORK)/$(3).log || true
+	@start=$$(date +%s); \
+	$(VIEWS_ENV) $(2) $(VIEWS_OPENROAD) > $(VIEWS_WORK)/$(3).log 2>&1 || \
+	  { tail -30 $(VIEWS_WORK)/$(3).log; echo "== views: $(1) FAILED, see $(VIEWS_WORK)/$(3).log"; exit 1; }; \
+	grep -E "$(VIEWS_PROGRESS)" $(VIEWS_WORK)/$(3).log || true; \
+	echo "== views: $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: views
+# Run one step for each value of a variable at once, each in a session of its own
+define views_each
+	@echo "== views: $(1) for $(4)"
+	@start=$$(date +%s); \
+	for value in $(4); do \
+	  $(VIEWS_ENV) $(2) $(3)=$$value $(VIEWS_OPENROAD) > $(VIEWS_WORK)/$(5)_$$value.log 2>&1 & \
+	done; \
+	failed=0; \
+	for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for value in $(4); do grep -E "$(VIEWS_PROGRESS)" $(VIEWS_WORK)/$(5)_$$value.log || true; done; \
+	if [ $$failed -ne 0 ]; then \
+	  for value in $(4); do tail -5 $(VIEWS_WORK)/$(5)_$$value.log; done; \
+	  echo "== views: $(1) FAILED, see $(VIEWS_WORK)/$(5)_*.log"; exit 1; \
+	fi; \
+	echo "== views: $(1) done in $$(( $$(date +%s) - start )) s"
+endef
+
+.PHONY: views test-views
 
 views: $(VIEWS_GDS)
-	@rm -rf $(VIEWS_WORK) $(VIEWS_OUT)/ruteng_ra* $(VIEWS_OUT)/views.txt
+	@rm -rf $(VIEWS_WORK) $(VIEWS_FAULTS) $(VIEWS_OUT)/ruteng_ra* $(VIEWS_OUT)/views.txt
 	@mkdir -p $(VIEWS_WORK)
-# Drop the input drivers from the constraints that the timing views are written with, because
-# write_timing_model counts the clock port's driving cell into every arc. The copied SDC keeps them.
-	@awk '/^set_driving_cell/ || continued { continued = /\\$$/; next } { print }' $(VIEWS_SDC) > $(VIEWS_WORK)/model.sdc
-	@if grep -q set_driving_cell $(VIEWS_WORK)/model.sdc; then echo "== views: input drivers left in model.sdc"; exit 1; fi
-	@echo "== views: $$(grep -c '^set_driving_cell' $(VIEWS_SDC)) input drivers dropped from $(VIEWS_SDC)"
-	$(call views_run,LEF abstract,VIEWS_STEP=lef openroad -no_init -no_splash -exit flow/views.tcl,lef)
-	$(call views_run,Liberty at SS,VIEWS_STEP=liberty VIEWS_CORNER=ss openroad -no_init -no_splash -exit flow/views.tcl,liberty_ss)
-	$(call views_run,Liberty at TT,VIEWS_STEP=liberty VIEWS_CORNER=tt openroad -no_init -no_splash -exit flow/views.tcl,liberty_tt)
-	$(call views_run,Liberty at FF,VIEWS_STEP=liberty VIEWS_CORNER=ff openroad -no_init -no_splash -exit flow/views.tcl,liberty_ff)
-	$(call views_run,read back,VIEWS_STEP=check openroad -no_init -no_splash -exit flow/views.tcl,check)
-	@cat $(VIEWS_WORK)/arcs.txt
 
 # Copy the flow's own outputs beside the views
 	@cp $(VIEWS_GDS) $(VIEWS_OUT)/ruteng_ra.gds
 	@cp $(VIEWS_NETLIST) $(VIEWS_OUT)/ruteng_ra.v
-	@cp $(VIEWS_SDC) $(VIEWS_OUT)/ruteng_ra.sdc
-	@for corner in ss tt ff; do \
-	  spef=$(subst %,$$corner,$(VIEWS_SPEF)); \
-	  if [ -f $$spef ]; then cp $$spef $(VIEWS_OUT)/ruteng_ra_$$corner.spef; fi; \
-	done
+	@for corner in ss ff; do cp $(subst %,$$corner,$(VIEWS_SPEF)) $(VIEWS_OUT)/ruteng_ra_$$corner.spef || exit 1; done
+
+	$(call views_each,SDC,VIEWS_STEP=sdc,VIEWS_MODE,func shift,sdc)
+
+# Drop the input drivers from the constraints that the timing views are written with, because
+# write_timing_model counts the clock port's driving cell into every arc. The handed-over SDC keeps them.
+	@awk '/^set_driving_cell/ || continued { continued = /\\$$/; next } { print }' $(VIEWS_OUT)/ruteng_ra_func.sdc \
+	  > $(VIEWS_WORK)/model.sdc
+	@if grep -q set_driving_cell $(VIEWS_WORK)/model.sdc; then echo "== views: input drivers left in model.sdc"; exit 1; fi
+	@echo "== views: $$(grep -c '^set_driving_cell' $(VIEWS_OUT)/ruteng_ra_func.sdc) input drivers dropped for the timing views"
+
+	$(call views_run,LEF abstract,VIEWS_STEP=lef,lef)
+	$(call views_each,Liberty,VIEWS_STEP=liberty,VIEWS_CORNER,ss tt ff,liberty)
+	$(call views_each,read back the abstract and the timing view,VIEWS_STEP=check,VIEWS_CORNER,ss tt ff,check)
+	@{ printf '%-18s %-9s %-14s %8s %8s %8s\n' Arc Clock Pin SS TT FF; \
+	  paste -d '|' $(VIEWS_WORK)/arcs_ss.txt $(VIEWS_WORK)/arcs_tt.txt $(VIEWS_WORK)/arcs_ff.txt | \
+	    awk -F '|' '{ split($$2, tt, " "); split($$3, ff, " "); printf "%s %8s %8s\n", $$1, tt[length(tt)], ff[length(ff)] }'; \
+	} > $(VIEWS_WORK)/arcs.txt
+	@cat $(VIEWS_WORK)/pins.txt $(VIEWS_WORK)/arcs.txt
+	$(call views_each,read back the netlist and SPEF with the constraints,VIEWS_STEP=netlist,VIEWS_MODE,func shift,netlist)
 
 # List the views with their sources and sizes
 	@{ echo "Ruteng-RA hand-off views, generated by views.mk (make views) with OpenROAD $$(openroad -version 2>&1 | head -1)"; \
 	  echo "from $(VIEWS_ODB)"; \
 	  echo; \
-	  printf '%-20s %12s  %s\n' File Bytes "Made from"; \
-	  for entry in ruteng_ra.gds:$(VIEWS_GDS) ruteng_ra.v:$(VIEWS_NETLIST) ruteng_ra.sdc:$(VIEWS_SDC) \
+	  printf '%-22s %12s  %s\n' File Bytes "Made from"; \
+	  for entry in ruteng_ra.gds:$(VIEWS_GDS) ruteng_ra.v:$(VIEWS_NETLIST) \
+	    ruteng_ra_func.sdc:"constraints/func.sdc by flow/views.tcl" \
+	    ruteng_ra_shift.sdc:"constraints/shift.sdc by flow/views.tcl" \
 	    ruteng_ra.lef:"flow/views.tcl" ruteng_ra_ss.lib:"flow/views.tcl at SS" \
 	    ruteng_ra_tt.lib:"flow/views.tcl at TT" ruteng_ra_ff.lib:"flow/views.tcl at FF" \
-	    ruteng_ra_ss.spef:$(subst %,ss,$(VIEWS_SPEF)) ruteng_ra_tt.spef:$(subst %,tt,$(VIEWS_SPEF)) \
-	    ruteng_ra_ff.spef:$(subst %,ff,$(VIEWS_SPEF)); do \
+	    ruteng_ra_ss.spef:$(subst %,ss,$(VIEWS_SPEF)) ruteng_ra_ff.spef:$(subst %,ff,$(VIEWS_SPEF)); do \
 	    file=$${entry%%:*}; \
-	    if [ -f $(VIEWS_OUT)/$$file ]; then \
-	      printf '%-20s %12s  %s\n' $$file $$(wc -c < $(VIEWS_OUT)/$$file) "$${entry#*:}"; \
-	    fi; \
+	    printf '%-22s %12s  %s\n' $$file $$(wc -c < $(VIEWS_OUT)/$$file) "$${entry#*:}"; \
 	  done; \
 	  grep -h "^No TT" $(VIEWS_WORK)/liberty_tt.log | sed 's/^No TT parasitics, using/The TT view takes the SS parasitics,/'; \
 	  echo; \
+	  echo "Pins of the abstract by edge and layer, and the keep-out left open"; \
+	  cat $(VIEWS_WORK)/pins.txt; \
+	  echo; \
 	  echo "Arcs of the Liberty views read back into OpenSTA, in ps at a 4 fF load"; \
 	  cat $(VIEWS_WORK)/arcs.txt; \
+	  grep -h "^Views compared" $(VIEWS_WORK)/check_ss.log $(VIEWS_WORK)/check_tt.log $(VIEWS_WORK)/check_ff.log; \
 	  echo; \
-	  cd $(VIEWS_OUT) && sha256sum $$(ls | grep -v -e '^work$$' -e '^views.txt$$'); \
+	  echo "Netlist and SPEF read back with each mode's constraints, derated as in sign-off"; \
+	  cat $(VIEWS_WORK)/netlist_func.txt $(VIEWS_WORK)/netlist_shift.txt; \
+	  echo; \
+	  cd $(VIEWS_OUT) && sha256sum $$(ls | grep -v -e '^work$$' -e '^faults$$' -e '^views.txt$$'); \
 	} > $(VIEWS_OUT)/views.txt
 	@echo "== views: $(VIEWS_OUT)/views.txt"
+
+# Expect the read-back to pass on a copy of the views and to fail on each damaged copy with its own fault
+VIEWS_FAULT_NAMES = setup_moved insertion_short pin_layer keepout_covered supply_layer
+
+test-views:
+	@test -f $(VIEWS_WORK)/own_ss.txt || { echo "== test-views: run make views first"; exit 1; }
+	@rm -rf $(VIEWS_FAULTS) && mkdir -p $(VIEWS_FAULTS)
+	@missed=0; \
+	for fault in clean $(VIEWS_FAULT_NAMES); do \
+	  copy=$(VIEWS_FAULTS)/$$fault; \
+	  mkdir -p $$copy/work; \
+	  cp $(VIEWS_OUT)/ruteng_ra.lef $(VIEWS_OUT)/ruteng_ra_*.lib $$copy/; \
+	  cp $(VIEWS_WORK)/own_*.txt $$copy/work/; \
+	  if [ $$fault = clean ]; then \
+	    echo "-- clean copy: expecting a pass"; \
+	  else \
+	    VIEWS_STEP=damage VIEWS_FAULT=$$fault VIEWS_OUT=$$copy $(VIEWS_OPENROAD) > $$copy/damage.log 2>&1 \
+	      || { tail -5 $$copy/damage.log; echo "== test-views: damaging $$fault failed"; exit 1; }; \
+	    expected=$$(sed -n 's/^Expect: //p' $$copy/damage.log); \
+	    echo "-- $$fault: $$(sed -n 's/^Damaged: //p' $$copy/damage.log), expecting \"$$expected\""; \
+	  fi; \
+	  status=0; \
+	  for corner in ss tt ff; do \
+	    VIEWS_STEP=check VIEWS_CORNER=$$corner VIEWS_OUT=$$copy $(VIEWS_OPENROAD) >> $$copy/check.log 2>&1 || status=1; \
+	  done; \
+	  if [ $$fault = clean ]; then \
+	    if [ $$status -ne 0 ]; then \
+	      grep "^FAULT" $$copy/check.log; tail -3 $$copy/check.log; \
+	      echo "== test-views: the clean copy fails, so no damaged one can show anything"; exit 1; \
+	    fi; \
+	    grep "^Views read back" $$copy/check.log | sed 's/^/   passed: /'; \
+	  elif [ $$status -eq 0 ]; then \
+	    echo "   MISSED: the check passed"; missed=$$((missed + 1)); \
+	  elif grep -q -F "$$expected" $$copy/check.log; then \
+	    grep -m 1 -F "$$expected" $$copy/check.log | sed 's/^/   caught: /'; \
+	  else \
+	    tail -3 $$copy/check.log | sed 's/^/   other failure: /'; missed=$$((missed + 1)); \
+	  fi; \
+	done; \
+	if [ $$missed -ne 0 ]; then echo "== test-views: FAILED, $$missed damaged views not caught as expected"; exit 1; fi; \
+	echo "== test-views: the read-back failed on all $(words $(VIEWS_FAULT_NAMES)) damaged views, each with its fault"
