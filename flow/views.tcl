@@ -589,8 +589,8 @@ switch $step {
     set report [open $work_dir/netlist_$mode.txt w]
     foreach corner {ss ff} {
       with_output_to_variable annotation [list report_parasitic_annotation -name $corner]
-      puts $report "$corner: [string map {"\n" " "} [string trim $annotation]]"
-      puts $report [format "%s: worst setup slack %.1f ps, worst hold slack %.1f ps" $corner \
+      puts $report "$mode $corner: [string map {"\n" " "} [string trim $annotation]]"
+      puts $report [format "%s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner \
         [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
     }
     if {$mode eq "shift"} { puts $report "shift: $untimed endpoints left untimed by the clock gates held open" }
