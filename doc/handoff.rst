@@ -2,19 +2,23 @@ Hand-off views
 ==============
 
 Ruteng-RA goes to chip integration as one hard block. Its views are the GDS, the routed netlist with
-its scan chains, the extracted parasitics, the constraints, a LEF abstract that carries the pin plan
-of :doc:`floorplan` (section Pins), and a Liberty timing model at each of the three corners SS, TT and
-FF. All of them are generated, so none is kept in the repository.
+its scan chains, the extracted parasitics, the constraints of the ``func`` and ``shift`` modes, a LEF
+abstract that carries the pin plan of :doc:`floorplan` (section Pins), and a Liberty timing model at
+each of the three corners SS, TT and FF. All of them are generated, so none is kept in the
+repository. How the chip uses them is in :doc:`integration`.
 
 Building the views
 ------------------
 
 Run ``make views``. It first brings ``build/flow/final.gds`` up to date, which runs every flow stage
-whose inputs changed, and then writes the views into ``build/views/``. On the routed database the
-views themselves take about five minutes. The target runs ``flow/views.tcl`` in five OpenROAD
-sessions, one for the LEF, one for each corner's Liberty and one that reads the views back. Their logs
-are in ``build/views/work/``. ``build/views/views.txt`` lists each view with its size, its source and
-its SHA-256 sum, and gives the arcs that the read-back measured.
+whose inputs changed, and then writes the views into ``build/views/``. The target runs
+``flow/views.tcl`` in eleven OpenROAD sessions: one for each mode's constraints, one for the LEF, one
+for each corner's Liberty, one for each corner that reads the abstract and that corner's timing view
+back, and one for each mode that reads the netlist and parasitics back. The sessions of one kind run
+at the same time, each with ``VIEWS_THREADS`` threads. Their logs are in ``build/views/work/``.
+``build/views/views.txt`` lists each view with its size, its source and its SHA-256 sum, and gives
+what the read-back measured. ``make test-views`` then shows the read-back failing on damaged copies
+(see Reading the views back).
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +48,8 @@ its SHA-256 sum, and gives the arcs that the read-back measured.
    * - ``ruteng_ra_ss.spef``, ``ruteng_ra_ff.spef``
      - Extracted parasitics, copies of ``final_ss.spef`` and ``final_ff.spef``
      - SS, FF
-   * - ``ruteng_ra.sdc``
-     - Functional constraints as the final stage read them, with propagated clocks, port budgets,
-       drivers and loads (``write_sdc``)
+   * - ``ruteng_ra_func.sdc``, ``ruteng_ra_shift.sdc``
+     - Constraints of each mode with propagated clocks, port budgets, drivers and loads
      -
 
 To build the views of another database, set the variables below on the command line. Each one
@@ -59,21 +62,35 @@ defaults to the flow's own output.
    * - Variable
      - Meaning
      - Default
+   * - ``VIEWS_FLOW``
+     - Folder of the flow's outputs
+     - ``build/flow``
    * - ``VIEWS_ODB``
      - Database
-     - ``build/flow/final.odb``
+     - ``$(VIEWS_FLOW)/final.odb``
    * - ``VIEWS_GDS``, ``VIEWS_NETLIST``
      - Layout and netlist to copy
      - ``final.gds``, ``final.v``
-   * - ``VIEWS_SDC``
-     - Constraints written by ``write_sdc``
-     - ``build/flow/final.sdc``
    * - ``VIEWS_SPEF``
      - Parasitics, with ``%`` in place of the corner
-     - ``build/flow/final_%.spef``
+     - ``$(VIEWS_FLOW)/final_%.spef``
    * - ``VIEWS_OUT``
      - Output folder
      - ``build/views``
+   * - ``VIEWS_THREADS``
+     - Threads of each session
+     - 4
+
+Constraints
+-----------
+
+Each mode's SDC is written by ``write_sdc`` after the committed ``constraints/func.sdc`` or
+``constraints/shift.sdc`` has been read on the final database, with the tree marked as built and the SS
+parasitics loaded. The port budgets then count from the mean clock arrival of the routed tree, and
+the reset bound to the outputs takes the routed arrival as sign-off does. The written file names no
+Liberty library, so it reads at every corner, and it holds every budget as a number with its reference
+pin, so it needs none of the scripts that the committed constraints source. It keeps the drivers,
+loads, derates, case analysis and every exception of the committed constraints.
 
 LEF abstract
 ------------
@@ -97,11 +114,11 @@ corner's clock-to-output, so that the fast view hides hold misses at the chip le
 database such a session gave 306 ps from ``clk_core`` to ``lnk_tx_valid`` at FF, against 168 ps from a
 session of its own. The session stops if a net with loads has no parasitics.
 
-The constraints are ``final.sdc`` without its ``set_driving_cell`` lines, because
-``write_timing_model`` counts the clock port's driving cell into every arc. On the routed database at
-SS the driver added 59 ps to the clock-to-output of ``lnk_tx_valid`` and to the insertion delay of
-``clk_core``, and 35 ps to the hold of ``lnk_rx_valid``. The copy handed over as ``ruteng_ra.sdc``
-keeps the drivers.
+The constraints are the written ``func`` SDC without its ``set_driving_cell`` lines, because
+``write_timing_model`` counts the clock port's driving cell into every arc. On the routed database of
+the release run at SS the driver added 59 ps to the clock-to-output of ``lnk_tx_valid`` and to the
+insertion delay of ``clk_core``, and 35 ps to the hold of ``lnk_rx_valid``. The handed-over SDC keeps
+the drivers.
 
 A model contains:
 
@@ -112,9 +129,85 @@ A model contains:
   ``max_clock_tree_path``)
 - input capacitances, and output capacitances that include the block's own wire on that net
 
-The read-back session loads the abstract and the three models as corners of one analysis, places the
-block alone with a 4 fF load on its outputs, and reports the arcs below. It stops if the FF view is
-not faster than the SS view on any clock-to-output or setup arc.
+After writing the model, the same session times the block itself as the model counts it: the
+derates and uncertainties are set aside, and every port delay is set to 0 against the port's clock.
+For each input it takes the worst setup and hold margin over the registers of its own clock, for
+each output the latest arrival from a register or macro of its own clock, and for each clock the
+earliest and latest arrival at the clock pins of its registers and macros, as the model counts them
+(the clock gates' own clock pins, up to 257 ps earlier on ``clk_core``, are not among them). These figures
+go to ``work/own_CORNER.txt``. The session reads the parasitics again before it does so, because
+``write_timing_model`` times the block without the output loads and the nets that it reduces then
+keep that load: on a placed database ``cfg_ack`` came out 27 ps early without the second read. The
+three resets are passed over, because their model arcs come from their ``set_max_delay`` bound and not
+from a register check.
+
+Reading the views back
+----------------------
+
+Each view is read back by the tool that uses it at the chip level.
+
+- The abstract is read into an empty OpenROAD database. Every signal pin must stand on its planned
+  edge (``lnk_*`` west, ``emu_*`` east, ``cfg_*``, ``stop_*``, ``scan_*`` and ``test_mode`` north,
+  clocks and resets south) on one of that edge's two layers, with no pin on the south edge under the
+  keep-out and its halo. VDD and VSS must be on M9 alone. Each of M1 to M7 must be open over the
+  keep-out and its halo, and no more than 0.5 um beyond it, and M8 and M9 must cover it.
+- Each Liberty file is read alone, in a session of its own, and the block is instantiated alone with
+  every port brought out and 4 fF on each output. With all three loaded as corners of one analysis,
+  ``report_clock_latency -scenes`` gave every corner the clock tree paths of the first file read. ``report_dcalc`` reads every setup, hold
+  and clock-to-output arc that the block's own timing has, and ``report_clock_latency
+  -include_internal_latency`` reads each clock's insertion. Each figure must equal the block's own at
+  that corner within 2 ps or 1%, whichever is larger. The tolerance allows for the clock-to-output
+  tables, which the model evaluates at the chip's load and not at the block's own net, so they can
+  differ by the delay of the port buffer's own wire.
+- The netlist is linked against the kit's libraries at SS and FF, the SPEF of each corner is read
+  onto it, and each mode's SDC is read. ``check_setup`` must be clean, and the worst slack at each
+  corner is reported with the constraints' derates. In the ``shift`` mode the unconstrained endpoints
+  are counted and not held against the views: with ``scan_en`` at 1, OpenSTA passes no clock edge
+  through a clock gate, so the registers behind the gates and the chain inputs that they drive stay
+  untimed in this session, while sign-off times them.
+
+The session stops and names each fault that it finds. ``make test-views`` copies the abstract, the
+Liberty files and the block's own figures, checks that the read-back passes on the plain copy, and
+then damages one copy for each case below. It passes only if the read-back fails on every damaged
+copy with that copy's fault.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Damage
+   * - ``setup_moved``
+     - The setup of ``lnk_rx_valid`` at SS moved 20 ps later
+   * - ``insertion_short``
+     - 30 ps taken off the latest insertion of ``clk_core`` at FF
+   * - ``pin_layer``
+     - ``lnk_rx_valid`` put on M5 at the west edge
+   * - ``keepout_covered``
+     - An M5 obstruction over the whole outline
+   * - ``supply_layer``
+     - The VDD pins moved from M9 to M8
+
+Results
+-------
+
+No final database of the current flow had its views written yet. The scripts were tried on the
+clock-tree database of run 5 (commit daa1aca) with parasitics estimated from placement, written into a
+folder of its own, which is no hand-off:
+
+.. code-block:: sh
+
+   make views VIEWS_FLOW=CTS_FOLDER VIEWS_OUT=OUT VIEWS_THREADS=4
+   make test-views VIEWS_OUT=OUT
+
+``make views`` took 7.5 minutes. The read-back compared 1,489 figures at each corner (498 setup, 498
+hold, 487 clock-to-output and 6 insertion figures), and the largest difference from the block's own
+timing was 0.73 ps at SS, 0.72 ps at TT and 0.74 ps at FF. ``make test-views`` passed the plain copy
+and caught each of the five damaged views with its own fault. The ``shift`` read-back of the netlist
+counted 12,152 endpoints that OpenSTA leaves untimed behind the open clock gates.
+
+The views of the release run of 2026-12-23 (commit 5257c88, record ``runs/2026-12-23-release.rst``),
+written before the read-back compared every figure, gave these arcs from the flow's extraction:
 
 .. list-table:: Arcs of the read-back, in ps
    :header-rows: 1
@@ -152,29 +245,35 @@ not faster than the SS view on any clock-to-output or setup arc.
      - 285.4
      - 237.0
 
-These figures come from the final database of the release run of 2026-12-23 (commit 5257c88, record
-``runs/2026-12-23-release.rst``), with the flow's extraction and propagated clocks, and took 6 minutes
-on 2 threads beside the sign-off run. They rest on typical-only SRAM models and are estimates. A
-negative setup means that the input may arrive after the clock edge at the port, because the clock
-reaches the capturing registers later than the port. ``build/views/views.txt`` gives those of the
-database that you built from.
+A negative setup means that the input may arrive after the clock edge at the port, because the clock
+reaches the capturing registers later than the port.
+
+Estimates
+---------
+
+The kit's SRAM models exist at the typical corner only, and every corner's session reads them.
+Every figure of the views that passes through a macro is therefore an estimate at SS and FF: the
+insertion delay of ``clk_core``, whose latest sinks include the macros' clock pins, and every port arc
+whose path starts or ends at a macro. The link, emulator and configuration ports are registered at the
+block's edge in flip-flops, so their setup, hold and clock-to-output arcs do not pass through a macro.
+The constraints put a 10% derate on the macros for the missing corners, and the models lose it with
+every other derate.
 
 Known limits
 ------------
 
 - The models describe the functional mode only. ``scan_en`` and ``test_mode`` are held at 0, so they
-  have no arcs, and scan shift has no timing view.
+  have no arcs, and scan shift has no timing model. The ``shift`` SDC and the netlist serve for it.
 - The arcs carry no on-chip variation derate and no clock uncertainty, because ``write_timing_model``
-  sets both aside. At the chip level you must derate the block's arcs yourself. The 10% derate that the
-  constraints put on the typical-only SRAM macros is lost as well.
-- Every view times the SRAM macros with the kit's typical models, which exist at one corner only.
-  Arcs through a macro are therefore estimates at SS and FF.
+  sets both aside. At the chip level you must derate the block's arcs yourself.
 - A clock-to-output arc holds the latest arrival at its corner, never the earliest. A hold check at the
   chip level from a block output is optimistic by the spread between the two, so time those paths flat
   when the hold margin is small.
 - Setup and hold constraints are single values, taken at an ideal input transition.
 - The resets have a setup arc from their one-period ``set_max_delay``, and no hold, recovery or
   removal arc.
+- The read-back compares each port against its own clock only. Arcs to another clock, which come from
+  ports that the constraints bound as crossings, are written but not compared.
 - The flow extracts no TT parasitics, so the TT view uses ``final_ss.spef``. The kit has one set of
   extraction rules, so the SS and FF parasitics are the same.
 - The outline in the abstract is a rectangle, because the kit's technology LEF defines no OVERLAP

@@ -13,7 +13,9 @@ The specification is in [doc/specification.rst](doc/specification.rst), the port
 registers in [doc/interface.rst](doc/interface.rst), the review of the plan in
 [doc/design_review.rst](doc/design_review.rst), the model checking in
 [doc/model_checking.rst](doc/model_checking.rst) and the test plan in
-[doc/verification.rst](doc/verification.rst).
+[doc/verification.rst](doc/verification.rst). The hand-off views are described in
+[doc/handoff.rst](doc/handoff.rst), and what the chip must provide around the block in
+[doc/integration.rst](doc/integration.rst).
 
 ## Status
 
@@ -76,7 +78,8 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make model` | Runs the two Murphi models (outside CI) |
 | `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | The flow stages, each saving its database in `build/flow/`; `eco` is the threshold-voltage ECO on the routed database, and `final` also streams `build/flow/final.gds` |
 | `make scan-shift` | Flushes a pattern through every scan chain of `build/flow/final.v` (`SCAN_NETLIST=` for another netlist); `make test-scan-shift` shows it failing on damaged netlists |
-| `make views` | Writes the hand-off views into `build/views/`: LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, SDC and GDS, see [doc/handoff.rst](doc/handoff.rst) |
+| `make views` | Writes the hand-off views into `build/views/`: LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, the SDC of each mode and GDS, and reads each back, see [doc/handoff.rst](doc/handoff.rst) |
+| `make test-views` | Shows the read-back of the views failing on five damaged copies |
 | `make signoff` | Builds to GDS, runs `signoff run signoff/ruteng_ra.toml --record` and the project's own checks, see [doc/signoff.rst](doc/signoff.rst) |
 
 `build/` is a scratch folder. Every result is rebuilt from the committed files.
