@@ -251,13 +251,14 @@ reaches the capturing registers later than the port.
 Estimates
 ---------
 
-The kit's SRAM models exist at the typical corner only, and every corner's session reads them.
-Every figure of the views that passes through a macro is therefore an estimate at SS and FF: the
-insertion delay of ``clk_core``, whose latest sinks include the macros' clock pins, and every port arc
-whose path starts or ends at a macro. The link, emulator and configuration ports are registered at the
-block's edge in flip-flops, so their setup, hold and clock-to-output arcs do not pass through a macro.
-The constraints put a 10% derate on the macros for the missing corners, and the models lose it with
-every other derate.
+The kit's SRAM models exist at the typical corner only, and every corner's session reads them, so any
+figure whose path passes through a macro is an estimate at SS and FF. Each Liberty session lists the
+ports whose paths start or end at a macro. On run 5's tree database it found none: the link, emulator
+and configuration ports start and end at flip-flops, so their setup, hold and clock-to-output arcs do
+not rest on the SRAM models. The insertion delay of ``clk_core`` counts the macros' clock pins, whose
+input capacitance comes from the typical view, and to that extent it is an estimate. The SRAM models
+have no internal clock tree path. The constraints put a 10% derate on the macros for the missing
+corners, and the models lose it with every other derate.
 
 Known limits
 ------------
