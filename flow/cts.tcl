@@ -147,6 +147,55 @@ dict for {key iterms} $macro_groups {
     incr macro_index
   }
 }
+
+# Drive each clock port's loads through repeaters that run from the pin straight into the core and then across,
+# equally spaced and at most trunk_spacing um apart. The roots of clk_core stand about 150 um from its pin,
+# beyond the clock corridor, and the pin's wire took 97 ps at SS. A repeater at the pin itself was slower, since
+# the port's weak driver then still drives a large input.
+proc build_trunk {port_name} {
+  global trunk_buffer trunk_spacing
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $port_name]
+  set port_net [$bterm getNet]
+  lassign [$bterm getFirstPinLocation] found pin_x pin_y
+  set loads [$port_net getITerms]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    lassign [$iterm getAvgXY] found x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set centre_x [expr {$sum_x / [llength $loads]}]
+  set centre_y [expr {$sum_y / [llength $loads]}]
+
+  # Run up from a south pin first, or across from a west or east one
+  set core [$block getCoreArea]
+  set rise [expr {$pin_y < [$core yMin] || $pin_y > [$core yMax]}]
+  set first [expr {$rise ? abs($centre_y - $pin_y) : abs($centre_x - $pin_x)}]
+  set second [expr {$rise ? abs($centre_x - $pin_x) : abs($centre_y - $pin_y)}]
+  set count [expr {max(1, int(ceil(($first + $second) / ($trunk_spacing * $dbu))) - 1)}]
+  set step [expr {($first + $second) / ($count + 1)}]
+
+  foreach iterm $loads { $iterm disconnect }
+  set net $port_net
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {($index + 1) * $step}]
+    if {$rise} {
+      set x [expr {$pin_x + ($along > $first ? ($along - $first) * ($centre_x > $pin_x ? 1 : -1) : 0)}]
+      set y [expr {$pin_y + min($along, $first) * ($centre_y > $pin_y ? 1 : -1)}]
+    } else {
+      set x [expr {$pin_x + min($along, $first) * ($centre_x > $pin_x ? 1 : -1)}]
+      set y [expr {$pin_y + ($along > $first ? ($along - $first) * ($centre_y > $pin_y ? 1 : -1) : 0)}]
+    }
+    set net [add_clock_buffer [[ord::get_db] findMaster $trunk_buffer] "clkbuf_trunk_${index}_$port_name" \
+      $x $y $net]
+  }
+  foreach iterm $loads { $iterm connect $net }
+  puts [format "Trunk of %s: %d buffers over %.1f um" $port_name $count [expr {($first + $second) / $dbu}]]
+}
+build_trunk clk_core
 detailed_placement
 global_connect
 
@@ -183,7 +232,7 @@ proc clock_input {inst} {
 
 proc buffer_steps {delay} {
   global balance_step
-  return [expr {int(floor($delay / $balance_step + 0.2))}]
+  return [expr {max(0, int(floor($delay / $balance_step + 0.5)))}]
 }
 
 proc pad_pins {clock pins count} {
@@ -231,8 +280,12 @@ proc balance_clock {clock round} {
     }
   }
 
-  # Find the padding each leaf needs to end at the latest sink, then the smallest need below each node
-  set target [tcl::mathfunc::max {*}[dict values $high]]
+  # Find the padding each leaf needs to end at the target, then the smallest need below each node. The
+  # target stays at the first round's latest sink, so that a sink that padding made later does not pull
+  # every other sink after it in the next round.
+  global balance_target
+  if {$round == 1} { set balance_target [tcl::mathfunc::max {*}[dict values $high]] }
+  set target $balance_target
   set earliest [tcl::mathfunc::min {*}[lmap sink [concat {*}[dict values $arrivals]] { lindex $sink 1 }]]
   set need [dict create]
   dict for {name value} $high {
@@ -246,6 +299,7 @@ proc balance_clock {clock round} {
   # Pad each node by the buffers its path needs beyond those of its parent
   set added 0
   dict for {name deficit} $need {
+    if {$deficit <= 0} { continue }
     set above [dict get $parent $name]
     set count [expr {[buffer_steps $deficit] - ($above eq "" ? 0 : [buffer_steps [dict get $need $above]])}]
     if {$count < 1} { continue }
@@ -255,8 +309,8 @@ proc balance_clock {clock round} {
   }
 
   estimate_parasitics -placement
-  puts [format "Clock balance %s round %d: sinks %.1f to %.1f ps before, %d padding buffers added" \
-    $clock $round $earliest $target $added]
+  puts [format "Clock balance %s round %d: sinks %.1f to %.1f ps before, target %.1f ps, %d padding buffers added" \
+    $clock $round $earliest [tcl::mathfunc::max {*}[dict values $high]] $target $added]
   return $added
 }
 

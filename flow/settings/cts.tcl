@@ -21,8 +21,12 @@ set cts_hold_margin 15
 set macro_clock_buffer BUFx8_ASAP7_75t_R
 set group_clock_buffer BUFx16f_ASAP7_75t_R
 
-# Clock balancing after the tree: padding buffer, its delay at SS in ps, and rounds
+# Repeaters between each clock pin and its tree's roots, at most this far apart in um
+set trunk_buffer BUFx12f_ASAP7_75t_R
+set trunk_spacing 80
+
+# Clock balancing after the tree: padding buffer, its delay at SS in ps with the late derate, and rounds
 set balance_buffer BUFx4f_ASAP7_75t_R
-set balance_step 23.0
+set balance_step 26.0
 set balance_rounds 5
 
