@@ -412,8 +412,13 @@ if {[info exists ::env(CTS_TREE_ONLY)]} {
   exit
 }
 
-# Repair setup at SS and hold at FF against propagated clocks
+# Repair setup at SS and hold at FF against propagated clocks. The clock nets' repair is kept to RVT
+# buffers: left free, it put an SLVT BUFx12f on the pin wire of each clock in run 5.
+set other_vt [get_lib_cells {*_ASAP7_75t_L *_ASAP7_75t_SL}]
+set_dont_use $other_vt
 repair_clock_nets
+unset_dont_use $other_vt
+set_dont_use $dont_use_cells
 repair_design -max_utilization $max_utilization
 repair_timing -setup -setup_margin $cts_setup_margin -max_utilization $max_utilization
 repair_timing -hold -hold_margin $cts_hold_margin -max_utilization $max_utilization

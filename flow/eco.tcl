@@ -178,7 +178,7 @@ proc eco_vt {} {
   lappend eco_notes "resizes by the repair undone" $resized
   record_timing vt_setup
 
-  # Swap the driver of every pin over the slew limit to SLVT
+  # Swap the driver of every data pin over the slew limit to SLVT. Clock buffers stay RVT.
   set slew_swaps 0
   foreach corner $eco_slew_corners {
     foreach pin_name [slew_violators $corner] {
@@ -188,7 +188,7 @@ proc eco_vt {} {
         set iterm [sta::sta_to_db_pin $driver]
         if {$iterm eq "NULL"} { continue }
         set inst [$iterm getInst]
-        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock]} { continue }
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [[$iterm getNet] getSigType] eq "CLOCK"} { continue }
         incr slew_swaps [swap_vt $inst SL]
       }
     }
