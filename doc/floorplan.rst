@@ -142,7 +142,10 @@ Keep-out
 
 The PLL keep-out and its halo form one box, 50 um wide, from the die edge to 35 um above the core's
 lower edge. It carries a placement blockage, routing blockages on M1 to M7, and no rows. Only the M8
-and M9 straps cross it.
+and M9 straps cross it. Each layer's routing blockage is widened to that layer's track grid, so it is
+up to 35 nm wider and 32 nm taller than the box (on M6, 131.916 to 181.980 um by 0 to 36.112 um). Its
+edge would otherwise fall between two M6 tracks, and the router left one spacing marker beside it in
+both full runs of 2026-12-23.
 
 Pins
 ----
