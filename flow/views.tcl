@@ -7,18 +7,22 @@ set_thread_count [expr {[info exists ::env(VIEWS_THREADS)] ? $::env(VIEWS_THREAD
 
 # Map the typical corner, which the flow itself never times
 dict set corner_code tt TT
-set view_modes {func shift}
 
 # A Liberty port figure may differ from the block's own by the larger of these, because the model's
 # clock-to-output tables are evaluated at the chip's load and not at the block's own net
 set tolerance_ps 2.0
 set tolerance_share 0.01
 
-# Replace one exact piece of a written view, to name its generator and sources
-proc stamp_view {path old new} {
+proc read_text {path} {
   set file [open $path r]
   set text [read $file]
   close $file
+  return $text
+}
+
+# Replace one exact piece of a written view, to name its generator and sources
+proc stamp_view {path old new} {
+  set text [read_text $path]
   set start [string first $old $text]
   if {$start < 0 || [string first $old $text [expr {$start + 1}]] >= 0} {
     error "$path: expected '$old' exactly once"
@@ -27,13 +31,6 @@ proc stamp_view {path old new} {
   set file [open $path w]
   puts -nonewline $file $text
   close $file
-}
-
-proc read_text {path} {
-  set file [open $path r]
-  set text [read $file]
-  close $file
-  return $text
 }
 
 # Read one corner's libraries, the database and that corner's parasitics
