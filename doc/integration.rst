@@ -315,7 +315,28 @@ them in this table.
      - 1.01%, 1.19%
      -
      - run 4
+   * - Chain 0 (``clk_cfg``), flip-flops
+     - 87
+     - 87
+     - 87
+     - run 5, placement
+   * - Chains 1 to 5 (``clk_core``), flip-flops each
+     - 2,264
+     - 2,264
+     - 2,264
+     - run 5, placement
+   * - Chain 6 (``clk_core``), flip-flops
+     - 2,262
+     - 2,262
+     - 2,262
+     - run 5, placement
+   * - Chain 7 (``clk_emu``), flip-flops
+     - 1,211
+     - 1,211
+     - 1,211
+     - run 5, placement
 
 Run 4 is the flow run of 2026-12-23 at commit a6d44fd, recorded in ``runs/2026-12-23-grt-repair.rst``.
 Its records give no insertion delay of ``clk_emu`` or ``clk_cfg``, no earliest insertion and no chain
-lengths, so those are open until the views of a newer run are written.
+lengths. The chain lengths are those of run 5 (commit daa1aca), whose placement stage stitched the
+chains (``build/flow/scan_chains.rpt``); no later stage changes them, so they hold at every corner.
