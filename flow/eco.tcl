@@ -127,7 +127,12 @@ proc vt_master {master_name tag} {
 # Pins over the slew limit at one corner, read from the checks report
 proc slew_violators {corner} {
   set pins {}
-  with_output_to_variable text { report_check_types -max_slew -violators -no_line_splits -scenes $corner }
+  # Capture the report here: with_output_to_variable runs its body in its own scope, which has no corner,
+  # and swallows the error, so run 5's ECO read no slew miss at all
+  sta::redirect_string_begin
+  set failed [catch {report_check_types -max_slew -violators -no_line_splits -scenes $corner} message]
+  set text [sta::redirect_string_end]
+  if {$failed} { error "slew check at $corner failed: $message" }
   foreach line [split $text "\n"] {
     if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin slack]} {
       lappend pins $pin
