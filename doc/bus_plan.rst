@@ -435,4 +435,19 @@ where the placement put them:
       M4   668 nets,  1500 tracks
       M6   525 nets,  1125 tracks
 
-The detailed-routed database, its extraction and the SPEF path have not been checked yet.
+On the final database of run 5 of 2026-12-24 (commit daa1aca, before the fences and the 100 um
+repeater repair; extracted wires, ``make bus-plan``), the worst stage slack of every bus is positive
+and the stations and repeater spacing still miss the plan:
+
+.. code-block:: text
+
+   bus         | stations         | worst stage slack | layers         | spacing              | result
+   link_rx     | 258 of 335 out   | 13.5 ps           | M1-M6 FAIL     | 145.9/100 um FAIL    | FAIL
+   link_tx     | 256 of 311 out   | 127.2 ps          | M1-M6 FAIL     | 148.7/100 um FAIL    | FAIL
+   line_read   | 256 of 256 out   | 67.4 ps           | M1-M7          | 109.7/100 um FAIL    | FAIL
+   line_write  | 256 of 256 out   | 274.4 ps          | M1-M7          | 151.4/100 um FAIL    | FAIL
+   emu_in      | 1018 of 1032 out | 270.9 ps          | M1-M6 FAIL     | 142.5/100 um FAIL    | FAIL
+   emu_out     | 822 of 1160 out  | 181.4 ps          | M1-M6 FAIL     | 142.5/100 um FAIL    | FAIL
+   BUS PLAN FAIL
+
+No full run has yet been made with the fences and the repeater repair.
