@@ -23,13 +23,14 @@ The design is not signed off. The RTL is frozen at commit 0a43c5a, and the core 
 311.742 x 240.030 um (die 313.902 x 242.190 um, see the specification's "Outline and RTL freeze"
 section). The release run, `make signoff` from a clean clone of commit 5257c88, rebuilt every stage
 to the GDS and ran every sign-off group in both modes (record [release](runs/2026-12-23-release.rst)).
-Run 4 of 2026-12-23 rebuilt every stage again from an empty build folder with the later flow
-(commit a6d44fd, whose global-route stage is that of 01de838; record
-[grt-repair](runs/2026-12-23-grt-repair.rst), figures in `runs/signoff.csv`). It ended in SIGNOFF FAIL
-with 23 groups passed: static drop and clock-pin slew now pass (their pending rows were removed
-after it), and setup at SS on SRAM write-data pins, hold at FF on scan-in pins, 67 slew pins and one
-routing marker are open. The buffer at macro pins after the delay cells (commit 52d4d0e) and the ECO
-stage are in no full run yet.
+Run 4 of 2026-12-23 rebuilt every stage again from an empty build folder (commit a6d44fd; record
+[grt-repair](runs/2026-12-23-grt-repair.rst), figures in `runs/signoff.csv`) and ended in SIGNOFF FAIL
+with 23 groups passed. Run 5 of 2026-12-24 rebuilt every stage from an empty build folder (commit
+daa1aca with the ECO script of 9a77f4d; record [run5](runs/2026-12-24-run5.rst)). Its routing is clean,
+its global-route setup is met, and its write-data setup misses are gone, but setup at SS still misses
+after the ECO and only some sign-off groups were run on it (figures below), so it has no row in
+`runs/signoff.csv`. The station fences, the 100 um repeater repair, the clock-corridor repeater and
+the RVT clock-net repair came after run 5 and are in no full run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,8 +40,10 @@ stage are in no full run yet.
 | Shift mode setup and hold | slack >= 0 | setup +6.417 ns at SS, hold as above | run 4 |
 | Clock skew at port registers | <= 55.6 ps | passes | run 4 |
 | Clock-pin slew at TT | <= 60 ps | 55.9 ps | run 4 |
-| Global routing overflow on M2 to M7 | 0 | 0 | run 4, `make grt` |
-| Detailed routing violations | 0 | 1 (M6 spacing to the keep-out) | run 4, `make route` |
+| Clock skew and insertion of clk_core (own clock report) | <= 55.6 ps, <= 555.5 ps | 80.1 / 67.1 / 59.3 ps at SS / TT / FF, 599.2 ps at SS | run 5, `make clock-report` |
+| Bus plan (own check) | stations in region, repeaters <= 100 um | fails: stations not fenced in run 5, repeaters up to 151.4 um; worst stage slack 13.5 to 274.4 ps | run 5, `make bus-plan` |
+| Global routing overflow on M2 to M7 | 0 | 0 | run 5, `make grt` |
+| Detailed routing violations | 0 | 0 | run 5, `make route` |
 | DRC of the GDS (kit deck) | no marker beyond a stock block's | passes on 160 of 800 windows | run 4 |
 | Layout against the database (lvs) | every pin and port on its net | passes | run 4 |
 | Static IR drop per rail | <= 3% | VDD 1.99%, VSS 1.81% | run 4 |
@@ -50,8 +53,8 @@ stage are in no full run yet.
 | Receive line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 4, run `workload` |
 | Transmit line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 4, run `workload` |
 | Cells | about 50,000 | 81,393 synthesized | run 4, `make synth` |
-| Utilization at the floorplan | 52% | 51.97% | run 4, `make floorplan` |
-| SLVT share | <= 32% of cells | 31 of 94,172 instances after placement | release run, `make place` |
+| Utilization at the floorplan | 52% | 51.97% | run 5, `make floorplan` |
+| SLVT share | <= 32% of cells | 0.6% of 115,537 cells (LVT 5.7%) on the final database | run 5, `make check-floorplan-final` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | release run, mutants group (run 4: group passes) |
 | Line and branch coverage | 90%, 90% | 96.2%, 94.0% | `signoff ... --only coverage`, in CI |
 
@@ -70,7 +73,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (22 minutes in a clean clone on this machine): bench, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
+| `make ci` | The test command (22 minutes in a clean clone when its parts ran in turn; they now run three at a time, not yet timed): bench, tag parity run, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
 | `make test-check-floorplan` | Shows the floorplan check failing on seven damaged copies of the placed design |
 | `make model-broken` | Shows each Murphi model failing on its broken variants |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
