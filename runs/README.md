@@ -37,5 +37,5 @@ last column.
 | 2026-12-23 | a6d44fd (run 4) | sign-off | -141.1 (clk_core, SRAM wd_in) | -11.6 | +15.3 at SS, -11.7 at FF | 0 | 1 routing marker; deck passes on 160 of 800 windows | 81,393 synthesized | 13,562 cells (sign-off) | [grt-repair](2026-12-23-grt-repair.rst) |
 | 2026-12-24 | 6250505 (trial on run 5's floorplan, 4 threads) | placement and clock tree with the bus-station fences | -0.4 at placement, -2.3 after the tree (clk_core) | -3.6 | -37.6 after the tree's hold repair | | | | | [bus-regions](2026-12-24-bus-regions.rst) |
 | 2026-12-24 | 4bb78b5 (trial on run 5's placement, 4 threads) | clock tree with the corridor repeater, placement parasitics | +2.1 (clk_core) | 0.0 | -17.3 after 3,727 hold buffers | | | | 40,808 with macros | [clock-insertion](2026-12-24-clock-insertion.rst) |
-| 2026-12-24 | daa1aca (run 5) | clock tree | -2.0 (clk_core) | -3.8 | -25.7 after the tree's hold repair | | | | 40,941 with macros | run 5 record |
-| 2026-12-24 | daa1aca (run 5) | global route with repair, global-route parasitics | +15.6 (pending table) | 0.0 | -0.7 after 19,113 delay cells and 52 hold buffers | 0 | | | 42,210 with macros | run 5 record |
+| 2026-12-24 | daa1aca (run 5) | clock tree | -2.0 (clk_core) | -3.8 | -25.7 after the tree's hold repair | | | | 40,941 with macros | [run5](2026-12-24-run5.rst) |
+| 2026-12-24 | daa1aca (run 5) | global route with repair, global-route parasitics | +15.6 (pending table) | 0.0 | -0.7 after 19,113 delay cells and 52 hold buffers | 0 | | | 42,210 with macros | [run5](2026-12-24-run5.rst) |
