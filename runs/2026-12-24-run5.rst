@@ -141,4 +141,29 @@ ran in the clone on the final database. Being partial, the run is no sign-off an
 ``runs/signoff.csv``; drc, lvs, antenna, power, ir, gatesim, equivalence and the other groups were
 not run on run 5.
 
-SIGNOFF_RESULTS
+Worst slack per corner in the functional mode (ns), from the run's timing tables
+(``timing/func/CORNER/sta.tsv``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Setup
+     - Hold
+   * - SS
+     - -0.015 (29 endpoints; ``pending_table.entry_address[7]`` from ``entry_state[22]``, data-array
+       ``addr_in`` from ``link_rx.lookup_select``, ``wd_in`` from ``model_port.op_opcode``)
+     - +0.019
+   * - TT
+     - +0.143
+     - +0.011
+   * - FF
+     - +0.210
+     - -0.006 (26 endpoints; data-array ``wd_in`` from ``data_array.hold[1].data_q``)
+
+The reset bound to the outputs, which the flow read at -68.8 ps, passes in sign-off. No scan-in pin
+misses hold at any corner. Slew is over the 0.32 ns limit at 60 pins at SS (worst ``_087731_/A2``,
+0.491 ns), 32 at TT and 71 at FF; capacitance and fanout have no violation.
+
+The shift mode and the routing group had not finished when this record was written; their figures
+are not part of it.
