@@ -7,7 +7,10 @@ table tracks and replays the host requests, and the snoop responder answers the 
 cycles (seven for the first data beat) while the model is paused to hear of each state change. It is one
 flat ASAP7 block with 23 SRAM macros, clocked at 900 MHz at the SS corner.
 
-![Placed block](doc/images/place.png)
+![Routed block](doc/images/final.png)
+
+The routed block of run 5 (cells and fill in grey, the 23 macros, the PLL keep-out at the south edge and
+the M8/M9 straps), drawn by `flow/image.py` from run 5's `final.def`.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, messages and
 registers in [doc/interface.rst](doc/interface.rst), the review of the plan in
