@@ -191,7 +191,13 @@ copy with that copy's fault.
 Results
 -------
 
-No final database of the current flow had its views written yet. The scripts were tried on the
+On the final database of run 5 of 2026-12-24 (commit daa1aca with the ECO of 9a77f4d, which is not
+signed off), ``make views`` wrote every view and read it back: the abstract has 1,023 pins, the
+Liberty figures agree with the block's own timing within 0.81 ps at SS, TT and FF (1,489 figures at
+each corner, against a tolerance of 2 ps or 1%), and the netlist links with its SPEF and the
+constraints of both modes clean. ``make test-views`` was not run on these views.
+
+Before that, the scripts were tried on the
 clock-tree database of run 5 (commit daa1aca) with parasitics estimated from placement, written into a
 folder of its own, which is no hand-off:
 
