@@ -165,5 +165,8 @@ The reset bound to the outputs, which the flow read at -68.8 ps, passes in sign-
 misses hold at any corner. Slew is over the 0.32 ns limit at 60 pins at SS (worst ``_087731_/A2``,
 0.491 ns), 32 at TT and 71 at FF; capacitance and fanout have no violation.
 
-The shift mode and the routing group had not finished when this record was written; their figures
-are not part of it.
+The slack group ended OPEN with 39 of 42 items passed (3,395 s): setup func SS, hold func FF and hold
+shift FF (the same 26 data-array endpoints). Shift mode: setup +5.655, +5.732 and +5.774 ns at SS, TT
+and FF; hold +0.019, +0.011 and -0.006 ns. The electrical group ended OPEN with 7 of 13 items passed,
+the placement group PASS. The routing, clocks and goals groups had not reported when this record was
+written.

@@ -40,7 +40,7 @@ the RVT clock-net repair came after run 5 and are in no full run yet.
 | Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | -15.0 ps on `clk_core` (29 endpoints: pending table, data-array SRAM pins); the reset bound to the outputs passes | run 5 ([run5](runs/2026-12-24-run5.rst)), slack group |
 | Setup at TT and FF | slack >= 0 | +142.5 and +209.8 ps | run 5, slack group |
 | Hold at SS, TT and FF | slack >= 0 | +19.3, +11.3, -5.8 ps (data-array `wd_in` pins, 26 endpoints at FF) | run 5, slack group |
-| Shift mode setup and hold | slack >= 0 | setup +6.417 ns at SS, hold as above | run 4 |
+| Shift mode setup and hold | slack >= 0 | setup +5.655 ns at SS; hold +19.3, +11.3, -5.8 ps at SS, TT, FF | run 5, slack group |
 | Clock skew at port registers | <= 55.6 ps | passes | run 4 |
 | Clock-pin slew at TT | <= 60 ps | 55.9 ps | run 4 |
 | Data slew, capacitance and fanout | within Liberty's and the SDC's limits (0.32 ns slew) | 60 pins over the slew limit at SS (worst 0.491 ns), 32 at TT, 71 at FF; capacitance and fanout met | run 5, electrical group |
