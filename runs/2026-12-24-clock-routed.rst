@@ -52,6 +52,14 @@ more load, so its route is longer than the estimate's tree. The register branch 
 branch because its stages drive long wires with smaller cells, whose delay grows with both the load and
 the slower input slew.
 
+What the global routes show
+---------------------------
+
+The same timing on run 5's ``grt.odb`` with ``estimate_parasitics -global_routing`` (clock wires as M5,
+4 threads) reads 71.6 ps of register skew, from 517.6 to 589.2 ps, and 588.5 ps at the latest sink
+above. The global routes therefore show 30.1 of the 38.6 ps that routing adds, where the placement
+estimate, on which the tree stage balances, shows none of it.
+
 What follows for the tree
 -------------------------
 
@@ -63,6 +71,8 @@ branch is not open. Ways to weigh for the next tree, none of them tried here:
   not wire delay sets each stage;
 * route the clock nets with a non-default rule of double spacing, which takes the coupling out of the
   extracted load;
+* measure the skew again on the global routes and balance the tree there, where most of the
+  difference already shows;
 * balance to a clock-wire resistance and capacitance taken from this extraction (about 1.1 to 1.5 times
   the M5 figures on the trunk nets) rather than M5's.
 
