@@ -548,22 +548,21 @@ switch $step {
   }
 
   netlist {
-    # Link the netlist against the kit at the slow and fast corners, read the extracted parasitics of each,
-    # and read one mode's constraints
+    # Read one corner in each session. With SS and FF loaded as corners of one session, run 5's final views
+    # read +83.3 ps of setup slack and -45.8 ps of hold slack at SS, against -15.0 and +19.3 ps with SS alone,
+    # which is what sign-off reads.
+
+    # Link the netlist at that corner, read its parasitics and one mode's constraints
     set mode $::env(VIEWS_MODE)
+    set corner $::env(VIEWS_CORNER)
     suppress_message STA 1212
     suppress_message STA 1140
     read_lef $tech_lef
     foreach lef [concat [stdcell_lefs] [macro_lefs]] { read_lef $lef }
-    define_corners ss ff
-    foreach corner {ss ff} {
-      foreach library [concat [stdcell_libs $corner] [macro_libs]] { read_liberty -corner $corner $library }
-    }
+    foreach library [concat [stdcell_libs $corner] [macro_libs]] { read_liberty $library }
     read_verilog $output_dir/$design_name.v
     link_design $design_name
-    foreach corner {ss ff} {
-      read_spef -name $corner -corner $corner $output_dir/${design_name}_$corner.spef
-    }
+    read_spef $output_dir/${design_name}_$corner.spef
     read_sdc $output_dir/${design_name}_$mode.sdc
 
     # Leave out the unconstrained endpoints in the shift mode only. With scan_en held at 1, OpenSTA passes
@@ -582,18 +581,18 @@ switch $step {
       regexp {There are (\d+) unconstrained endpoints} $findings -> untimed
     }
 
-    # Report the annotation and the worst slack at each corner, with the constraints' derates
-    set report [open $work_dir/netlist_$mode.txt w]
-    foreach corner {ss ff} {
-      with_output_to_variable annotation [list report_parasitic_annotation -name $corner]
-      puts $report "$mode $corner: [string map {"\n" " "} [string trim $annotation]]"
-      puts $report [format "%s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $corner \
-        [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner]]
-    }
-    if {$mode eq "shift"} { puts $report "shift: $untimed endpoints left untimed by the clock gates held open" }
+    # Report the annotation and the worst slack, with the constraints' derates
+    set code [dict get $corner_code $corner]
+    set report [open $work_dir/netlist_${mode}_$corner.txt w]
+    with_output_to_variable annotation { report_parasitic_annotation }
+    puts $report "$mode $code: [string map {"\n" " "} [string trim $annotation]]"
+    puts $report [format "%s %s: worst setup slack %.1f ps, worst hold slack %.1f ps" $mode $code \
+      [sta::worst_slack -max] [sta::worst_slack -min]]
+    if {$mode eq "shift"} { puts $report "shift $code: $untimed endpoints left untimed by the clock gates held open" }
     close $report
-    puts [read_text $work_dir/netlist_$mode.txt]
-    puts "Netlist $output_dir/$design_name.v: linked, [llength [get_cells *]] instances, constraints of $mode clean"
+    puts [read_text $work_dir/netlist_${mode}_$corner.txt]
+    puts "Netlist $output_dir/$design_name.v: linked at $code, [llength [get_cells *]] instances, constraints of\
+      $mode clean"
   }
 
   damage {
