@@ -12,10 +12,10 @@ Building the views
 
 Run ``make views``. It first brings ``build/flow/final.gds`` up to date, which runs every flow stage
 whose inputs changed, and then writes the views into ``build/views/``. The target runs
-``flow/views.tcl`` in eleven OpenROAD sessions: one for each mode's constraints, one for the LEF, one
-for each corner's Liberty, one for each corner that reads the abstract and that corner's timing view
-back, and one for each mode that reads the netlist and parasitics back. The sessions of one kind run
-at the same time, each with ``VIEWS_THREADS`` threads. Their logs are in ``build/views/work/``.
+``flow/views.tcl`` in thirteen OpenROAD sessions: one for each mode's constraints, one for the LEF,
+one for each corner's Liberty, one for each corner that reads the abstract and that corner's timing
+view back, and one for each mode and each of SS and FF that reads the netlist and parasitics back. The
+sessions of one kind run at the same time, each with ``VIEWS_THREADS`` threads. Their logs are in ``build/views/work/``.
 ``build/views/views.txt`` lists each view with its size, its source and its SHA-256 sum, and gives
 what the read-back measured. ``make test-views`` then shows the read-back failing on damaged copies
 (see Reading the views back).
@@ -159,9 +159,11 @@ Each view is read back by the tool that uses it at the chip level.
   that corner within 2 ps or 1%, whichever is larger. The tolerance allows for the clock-to-output
   tables, which the model evaluates at the chip's load and not at the block's own net, so they can
   differ by the delay of the port buffer's own wire.
-- The netlist is linked against the kit's libraries at SS and FF, the SPEF of each corner is read
-  onto it, and each mode's SDC is read. ``check_setup`` must be clean, and the worst slack at each
-  corner is reported with the constraints' derates. In the ``shift`` mode the unconstrained endpoints
+- The netlist is linked against the kit's libraries of one corner, SS or FF, in a session of its own
+  for each corner and mode, that corner's SPEF is read onto it, and the mode's SDC is read.
+  ``check_setup`` must be clean, and the worst slack is reported with the constraints' derates. With
+  SS and FF loaded as corners of one session, as the script did up to run 5's final views, the slack
+  differed from sign-off's by up to 98 ps (see Results). In the ``shift`` mode the unconstrained endpoints
   are counted and not held against the views: with ``scan_en`` at 1, OpenSTA passes no clock edge
   through a clock gate, so the registers behind the gates and the chain inputs that they drive stay
   untimed in this session, while sign-off times them.
@@ -191,11 +193,83 @@ copy with that copy's fault.
 Results
 -------
 
-On the final database of run 5 of 2026-12-24 (commit daa1aca with the ECO of 9a77f4d, which is not
-signed off), ``make views`` wrote every view and read it back: the abstract has 1,023 pins, the
-Liberty figures agree with the block's own timing within 0.81 ps at SS, TT and FF (1,489 figures at
-each corner, against a tolerance of 2 ps or 1%), and the netlist links with its SPEF and the
-constraints of both modes clean. ``make test-views`` was not run on these views.
+The views of run 5 of 2026-12-24 were written from its final database (commit daa1aca with the ECO
+script of commit 9a77f4d, record ``runs/2026-12-24-run5.rst``), which is not signed off. The flow's
+final files were copied into a build folder of their own, so that make ran no flow stage, and the
+commands were:
+
+.. code-block:: sh
+
+   make views VIEWS_FLOW=COPY_FOLDER VIEWS_THREADS=1
+   VIEWS_THREADS=1 make test-views
+
+``make views`` wrote every view and read it back in 19 to 25 minutes. The abstract has 1,023 pins for
+the block's 1,023 terminals, on the planned edges and layers, with M1 to M7 open over the keep-out.
+The Liberty figures agree with the block's own timing within 0.81 ps at SS, TT and FF (1,489 figures
+at each corner, against a tolerance of 2 ps or 1%). The netlist links with its SPEF and the
+constraints of both modes clean, and reads the slack below.
+
+.. list-table:: Netlist read-back of run 5's final views, worst slack in ps
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Sign-off on the same database
+   * - ``func`` SS
+     - -15.0
+     - +19.3
+     - -15 and +19
+   * - ``func`` FF
+     - +216.1
+     - -5.8
+     - +210 and -6
+   * - ``shift`` SS
+     - +5,657.1
+     - +19.3
+     - +5,655 and +19
+   * - ``shift`` FF
+     - +5,890.3
+     - +5.6
+     - +5,774 and -6
+
+The ``shift`` read-back leaves 12,152 endpoints behind the open clock gates untimed, which is why its
+FF figures are better than sign-off's. The slack is reported and not judged, since the database misses
+setup at SS and hold at FF.
+
+The first ``make views`` on this database (commit 1ac8ee5) read the netlist with SS and FF loaded as
+corners of one session, and gave +83.3 ps setup and -45.8 ps hold at SS and +337.6 ps and -38.7 ps at
+FF in ``func``. A session with SS alone read -15.0 ps and +19.3 ps, as sign-off does, so the read-back
+now loads one corner a session (commit 27ff01d), and the figures above come from a second ``make
+views`` with that change. The abstract, the Liberty files and the SDC files of the two runs are
+the same byte for byte.
+
+``make test-views`` passed the plain copy at every corner and caught each damaged view with its own
+fault, in 2.4 minutes:
+
+.. list-table:: ``make test-views`` on run 5's final views
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Result
+   * - ``setup_moved``
+     - caught: 1 of 1,489 figures at SS beyond the tolerance (``lnk_rx_valid`` setup 21.475 ps against
+       16.919 ps)
+   * - ``insertion_short``
+     - caught: 1 of 1,489 figures at FF beyond the tolerance (``clk_core`` latest insertion 310.070 ps
+       against 340.070 ps)
+   * - ``pin_layer``
+     - caught: pin ``lnk_rx_valid`` on M5 at the west edge
+   * - ``keepout_covered``
+     - caught: M5 covers the keep-out
+   * - ``supply_layer``
+     - caught: supply pin VDD on M8, not M9 alone
+
+Note that ``setup_moved`` moves the first value of the rising setup table, 1.47 ps, by 20 ps, while
+the read-back compares the worse of rise and fall. The damage therefore showed as 4.6 ps, and a
+change to the better transition that stays below the worse one by more than the tolerance would not
+be caught.
 
 Before that, the scripts were tried on the
 clock-tree database of run 5 (commit daa1aca) with parasitics estimated from placement, written into a

@@ -284,7 +284,8 @@ Figures
 -------
 
 These figures need a routed database. Each names the run that measured it, and a later run replaces
-them in this table.
+them in this table. Run 5 is the flow run of 2026-12-24 at commit daa1aca with the ECO script of
+commit 9a77f4d, recorded in ``runs/2026-12-24-run5.rst``. Its final database is not signed off.
 
 .. list-table::
    :header-rows: 1
@@ -295,26 +296,51 @@ them in this table.
      - TT
      - FF
      - Run
+   * - ``clk_core`` insertion, earliest (ps)
+     - 461.0
+     - 342.3
+     - 270.2
+     - run 5, views
    * - ``clk_core`` insertion, latest (ps)
-     - 589.3
-     -
-     -
-     - run 4 (``make clock-report``)
+     - 565.0
+     - 424.6
+     - 340.1
+     - run 5, views
+   * - ``clk_emu`` insertion, earliest (ps)
+     - 167.5
+     - 124.3
+     - 99.1
+     - run 5, views
+   * - ``clk_emu`` insertion, latest (ps)
+     - 200.1
+     - 151.3
+     - 123.5
+     - run 5, views
+   * - ``clk_cfg`` insertion, earliest (ps)
+     - 164.1
+     - 130.5
+     - 109.9
+     - run 5, views
+   * - ``clk_cfg`` insertion, latest (ps)
+     - 206.7
+     - 164.2
+     - 138.1
+     - run 5, views
    * - Static drop on VDD, of 0.70 V
      -
      - 1.99% (13.9 mV)
      -
-     - run 4 (sign-off, ir)
+     - run 5, ir
    * - Static drop on VSS
      -
      - 1.81% (12.7 mV)
      -
-     - run 4 (sign-off, ir)
+     - run 5, ir
    * - Left for the chip within 3%, VDD and VSS
      -
      - 1.01%, 1.19%
      -
-     - run 4
+     - run 5, ir
    * - Chain 0 (``clk_cfg``), flip-flops
      - 87
      - 87
@@ -336,7 +362,19 @@ them in this table.
      - 1,211
      - run 5, placement
 
-Run 4 is the flow run of 2026-12-23 at commit a6d44fd, recorded in ``runs/2026-12-23-grt-repair.rst``.
-Its records give no insertion delay of ``clk_emu`` or ``clk_cfg``, no earliest insertion and no chain
-lengths. The chain lengths are those of run 5 (commit daa1aca), whose placement stage stitched the
-chains (``build/flow/scan_chains.rpt``); no later stage changes them, so they hold at every corner.
+The insertion figures are the ``min_clock_tree_path`` and ``max_clock_tree_path`` of the Liberty
+models that ``make views`` wrote from run 5's final database on 2026-12-24 (scripts of commit
+1ac8ee5), and the read-back found every port figure within 0.81 ps of the block's own timing. They
+count from the clock pin with no input driver, because the models are written without one. Run 5's
+``make clock-report``, which reads the constraints with their ``BUFx4_ASAP7_75t_R`` drivers and counts
+the clock gates too, gave up to 599.2 ps for ``clk_core`` at SS. The TT figures use the SS
+parasitics, because the flow extracts no TT corner.
+
+The static drop was measured by ``signoff run signoff/ruteng_ra.toml --only ir -j 2`` on run 5's final
+database on 2026-12-24, at the typical corner and the sustained workload's power, with each rail fed
+over its sixteen M9 straps. The worst point of both rails is at the macro ``pending_table.payload.macro``
+(x 62.23 um, y 121.15 um). The run judged no other check, so it is no sign-off. Run 4 (commit a6d44fd,
+2026-12-23) had read the same 1.99% and 1.81% at the same macro.
+
+The chain lengths come from run 5's placement stage, which stitched the chains
+(``build/flow/scan_chains.rpt``). No later stage changes them, so they hold at every corner.
