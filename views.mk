@@ -116,14 +116,14 @@ test-views:
 	  if [ $$fault = clean ]; then \
 	    echo "-- clean copy: expecting a pass"; \
 	  else \
-	    VIEWS_STEP=damage VIEWS_FAULT=$$fault VIEWS_OUT=$$copy $(VIEWS_OPENROAD) > $$copy/damage.log 2>&1 \
+	    VIEWS_STEP=damage VIEWS_FAULT=$$fault VIEWS_OUT=$$copy VIEWS_THREADS=$(VIEWS_THREADS) $(VIEWS_OPENROAD) > $$copy/damage.log 2>&1 \
 	      || { tail -5 $$copy/damage.log; echo "== test-views: damaging $$fault failed"; exit 1; }; \
 	    expected=$$(sed -n 's/^Expect: //p' $$copy/damage.log); \
 	    echo "-- $$fault: $$(sed -n 's/^Damaged: //p' $$copy/damage.log), expecting \"$$expected\""; \
 	  fi; \
 	  status=0; \
 	  for corner in ss tt ff; do \
-	    VIEWS_STEP=check VIEWS_CORNER=$$corner VIEWS_OUT=$$copy $(VIEWS_OPENROAD) >> $$copy/check.log 2>&1 || status=1; \
+	    VIEWS_STEP=check VIEWS_CORNER=$$corner VIEWS_OUT=$$copy VIEWS_THREADS=$(VIEWS_THREADS) $(VIEWS_OPENROAD) >> $$copy/check.log 2>&1 || status=1; \
 	  done; \
 	  if [ $$fault = clean ]; then \
 	    if [ $$status -ne 0 ]; then \
