@@ -201,7 +201,7 @@ commands were:
 .. code-block:: sh
 
    make views VIEWS_FLOW=COPY_FOLDER VIEWS_THREADS=1
-   VIEWS_THREADS=1 make test-views
+   make test-views VIEWS_THREADS=1
 
 ``make views`` wrote every view and read it back in 19 to 25 minutes. The abstract has 1,023 pins for
 the block's 1,023 terminals, on the planned edges and layers, with M1 to M7 open over the keep-out.
@@ -245,7 +245,8 @@ views`` with that change. The abstract, the Liberty files and the SDC files of t
 the same byte for byte.
 
 ``make test-views`` passed the plain copy at every corner and caught each damaged view with its own
-fault, in 2.4 minutes:
+fault, in 2.4 to 3 minutes (the last run with commit f57796e, which passes ``VIEWS_THREADS`` to its
+sessions):
 
 .. list-table:: ``make test-views`` on run 5's final views
    :header-rows: 1
