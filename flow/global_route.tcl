@@ -1,7 +1,7 @@
 # Global routing and repair, in two sessions (GRT_PART=repair, then GRT_PART=hold)
 #
-# repair: route, repair slew and setup on the global routes, and put delay cells at the hold misses on
-#   placement estimates; save grt_delay without legalizing.
+# repair: route, balance clk_core and repair slew and setup on the global routes, put delay cells at the
+#   hold misses on placement estimates, and save grt_delay without legalizing.
 # hold: legalize the delay cells, route again from scratch, repair the remaining hold misses on the
 #   global routes, and save grt.
 #
@@ -12,6 +12,7 @@
 set stage_settings {floorplan pdn global_place place cts route hold}
 source flow/open.tcl
 source flow/hold.tcl
+source flow/clock_balance.tcl
 set part $::env(GRT_PART)
 if {$part ni {repair hold}} { error "GRT_PART must be repair or hold, not $part" }
 set block [ord::get_db_block]
@@ -46,6 +47,29 @@ if {$part eq "repair"} {
   read_constraints
   set_wire_rc -clock -layer $clock_wire_layer
   route_globally grt_congestion.rpt
+
+  # Balance clk_core again on the global routes, timed as the clock report times it. The tree stage
+  # balances on placement estimates, on which run 5's register branch, whose BUFx12 and padding buffers
+  # drive long wires, was up to 47 ps earlier than on its extracted wires, so that the tree missed its skew
+  # and insertion budgets once routed.
+  set clock_start [clock seconds]
+  unset_timing_derate
+  puts "Clock cells swapped to RVT: [clock_cells_to_rvt {clk_core clk_emu clk_cfg}]"
+  estimate_parasitics -global_routing
+  report_clock_spread clk_core "on the global routes"
+  for {set round 1} {$round <= $clock_route_rounds} {incr round} {
+    global_route -start_incremental
+    set changes [balance_clock_round clk_core $clock_route_latest $clock_route_window]
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $build_dir/grt_congestion_clock.rpt
+    estimate_parasitics -global_routing
+    report_clock_spread clk_core "after round $round"
+    if {$changes == 0} { break }
+  }
+  unset -nocomplain ::outside
+  read_constraints
+  estimate_parasitics -global_routing
+  puts "Clock balancing took [expr {[clock seconds] - $clock_start}] s"
 
   # Repair slew, capacitance and setup on the global routes. The slew margin covers the extraction:
   # these estimates found 17 slew misses on the release run's database, whose extracted wires had 195 at SS.

@@ -23,3 +23,11 @@ set route_end_iteration 64
 
 # Fillers of every threshold voltage, because the rows take the implant of the cells beside them
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# Balancing of clk_core on the global routes, at SS without the derates as the clock report times it: the
+# latest sink and the width of the window below it in ps, the padding buffer and its delay there, and rounds
+set clock_route_latest 530
+set clock_route_window 35
+set clock_route_buffer BUFx4f_ASAP7_75t_R
+set clock_route_step 28
+set clock_route_rounds 3
