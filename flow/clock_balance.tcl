@@ -188,8 +188,11 @@ proc balance_clock_round {clock latest window} {
     }
   }
 
-  # Apply the removals first, since a padded node may sit below a removed buffer
+  # Apply the removals first, since a padded node may sit below a removed buffer. Edits made outside the
+  # resizer leave the estimator a list of changed nets that only a placement estimate clears, and
+  # insert_buffer refuses to start on it (EST-0104).
   foreach name $removals { remove_clock_buffer [$block findInst $name] }
+  if {[llength $paddings]} { estimate_parasitics -placement }
   set added 0
   foreach padding $paddings {
     lassign $padding name count

@@ -66,6 +66,9 @@ if {$part eq "repair"} {
     report_clock_spread clk_core "after round $round"
     if {$changes == 0} { break }
   }
+  # Estimate on placement once before the global routes again, because only that clears the estimator's
+  # list of nets that the balancing changed, on which repair_design stops with EST-0104
+  estimate_parasitics -placement
   unset -nocomplain ::outside
   read_constraints
   estimate_parasitics -global_routing
