@@ -32,8 +32,11 @@ with 23 groups passed. Run 5 of 2026-12-24 rebuilt every stage from an empty bui
 daa1aca with the ECO script of 9a77f4d; record [run5](runs/2026-12-24-run5.rst)). Its routing is clean,
 its global-route setup is met, and its write-data setup misses are gone, but setup at SS still misses
 after the ECO and only some sign-off groups were run on it (figures below), so it has no row in
-`runs/signoff.csv`. The station fences, the 100 um repeater repair, the clock-corridor repeater and
-the RVT clock-net repair came after run 5 and are in no full run yet.
+`runs/signoff.csv`. Run 6 of 2026-12-24 (commit 1ac8ee5) carried the station fences, the 100 um repeater repair, the
+clock-corridor repeater and the RVT clock-net repair, and stopped in global route with 480 overflow at
+the station fences (record [run6](runs/2026-12-24-run6.rst)), so run 5 remains the best routed result.
+The clock balancing on the global routes (record [clock-grt](runs/2026-12-24-clock-grt.rst)) came
+after run 6 and is in no full run yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -77,7 +80,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (22 minutes in a clean clone when its parts ran in turn; they now run three at a time, not yet timed): bench, tag parity run, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
+| `make ci` | The test command (2,942 s in CI with its parts three at a time, against the 20-minute aim; the global placement alone takes about 1,650 s): bench, tag parity run, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
 | `make test-check-floorplan` | Shows the floorplan check failing on seven damaged copies of the placed design |
 | `make model-broken` | Shows each Murphi model failing on its broken variants |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |

@@ -40,3 +40,6 @@ last column.
 | 2026-12-24 | daa1aca (run 5) | clock tree | -2.0 (clk_core) | -3.8 | -25.7 after the tree's hold repair | | | | 40,941 with macros | [run5](2026-12-24-run5.rst) |
 | 2026-12-24 | daa1aca (run 5) | global route with repair, global-route parasitics | +15.6 (pending table) | 0.0 | -0.7 after 19,113 delay cells and 52 hold buffers | 0 | | | 42,210 with macros | [run5](2026-12-24-run5.rst) |
 | 2026-12-24 | daa1aca, ECO script of 9a77f4d (run 5) | detailed route, threshold-voltage ECO and final, flow extraction | -68.8 (reset bound to the outputs); clk_core -15.0 | -0.39 | -6.0 (60 endpoints, none scan-in) | 0 | 0 | | 42,210 with macros | [run5](2026-12-24-run5.rst) |
+| 2026-12-24 | 1ac8ee5 (run 6) | placement, station fences | -16.9 | -0.18 | +5.2 | | | 81,416 synthesized | | [run6](2026-12-24-run6.rst) |
+| 2026-12-24 | 1ac8ee5 (run 6) | clock tree | +3.8 | 0 | -29.5 | | | | | [run6](2026-12-24-run6.rst) |
+| 2026-12-24 | 1ac8ee5 (run 6) | global route, failed (GRT-0116) | | | | 480 after 50 extra iterations | | | | [run6](2026-12-24-run6.rst) |
