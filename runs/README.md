@@ -43,3 +43,5 @@ last column.
 | 2026-12-24 | 1ac8ee5 (run 6) | placement, station fences | -16.9 | -0.18 | +5.2 | | | 81,416 synthesized | | [run6](2026-12-24-run6.rst) |
 | 2026-12-24 | 1ac8ee5 (run 6) | clock tree | +3.8 | 0 | -29.5 | | | | | [run6](2026-12-24-run6.rst) |
 | 2026-12-24 | 1ac8ee5 (run 6) | global route, failed (GRT-0116) | | | | 480 after 50 extra iterations | | | | [run6](2026-12-24-run6.rst) |
+| 2026-12-24 | f37d9ad (stage on run 5's tree) | global route with clock balancing on the global routes | +7.6 | 0 | 0.0 | | | | | [clock-grt](2026-12-24-clock-grt.rst) |
+| 2026-12-24 | branch eco-metal (on run 5's route.odb) | ECO with new cells, route not clean | -64.4 (flow, before routing) | | +4.5 (estimate) | | 1,425 | | | [eco-metal](2026-12-24-eco-metal.rst) |
