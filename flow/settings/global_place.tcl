@@ -21,10 +21,10 @@ set fence_margin 2.0
 # Fence of each plan region: the region edge it stands against, its centre along that edge in core um
 # (pins: the middle of the ports of the buses stationed there), and its depth from the edge in um
 set station_fence_shapes {
-  link_west_north {west pins 8.0}
-  link_west_south {west pins 8.0}
-  station_north {south 45.0 4.0}
-  station_south {north 45.0 4.0}
-  emulator_east_north {east pins 18.0}
-  emulator_east_south {east pins 18.0}
+  link_west_north {west pins 3.0}
+  link_west_south {west pins 3.0}
+  station_north {south 45.0 2.0}
+  station_south {north 45.0 2.0}
+  emulator_east_north {east pins 7.0}
+  emulator_east_south {east pins 7.0}
 }
