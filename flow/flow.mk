@@ -26,7 +26,7 @@ flow_inputs_place = flow/place.tcl flow/open.tcl flow/scan.tcl flow/image.py flo
 flow_inputs_cts = flow/cts.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
   flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) \
   $(FLOW_BUILD)/place.odb
-flow_inputs_grt = flow/global_route.tcl flow/open.tcl flow/hold.tcl flow/clock_balance.tcl flow/settings/hold.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
+flow_inputs_grt = flow/global_route.tcl flow/open.tcl flow/hold.tcl flow/clock_balance.tcl flow/write_data.tcl flow/settings/hold.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
   flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_COMMON) \
   $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/cts.odb
 flow_inputs_route = flow/route.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \

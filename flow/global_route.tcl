@@ -46,6 +46,10 @@ if {$part eq "repair"} {
   open_stage cts
   read_constraints
   set_wire_rc -clock -layer $clock_wire_layer
+
+  # Bring the write-data drivers into the macros' pin channels
+  source flow/write_data.tcl
+  detailed_placement
   route_globally grt_congestion.rpt
 
   # Balance clk_core again on the global routes, timed as the clock report times it. The tree stage

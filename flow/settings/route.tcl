@@ -31,3 +31,10 @@ set clock_route_window 35
 set clock_route_buffer BUFx4f_ASAP7_75t_R
 set clock_route_step 28
 set clock_route_rounds 3
+
+# Write-data pins of the macros, the longest distance of their driver in um (the bus plan allows 15, and
+# legalization moves the driver), its distance from the halo in um, and the buffer for a logic driver
+set write_data_pins wd_in*
+set write_data_reach 12
+set write_data_offset 1.0
+set write_data_buffer BUFx4f_ASAP7_75t_R
