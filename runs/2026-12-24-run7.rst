@@ -83,8 +83,9 @@ Where the overflow sits
 where the 328 link-receive pins stand within 27 um of the edge (y 120.1 to 146.8 um) and the 335
 link-receive stations start. In the box x 0 to 10 um, y 120 to 150 um, run 7's tree database holds 677
 hold buffers, 265 flip-flops, 278 AND3 and 202 AO21 cells, against 201, 171, 86 and 112 in run 5's. Traced
-to their loads, the hold buffers of the west pin band (y 90 to 150 um) end at the link ports' input
-logic (AND3 and AO21 inputs, 353) and output buffers (201), at station D pins (105) and at scan inputs (62).
+to their loads, the hold buffers of the west pin band (y 90 to 150 um) end at the input buffers of the
+link ports (201), at the input logic behind them (AND3 and AO21 inputs, 362), at station D pins (105) and at
+scan inputs (62).
 The fence now holds the stations at their pins, so the wire that gave those paths their hold delay in run 5
 is gone, and the band of pins, stations and hold buffers is more than the routing over it can take.
 
