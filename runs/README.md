@@ -45,3 +45,4 @@ last column.
 | 2026-12-24 | 1ac8ee5 (run 6) | global route, failed (GRT-0116) | | | | 480 after 50 extra iterations | | | | [run6](2026-12-24-run6.rst) |
 | 2026-12-24 | f37d9ad (stage on run 5's tree) | global route with clock balancing on the global routes | +7.6 | 0 | 0.0 | | | | | [clock-grt](2026-12-24-clock-grt.rst) |
 | 2026-12-24 | branch eco-metal (on run 5's route.odb) | ECO with new cells, route not clean | -64.4 (flow, before routing) | | +4.5 (estimate) | | 1,425 | | | [eco-metal](2026-12-24-eco-metal.rst) |
+| 2026-12-24 | branch eco-metal2, 52fdf64 (on run 5's route.odb, 4 threads, two sessions) | metal ECO with incremental global route and a rip-up round, flow extraction after routing | -68.7 | -0.34 | -0.5 (2 endpoints) | | 0 after the rip-up of 501 nets | | | [eco-metal2](2026-12-24-eco-metal2.rst) |
