@@ -342,7 +342,7 @@ foreach bus {lnk_rx_data lnk_rx_hdr lnk_tx_data lnk_tx_hdr emu_in_data emu_out_d
     set_io_pin_constraint -group -order -pin_names [lrange $bits $first [expr {$first + 127}]]
   }
 }
-place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical \
+place_pins -hor_layers $pin_layers_horizontal -ver_layers $pin_layers_vertical -min_distance $pin_min_distance \
   -exclude [span bottom [expr {$die_centre_x - $keepout_width / 2 - $keepout_halo - $pin_keepout_clearance}] \
                          [expr {$die_centre_x + $keepout_width / 2 + $keepout_halo + $pin_keepout_clearance}]]
 

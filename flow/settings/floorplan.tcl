@@ -31,6 +31,9 @@ set part_quadrant {0 NW 1 SW 2 NE 3 SE}
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
 
+# Least distance between pins in um, so that each bus spreads along its half of the edge
+set pin_min_distance 0.3
+
 # Signal layers
 set min_signal_layer M2
 set max_signal_layer M7
