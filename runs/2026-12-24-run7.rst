@@ -95,3 +95,21 @@ emulator input y 120.1 to 132.6 um, emulator output y 102.3 to 120.0 um). The ne
 along their halves with a least distance of 0.3 um between pins, which on the floorplan puts the receive
 pins over y 120.3 to 197.2 um, transmit 35.7 to 119.9 um, emulator input 120.2 to 161.8 um and emulator
 output 66.8 to 119.9 um, and the fences, centred on their pins, along the same spans.
+
+Pins spread along their halves
+------------------------------
+
+Commit ba4ca07 gives ``place_pins`` a least distance of 0.3 um between pins. A clone of it
+(``/work/ra_f8``) reused run 6's synthesis and rebuilt the floorplan, power grid, global placement (1,667 s),
+placement (503 s; setup -1.4 ps at SS, hold +5.1 ps at FF) and clock tree (3,126 s; setup -2.2 ps at SS,
+hold -26.4 ps at FF, TNS -3.55 ns) with 8 threads on 2026-12-24. The fences followed the pins: link receive
+y 124.8 to 192.7 um, link transmit y 46.4 to 109.3 um.
+
+The same short global route of its tree database read 465 overflow (M2 71, M3 22, M4 139, M5 20, M6 198,
+M7 15), against 804 for run 7's. The west pin band no longer shows. The congestion now sits at x 60 to 80
+um, y 140 to 160 um (1,500 cells, most of them unnamed logic, beside data-array part 0 way 1), at x 120 to
+140 um, y 140 to 180 um around line-buffer bank 1 (3,483 cells: 721 hold buffers, 393 model-port
+registers, 173 line-buffer cells) and along x 55 to 70 um, y 80 to 160 um just east of the link regions
+(4,017 cells: 437 link-transmit, 406 hold buffers, 271 snoop responder). Run 5's tree database read 22 with
+the same command. The global-route stage of this clone was started at 19:40 UTC to learn whether the
+router removes the 465 with its 50 extra iterations.
