@@ -1,0 +1,44 @@
+Main's global-route to final stages on run 5's tree database
+=============================================================
+
+Run 5's clock-tree database (``cts.odb`` of commit daa1aca, no station fences) was given to the stages of
+commit 1069478 from global route on, so that the clock balancing on the global routes, the write-data
+drivers beside the macro pins and the ECO's slew step could be judged on a routed database before a full
+run carries them. The stage commands of ``flow/flow.mk`` were run one after the other in a clone
+(``/work/ra_r5b``) with hard links of run 5's databases, from 17:49 UTC on 2026-12-24, at the committed
+thread counts (8, router 12). This is a stage trial, not a rebuild from a clean checkout.
+
+Global route
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - write-data drivers
+     - 733 single-load buffers moved beside their pins and 15 buffers added; 1,948 drivers were already
+       within 12 um
+   * - clock balancing (``clk_core`` at SS, global-route parasitics, no derates)
+     - three rounds, 267 padding buffers removed and 1 added; registers 552.8 to 621.0 ps (skew 68.2 ps)
+       before, 495.4 to 541.9 ps (skew 46.5 ps) after; 558 s
+   * - ``repair_design``
+     - 2,283 buffers in 1,966 nets, 18 cells resized
+   * - ``repair_timing -setup``
+     - 888 cells resized, 93 buffers; worst setup at the 30 ps margin (29.97 ps)
+   * - delay cells
+     - 17,687 HB cells (1,109.0 um2) at 13,328 pins, 13,090 of them scan inputs; 3,313 pins got their
+       cells ahead of the endpoint
+   * - stage end (``grt_timing.rpt``, global-route parasitics)
+     - setup -56.9 ps at SS (TNS -282.7 ps, line-buffer and data-array ``wd_in``), hold +3.0 ps at FF,
+       0 overflow; 4,711 s and 1,539 s for the two parts; 42,561 um2 (57%)
+
+Run 5's own global-route stage ended at +15.6 ps setup and -0.7 ps hold. The tree is now within the
+55.6 ps skew budget on the global routes and 13.6 ps under the 555.5 ps insertion budget.
+
+The setup misses are new and sit on write-data pins. On placement estimates the worst of them,
+line-buffer bank 0 ``wd_in[76]`` from ``link_rx.lookup_select[16]``, still meets (+45.9 ps), but its last
+logic cell (an AOI21x1) now drives 15.8 fF with a 252.7 ps slew into the buffer that the write-data step
+moved beside the pin. Moving a single-load buffer therefore leaves a weak gate on the long wire, and the
+global-route parasitics make that worse. A write-data step that adds a buffer at the pin and keeps the
+old one where it was, or a resize of the new driver of the long wire, is the next thing to try.

@@ -46,3 +46,6 @@ last column.
 | 2026-12-24 | f37d9ad (stage on run 5's tree) | global route with clock balancing on the global routes | +7.6 | 0 | 0.0 | | | | | [clock-grt](2026-12-24-clock-grt.rst) |
 | 2026-12-24 | branch eco-metal (on run 5's route.odb) | ECO with new cells, route not clean | -64.4 (flow, before routing) | | +4.5 (estimate) | | 1,425 | | | [eco-metal](2026-12-24-eco-metal.rst) |
 | 2026-12-24 | branch eco-metal2, 52fdf64 (on run 5's route.odb, 4 threads, two sessions) | metal ECO with incremental global route and a rip-up round, flow extraction after routing | -68.7 | -0.34 | -0.5 (2 endpoints) | | 0 after the rip-up of 501 nets | | | [eco-metal2](2026-12-24-eco-metal2.rst) |
+| 2026-12-24 | 1069478 (stages on run 5's tree database) | global route with write-data drivers and clock balancing, global-route parasitics | -56.9 (SRAM wd_in) | -0.28 | +3.0 after 17,687 delay cells | 0 | | | 42,561 with macros | [run5-stages](2026-12-24-run5-stages.rst) |
+| 2026-12-24 | c049116 + 1069478 (run 7) | clock tree with shallow fences; global route stopped at extra iteration 24 | -4.1 (tree) | -0.01 | -27.0 (tree) | 804 in a 5-iteration route of the tree database | | | | [run7](2026-12-24-run7.rst) |
+| 2026-12-24 | ba4ca07 (trial clone ra_f8) | clock tree with pins spread along their halves | -2.2 (tree) | -0.01 | -26.4 (tree) | 465 in a 5-iteration route of the tree database | | | | [run7](2026-12-24-run7.rst) |
