@@ -61,6 +61,10 @@ another edge or layer than planned here.
      - M5, M7
      - 6
 
+From commit ba4ca07 on, the pins stand at least 0.3 um apart, so that each bus spreads along its half
+of the edge. On that floorplan the receive pins span y 121.3 to 198.3 um and the transmit pins y 36.8 to
+121.0 um; the views of run 5 still have the receive pins within y 121.2 to 147.8 um.
+
 Coordinates in this document are in um from the lower left corner of the block's outline. Each input
 is driven at sign-off by a ``BUFx4_ASAP7_75t_R`` and each output drives 4 fF, so the chip must keep its
 drivers at least that strong and its loads at most that large, or time the ports again with its own.
