@@ -35,8 +35,15 @@ after the ECO and only some sign-off groups were run on it (figures below), so i
 `runs/signoff.csv`. Run 6 of 2026-12-24 (commit 1ac8ee5) carried the station fences, the 100 um repeater repair, the
 clock-corridor repeater and the RVT clock-net repair, and stopped in global route with 480 overflow at
 the station fences (record [run6](runs/2026-12-24-run6.rst)), so run 5 remains the best routed result.
-The clock balancing on the global routes (record [clock-grt](runs/2026-12-24-clock-grt.rst)) came
-after run 6 and is in no full run yet.
+Run 7 (commit c049116, record [run7](runs/2026-12-24-run7.rst)) made the fences shallow and long along
+their edges and put every station in its region on the placed database, but its tree database read 804
+overflow in a short global route, in the west pin band, so its global route was stopped. Spreading the
+pins along their halves of the edge (ba4ca07) took that figure to 465, still far above run 5's 22, so
+no full run with the fences has reached detailed routing. Main's global-route stage on run 5's tree
+(record [run5-stages](runs/2026-12-24-run5-stages.rst)) balanced `clk_core` to 46.5 ps of skew and
+541.9 ps of insertion on the global routes, but ended at -56.9 ps setup on write-data pins. The metal
+ECO on branch `eco-metal2` routes clean on run 5's database in two sessions (record
+[eco-metal2](runs/2026-12-24-eco-metal2.rst)) and is not in the flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
