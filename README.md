@@ -87,7 +87,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (2,942 s in CI with its parts three at a time, against the 20-minute aim; the global placement alone takes about 1,650 s): bench, tag parity run, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
+| `make ci` | The test command (3,224 s in the last CI run and 2,942 s in the one before, with its parts three at a time, against the 20-minute aim; the global placement alone takes about 1,650 s): bench, tag parity run, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
 | `make test-check-floorplan` | Shows the floorplan check failing on seven damaged copies of the placed design |
 | `make model-broken` | Shows each Murphi model failing on its broken variants |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
