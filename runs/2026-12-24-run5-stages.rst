@@ -42,3 +42,35 @@ logic cell (an AOI21x1) now drives 15.8 fF with a 252.7 ps slew into the buffer 
 moved beside the pin. Moving a single-load buffer therefore leaves a weak gate on the long wire, and the
 global-route parasitics make that worse. A write-data step that adds a buffer at the pin and keeps the
 old one where it was, or a resize of the new driver of the long wire, is the next thing to try.
+
+Detailed route and ECO
+----------------------
+
+Detailed routing took 5,235 s at 12 threads and ended with 0 violations (40,630, 7,361, 6,065 after its
+first three passes, as in run 5). The ECO stage (``eco_mode vt``, 1,280 s) read on the flow's extraction:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before the ECO
+     - After the setup swaps
+     - After the ECO
+   * - Setup at SS (ps)
+     - -175.3 (91 endpoints, TNS -1,921.7)
+     - -114.6 (4, TNS -443.1)
+     - -117.7 (43, TNS -758.7)
+   * - Hold at FF (ps)
+     - -5.2 (14, TNS -30.8)
+     - -5.2
+     - -5.2
+   * - Setup at FF, hold at SS (ps)
+     - +216.1, +31.7
+     - +236.8, +31.7
+     - +233.9, +31.7
+
+It made 56 threshold-voltage swaps and 8 SLVT driver swaps for slew. Run 5's own routed database read
+-92.6 ps at SS before its ECO, so the global-route stage's write-data misses grew by about 120 ps from the
+global routes to the extraction. The write-data step as committed therefore costs setup, and it must
+change before the next full run (see above). The hold miss at FF is now 14 endpoints at -5.2 ps, against
+run 5's 60 at -6.0 ps.
