@@ -69,8 +69,12 @@ first three passes, as in run 5). The ECO stage (``eco_mode vt``, 1,280 s) read 
      - +236.8, +31.7
      - +233.9, +31.7
 
-It made 56 threshold-voltage swaps and 8 SLVT driver swaps for slew. Run 5's own routed database read
--92.6 ps at SS before its ECO, so the global-route stage's write-data misses grew by about 120 ps from the
-global routes to the extraction. The write-data step as committed therefore costs setup, and it must
-change before the next full run (see above). The hold miss at FF is now 14 endpoints at -5.2 ps, against
-run 5's 60 at -6.0 ps.
+It made 56 threshold-voltage swaps and 8 SLVT driver swaps for slew. The worst setup figures of this
+table are the reset bound to the outputs (``lnk_tx_valid``, ``lnk_rx_credit``, ``lnk_rx_ready``, -117.7 ps
+after the ECO), which the flow reads tighter than sign-off does (run 5: -68.8 ps in the flow, met in its
+sign-off slack group). In ``clk_core`` the final stage reads -24.2 ps at SS, all on write-data pins
+(data-array part 1 way 0 ``wd_in[23]``, line-buffer bank 0 ``wd_in[69]`` to ``wd_in[90]``), against run
+5's -15.0 ps in sign-off on other endpoints. The write-data step as committed therefore costs setup on
+the pins it serves, and it must change before the next full run (see above). Hold at FF now misses at 14
+endpoints by up to 5.2 ps, on link-receive header registers (``link_rx.rx_hdr[12]`` D), against run 5's 60
+data-array write-data pins at -6.0 ps.
