@@ -78,3 +78,33 @@ sign-off slack group). In ``clk_core`` the final stage reads -24.2 ps at SS, all
 the pins it serves, and it must change before the next full run (see above). Hold at FF now misses at 14
 endpoints by up to 5.2 ps, on link-receive header registers (``link_rx.rx_hdr[12]`` D), against run 5's 60
 data-array write-data pins at -6.0 ps.
+
+Clock report
+------------
+
+``make clock-report`` on this trial's ``final.odb`` (flow extraction, 2026-12-24):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_core`` skew (ps)
+     - ``clk_core`` insertion (ps)
+     - Run 5
+   * - SS
+     - 61.0 (FAIL against 55.6)
+     - 493.1 to 554.2 (budget 555.5)
+     - 80.1, up to 599.2
+   * - TT
+     - 54.9
+     - 355.4 to 410.3
+     - 67.1
+   * - FF
+     - 54.4
+     - 274.8 to 329.3
+     - 59.3
+
+``clk_emu`` and ``clk_cfg`` pass at every corner. The balancing on the global routes took 19.1 ps of skew
+and 45.0 ps of insertion off run 5's routed tree at SS; the routed wires still add 14.5 ps of skew over
+the 46.5 ps read on the global routes. The latest sink is ``link_tx.slot[5].line0_q[26]``, the earliest
+``model_port.row[21].item_q[27]``.

@@ -41,7 +41,9 @@ overflow in a short global route, in the west pin band, so its global route was 
 pins along their halves of the edge (ba4ca07) took that figure to 465, still far above run 5's 22, so
 no full run with the fences has reached detailed routing. Main's global-route stage on run 5's tree
 (record [run5-stages](runs/2026-12-24-run5-stages.rst)) balanced `clk_core` to 46.5 ps of skew and
-541.9 ps of insertion on the global routes, but ended at -56.9 ps setup on write-data pins. The metal
+541.9 ps of insertion on the global routes; routed, its clock report reads 61.0 / 54.9 / 54.4 ps of
+skew at SS / TT / FF and 554.2 ps of insertion at SS, but the write-data step left setup misses on
+write-data pins (-24.2 ps at SS after the ECO). The metal
 ECO on branch `eco-metal2` routes clean on run 5's database in two sessions (record
 [eco-metal2](runs/2026-12-24-eco-metal2.rst)) and is not in the flow.
 
