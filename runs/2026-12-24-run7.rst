@@ -113,3 +113,16 @@ registers, 173 line-buffer cells) and along x 55 to 70 um, y 80 to 160 um just e
 (4,017 cells: 437 link-transmit, 406 hold buffers, 271 snoop responder). Run 5's tree database read 22 with
 the same command. The global-route stage of this clone was started at 19:40 UTC to learn whether the
 router removes the 465 with its 50 extra iterations.
+
+Fences away from the edges
+--------------------------
+
+A further clone of ba4ca07 (``/work/ra_f9``, not committed) moved the link fences to x 21 to 24 um, just
+west of the tag column, and the emulator fences 20 um in from the east edge (x 282.7 to 289.7 um), with the
+placement and tree stages rebuilt at 8 threads: placement setup +0.3 ps at SS and hold +5.2 ps at FF, tree
+(4,055 s) setup +5.2 ps and hold -19.3 ps. The short global route of its tree database read 624 overflow
+(wire length 1,358,233 um), against 465 with the fences at the edges (1,369,431 um) and 22 for run 5
+(1,208,747 um). Its congestion sits at the west entrance of the centre channel (x 60 um, y 100 to 160 um)
+and around line-buffer bank 0 (x 120 to 140 um, y 80 to 100 um), not at the fences. Every fenced run
+carries about 150,000 um more wire than run 5, so the next attempt should look at what the fenced
+stations pull through the centre channel's entrance rather than at the fences' own edges.
