@@ -111,8 +111,10 @@ um, y 140 to 160 um (1,500 cells, most of them unnamed logic, beside data-array 
 140 um, y 140 to 180 um around line-buffer bank 1 (3,483 cells: 721 hold buffers, 393 model-port
 registers, 173 line-buffer cells) and along x 55 to 70 um, y 80 to 160 um just east of the link regions
 (4,017 cells: 437 link-transmit, 406 hold buffers, 271 snoop responder). Run 5's tree database read 22 with
-the same command. The global-route stage of this clone was started at 19:40 UTC to learn whether the
-router removes the 465 with its 50 extra iterations.
+the same command. The global-route stage of this clone (``make grt``, 8 threads, with the write-data
+drivers of 1069478) ran from 19:40 to 22:20 UTC and stopped with ``GRT-0116`` after its 50 extra
+iterations at 31 overflow (M2 1, M4 13, M5 2, M6 15), wire length 1,512,920 um. Run 6 ended the same
+way at 480, so the pin spread brings the fenced design close to a clean global route, but not to it.
 
 Fences away from the edges
 --------------------------

@@ -50,3 +50,4 @@ last column.
 | 2026-12-24 | c049116 + 1069478 (run 7) | clock tree with shallow fences; global route stopped at extra iteration 24 | -4.1 (tree) | -0.01 | -27.0 (tree) | 804 in a 5-iteration route of the tree database | | | | [run7](2026-12-24-run7.rst) |
 | 2026-12-24 | ba4ca07 (trial clone ra_f8) | clock tree with pins spread along their halves | -2.2 (tree) | -0.01 | -26.4 (tree) | 465 in a 5-iteration route of the tree database | | | | [run7](2026-12-24-run7.rst) |
 | 2026-12-24 | 1069478 (stages on run 5's tree database) | detailed route, threshold-voltage ECO and final, flow extraction | -117.7 (reset bound to the outputs); clk_core -24.2 (SRAM wd_in) | -0.76 | -5.2 (14 endpoints, link-receive header) | 0 | 0 | | | [run5-stages](2026-12-24-run5-stages.rst) |
+| 2026-12-24 | ba4ca07 (trial clone ra_f8) | global route, failed (GRT-0116) | | | | 31 after 50 extra iterations | | | | [run7](2026-12-24-run7.rst) |
