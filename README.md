@@ -38,8 +38,9 @@ the station fences (record [run6](runs/2026-12-24-run6.rst)), so run 5 remains t
 Run 7 (commit c049116, record [run7](runs/2026-12-24-run7.rst)) made the fences shallow and long along
 their edges and put every station in its region on the placed database, but its tree database read 804
 overflow in a short global route, in the west pin band, so its global route was stopped. Spreading the
-pins along their halves of the edge (ba4ca07) took that figure to 465, still far above run 5's 22, so
-no full run with the fences has reached detailed routing. Main's global-route stage on run 5's tree
+pins along their halves of the edge (ba4ca07) took that figure to 465, and that design's full global
+route stopped at 31 overflow after 50 iterations (run 6: 480), so no full run with the fences has reached
+detailed routing yet. Main's global-route stage on run 5's tree
 (record [run5-stages](runs/2026-12-24-run5-stages.rst)) balanced `clk_core` to 46.5 ps of skew and
 541.9 ps of insertion on the global routes; routed, its clock report reads 61.0 / 54.9 / 54.4 ps of
 skew at SS / TT / FF and 554.2 ps of insertion at SS, but the write-data step left setup misses on
