@@ -2,6 +2,7 @@
 set stage_settings {floorplan pdn global_place place cts route hold eco}
 source flow/open.tcl
 source flow/hold.tcl
+source flow/eco_clock.tcl
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "route"}]
 
 # Start from the repaired checkpoint when ECO_RESUME is set, so that a failed route can be run again
@@ -286,14 +287,35 @@ proc swap_threshold_voltages {} {
   lappend eco_notes "threshold-voltage swaps" [dict size $vt_changes]
 }
 
+# Time the clock network at TT in a session of its own, read what it found, and note the loads over the
+# clock-pin slew limit by kind and the spread of clk_core's port registers
+proc clock_at_tt {database spef tag} {
+  global build_dir eco_notes clock_slew_limit
+  set out $build_dir/eco_clock_$tag.tcl
+  file delete $out
+  exec env ECO_CLOCK_OUT=$out ECO_CLOCK_DB=$database ECO_CLOCK_SPEF=$spef \
+    openroad -no_init -no_splash -exit flow/eco_clock.tcl >& $build_dir/eco_clock_$tag.log
+  if {![file exists $out]} { error "the clock session at TT wrote no $out, see $build_dir/eco_clock_$tag.log" }
+  source $out
+  lappend eco_notes "clock loads over $clock_slew_limit ps at TT, $tag (sinks, buffers, macros)" \
+    [join [lmap kind {sink buffer macro} { dict get $tt_over_limit $kind }] ", "]
+  lappend eco_notes "worst clock slew at TT, $tag (sinks, buffers, macros; ps)" \
+    [join [lmap kind {sink buffer macro} { dict get $tt_worst_slew $kind }] ", "]
+  lassign [dict get $tt_port_skew clk_core] count mean worst deviation limit over
+  lappend eco_notes "clk_core port registers at TT, $tag" [format "%d, mean %.1f ps, worst %s %.1f ps off, %d over %.2f ps" \
+    $count $mean $worst $deviation $over $limit]
+  return $tt_loads_over_target
+}
+
 # Report timing and limits on the extracted wires after the change. Remove the checkpoint again if this
 # fails, so that make runs the stage again.
 proc report_after {} {
-  global build_dir eco_notes
+  global build_dir eco_notes eco_clock_repair
   if {[catch {
     read_parasitics after
     record_timing after
     record_limits after
+    if {$eco_clock_repair} { clock_at_tt $build_dir/eco.odb $build_dir/eco_after.spef after }
     report_design_area
     lappend eco_notes "peak memory of the session (GB)" [peak_memory_gb]
     write_report
@@ -342,6 +364,10 @@ if {$resuming} {
   record_limits before
   report_design_area
   step_done "extraction and timing before"
+  if {$eco_clock_repair} {
+    set clock_misses [clock_at_tt $build_dir/$eco_input.odb $build_dir/eco_before.spef before]
+    step_done "clock network at TT"
+  }
 
   # Threshold-voltage ECO: change only the cells' threshold voltage, whose flavours share every pin and
   # obstruction, so the routed wires stay as they are and no router runs
@@ -369,6 +395,23 @@ if {$resuming} {
   # or moved cell, and it removes the wires of each marked net at its end, which a swap does not need.
   global_route -start_incremental
   step_done "incremental global route start"
+
+  # Repeat the clock nets whose loads are over the slew target at TT, ahead of the data repairs, which then
+  # see the new clock arrivals. The new nets are clock nets, which the repairs keep.
+  set clock_changed {}
+  set eco_clock_repeaters 0
+  set eco_clock_copies 0
+  if {$eco_clock_repair} {
+    set clock_changed [repair_clock_slew [lmap miss $clock_misses { lindex $miss 0 }]]
+    foreach net [$block getNets] {
+      if {[string match eco_clock_net* [$net getName]]} { $net setSigType CLOCK }
+    }
+    lappend eco_notes "clock nets changed" [llength $clock_changed]
+    lappend eco_notes "clock repeaters" $eco_clock_repeaters
+    lappend eco_notes "copies of clock buffers" $eco_clock_copies
+    record_timing clock
+    step_done "clock repeaters"
+  }
 
   # Keep the clock nets and the widest nets as they are. Routing scan_en (14,979 pins) again ended the
   # router on a pin without access point.
@@ -560,7 +603,8 @@ if {$resuming} {
       set touched [dict exists $changed [[$iterm getInst] getName]]
     }
     if {!$touched} { continue }
-    if {[$net getSigType] eq "CLOCK" || [llength [$net getITerms]] + [llength [$net getBTerms]] > $eco_reroute_pin_limit} {
+    if {$name ni $clock_changed && ([$net getSigType] eq "CLOCK" || \
+        [llength [$net getITerms]] + [llength [$net getBTerms]] > $eco_reroute_pin_limit)} {
       error "the ECO changed kept net $name"
     }
     lappend reroute_nets $name

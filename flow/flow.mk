@@ -32,7 +32,7 @@ flow_inputs_grt = flow/global_route.tcl flow/open.tcl flow/hold.tcl flow/clock_b
 flow_inputs_route = flow/route.tcl flow/open.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
   flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_COMMON) \
   $(FLOW_BUILD)/grt.odb
-flow_inputs_eco = flow/eco.tcl flow/open.tcl flow/hold.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
+flow_inputs_eco = flow/eco.tcl flow/eco_clock.tcl flow/open.tcl flow/hold.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
   flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/hold.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/route.odb
 flow_inputs_final = flow/final.tcl flow/open.tcl flow/gds.sh flow/settings/floorplan.tcl flow/settings/pdn.tcl \

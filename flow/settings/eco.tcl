@@ -29,3 +29,15 @@ set eco_scan_in_extra_margin 0
 # Route the nets of the router's remaining violations again, after its 64 passes, in a new session (1 on,
 # 0 off)
 set eco_ripup_session 1
+
+# Clock repair (flow/eco_clock.tcl, 1 on, 0 off): sign-off's clock-pin slew limit at TT and its port-register
+# spread as a share of the period; the slew targets at TT in ps by kind of load, with a register's or clock
+# gate's clock pin held under the limit with room for the new routes, and a buffer's input repaired only
+# where its slew costs more delay than a repeater adds (none for the macros, whose pins have a buffer
+# beside them); the repeater; and the widest group of loads (half perimeter in um) that one new cell takes
+set eco_clock_repair 1
+set clock_slew_limit 60.0
+set port_skew_share 0.05
+set eco_clock_slew_targets {sink 55.0 buffer 100.0 macro {}}
+set eco_clock_buffer BUFx12f_ASAP7_75t_R
+set eco_clock_group_span 40.0
