@@ -9,7 +9,7 @@ flat ASAP7 block with 23 SRAM macros, clocked at 900 MHz at the SS corner.
 
 ![Routed block](doc/images/final.png)
 
-The routed block of e10, run 9 with the metal ECO (cells and fill in grey, the 23 macros, the PLL
+The routed block of run 10 (cells and fill in grey, the 23 macros, the PLL
 keep-out at the south edge and the M8/M9 straps), drawn by `flow/image.py` from its `final.def`.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, messages and
@@ -26,54 +26,52 @@ The design is not signed off. The RTL is frozen at commit 0a43c5a, and the core 
 311.742 x 240.030 um (die 313.902 x 242.190 um, see the specification's "Outline and RTL freeze"
 section).
 
-The latest sign-off run is on run 9's routed database with the metal ECO (build e10, commit 14d4812;
-record [run10](runs/2026-12-25-run10.rst)): run 9 (commit 5197bf7, record
-[run8](runs/2026-12-25-run8.rst)) carried the station fences, the M4/M6 layer adjustment and the clock
-balancing on the global routes from the pin-spread tree to a clean detailed route, and the ECO stage,
-now in metal mode, added SLVT swaps, slew buffers and delay cells and routed the changed nets clean. Hold is
-met at every corner in both modes; setup at SS misses by 93.6 ps at 157 endpoints, 30 pins exceed the
-slew limit at SS and one the capacitance limit, and the clocks group fails on port-register skew
-(77.2 ps at SS) and clock-pin slew at TT (87.0 ps), which had no pending row when the run was made and
-now have one. The verdict: `SIGNOFF FAIL ruteng_ra (not signed off): 25 passed; failed: clocks; open:
-slack, electrical`, with its figures in `runs/signoff.csv`. The own clock report (clk_core skew 126.6 ps
-at SS) and bus plan fail. Run 5 of 2026-12-24 (commit daa1aca, record [run5](runs/2026-12-24-run5.rst))
-keeps the best setup figure (-15.0 ps at SS) and clock report (80.1 ps), from a run without the station
-fences.
+The latest sign-off run is on run 10 (clone at commit 93a35f8, record
+[run10](runs/2026-12-25-run10.rst); sign-off in record [eco-clock](runs/2026-12-25-eco-clock.rst)):
+the station fences, the M4/M6 layer adjustment, the clock balancing on the global routes and again on the
+second global routes of the hold part (commit b572b0d), a clean detailed route, and the ECO stage in metal
+mode in two sessions. Hold is met at every corner in both modes; setup at SS misses by 21.9 ps at 26
+endpoints (link registers to data-array `addr_in`), one pin exceeds the slew limit at SS (0.351 ns), and
+the clocks group fails on port-register skew (75.7 ps at SS) and clock-pin slew at TT (87.1 ps). The
+verdict: `SIGNOFF FAIL ruteng_ra (not signed off): 25 passed; failed: clocks; open: slack, electrical`,
+with its figures in `runs/signoff.csv`. The own clock report (clk_core skew 125.5 ps at SS, insertion to
+672.0 ps) and bus plan (repeater spacing to 110.7 um, link and emulator nets on M7) fail. Run 5 of
+2026-12-24 (commit daa1aca, record [run5](runs/2026-12-24-run5.rst)) keeps the best setup figure
+(-15.0 ps at SS) and clock report (80.1 ps), from a run without the station fences.
 
-Why setup misses: the worst paths run from link registers to data-array and line-buffer SRAM pins, and
-the launching registers' clock arrives about 100 ps after the macros' (record run10). The global-route
-stage lost its clock balance in the second global route of its hold part (run 9: 55.6 ps of register
-skew on the first routes, 107.6 ps on the second); commit b572b0d balances and repairs setup again on
-the second routes (stage trial: 81.3 ps, setup +27.9 ps and hold +0.2 ps at the end of the stage, against
--72.6 and +0.1 ps in run 9). Run 10 (same record) took that stage through detailed routing (0
-violations), the ECO (now two sessions in make) and the final stage: setup -21.9 ps at SS at 26
-endpoints, hold +2.7 ps at FF, one slew pin at SS, on the flow's extraction. No sign-off group has run
-on run 10 yet; it is the candidate for the next sign-off run.
+Why the clocks miss: routed clock nets reach 280 um, and their far loads see up to 259 ps of slew, which
+makes the branches behind them late (record eco-clock). Commit 1edba44 adds a clock repair at TT to the
+ECO stage (copies of leaf buffers among far registers, repeaters halfway to slow buffer inputs). Stage
+run c11 (the ECO of 1edba44 on run 10's routed database, same record) leaves no register clock pin over
+60 ps at TT and the port registers within 27.5 ps of their mean, but setup at SS reads -28.7 ps and hold
+at FF -7.4 ps on the flow's extraction, since the ECO's repairs estimate the nets they change from
+placement. Why setup misses: the worst paths run from link registers to data-array SRAM pins, and the
+launching registers' clock arrives later than the macros' (record run10).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | -93.6 ps on `clk_core` (157 endpoints, TNS -2.39 ns: link registers to data-array `addr_in` and line-buffer `wd_in`); the reset bound to the outputs passes. Best: -15.0 ps in run 5 | e10 (run 9 with the metal ECO, commit 14d4812; [run10](runs/2026-12-25-run10.rst)), slack group; run 5 ([run5](runs/2026-12-24-run5.rst)) |
-| Setup at TT and FF | slack >= 0 | +119.3 and +169.6 ps | e10, slack group |
-| Hold at SS, TT and FF | slack >= 0 | +25.5, +15.9, +2.8 ps | e10, slack group |
-| Shift mode setup and hold | slack >= 0 | setup +5.584 ns at SS; hold +25.5, +15.9, +2.8 ps at SS, TT, FF | e10, slack group |
-| Clock skew at port registers | <= 55.6 ps | 77.2 / 81.7 / 79.8 ps at SS / TT / FF (4 of 860 port registers over). Run 4 passed | e10, clocks group |
-| Clock-pin slew at TT | <= 60 ps | 87.0 ps (37 of 14,886 clock pins over). Run 4: 55.9 ps | e10, clocks group |
-| Data slew, capacitance and fanout | within Liberty's and the SDC's limits (0.32 ns slew) | 30 pins over the slew limit at SS (worst 0.358 ns, the input of an ECO slew buffer), none at TT and FF; one pin over the capacitance limit at every corner (`_088860_/Y`, 27.8 fF against 23.04 fF); no fanout limit | e10, electrical group |
-| Clock skew and insertion of clk_core (own clock report) | <= 55.6 ps, <= 555.5 ps | 126.6 / 117.8 / 108.5 ps at SS / TT / FF, 674.5 ps at SS. Best: 80.1 / 67.1 / 59.3 ps and 599.2 ps in run 5 | e10, `make clock-report`; run 5 |
-| Bus plan (own check) | stations in region, repeaters <= 100 um, plan layers | fails: every station in its region; 16 nets over 100 um (up to 110.7 um) and one write-data net over 15 um; link and emulator nets on M7; worst stage slack -51.0 (link receive), +389.9, -19.6 (line read), +141.3, +172.7, +168.7 ps | e10, `make bus-plan` |
+| Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | -21.9 ps on `clk_core` (26 endpoints, TNS -0.20 ns: link registers to data-array `addr_in`); the reset bound to the outputs passes. Best: -15.0 ps in run 5 | run 10 (commit 93a35f8; [eco-clock](runs/2026-12-25-eco-clock.rst)), slack group; run 5 ([run5](runs/2026-12-24-run5.rst)) |
+| Setup at TT and FF | slack >= 0 | +158.2 and +240.6 ps | run 10, slack group |
+| Hold at SS, TT and FF | slack >= 0 | +41.7, +17.1, +2.7 ps | run 10, slack group |
+| Shift mode setup and hold | slack >= 0 | setup +6.313 ns at SS; hold +41.7, +17.1, +2.7 ps at SS, TT, FF | run 10, slack group |
+| Clock skew at port registers | <= 55.6 ps | 75.7 / 80.2 / 78.1 ps at SS / TT / FF (4 of 860 port registers over). Run 4 passed; c11 reads 27.5 ps at TT on the flow's extraction (no sign-off run) | run 10, clocks group; c11, `eco_clock_after.log` |
+| Clock-pin slew at TT | <= 60 ps | 87.1 ps (38 of 14,886 clock pins over). Run 4: 55.9 ps; c11 reads 56.9 ps on the flow's extraction (no sign-off run) | run 10, clocks group; c11, `eco_clock_after.log` |
+| Data slew, capacitance and fanout | within Liberty's and the SDC's limits (0.32 ns slew) | one pin over the slew limit at SS (`eco_slew56294/A`, 0.351 ns, the input of an ECO slew buffer), none at TT and FF; no capacitance or fanout miss | run 10, electrical group |
+| Clock skew and insertion of clk_core (own clock report) | <= 55.6 ps, <= 555.5 ps | 125.5 / 116.8 / 107.5 ps at SS / TT / FF, 546.5 to 672.0 ps at SS. Best: 80.1 / 67.1 / 59.3 ps and 599.2 ps in run 5 | run 10, `make clock-report`; run 5 |
+| Bus plan (own check) | stations in region, repeaters <= 100 um, plan layers | fails: every station in its region; 14 nets over 100 um (up to 110.7 um) and one write-data net over 15 um; link and emulator nets on M7; worst stage slack -2.4 (link receive), +384.0, +11.6 (line read), +147.5, +177.1, +175.9 ps | run 10, `make bus-plan` |
 | Global routing overflow on M2 to M7 | 0 | 0 | run 5 and run 8 (with the station fences), `make grt` |
 | Detailed routing violations | 0 | 0; the sign-off routing group passes (no open, short or rule violation) | run 5 and run 8, `make route`; run 8, routing group |
-| DRC of the GDS (kit deck) | no marker beyond a stock block's | passes on 160 of the die's 800 windows | e10, drc group |
-| Layout against the database (lvs) | every pin and port on its net | passes | e10, lvs group |
-| Static IR drop per rail | <= 3% | VDD 1.99% (13.9 mV), VSS 1.81% (12.7 mV), at the pending-table macro | e10, ir group |
-| Power on the workload run at TT | | 113.45 mW | e10, power group |
-| Dataless snoop latency | <= 6 cycles | 6 on the routed netlist | e10, gatesim group (`FIGURE` lines) |
-| First data beat of a snoop hit | <= 7 cycles | 6 on the routed netlist | e10, gatesim group |
-| Receive line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | e10, gatesim group, run `workload` |
-| Transmit line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | e10, gatesim group, run `workload` |
+| DRC of the GDS (kit deck) | no marker beyond a stock block's | passes on 160 of the die's 800 windows | run 10, drc group |
+| Layout against the database (lvs) | every pin and port on its net | passes | run 10, lvs group |
+| Static IR drop per rail | <= 3% | VDD 1.99% (13.9 mV), VSS 1.81% (12.7 mV), at the pending-table macro | run 10, ir group |
+| Power on the workload run at TT | | 113.48 mW | run 10, power group |
+| Dataless snoop latency | <= 6 cycles | 6 on the routed netlist | run 10, gatesim group (`FIGURE` lines) |
+| First data beat of a snoop hit | <= 7 cycles | 6 on the routed netlist | run 10, gatesim group |
+| Receive line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 10, gatesim group, run `workload` |
+| Transmit line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 10, gatesim group, run `workload` |
 | Cells | about 50,000 | 81,393 synthesized | run 4, `make synth` |
 | Utilization at the floorplan | 52% | 51.97% | run 5, `make floorplan` |
-| SLVT share | <= 32% of cells | 0.8% of 119,987 cells (LVT 7.6%) on the final database | e10, `make check-floorplan-final` |
+| SLVT share | <= 32% of cells | 0.9% of 119,981 cells (LVT 7.6%) on the final database | run 10, `make check-floorplan-final` |
 | Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | release run, mutants group (run 4: group passes) |
 | Line and branch coverage | 90%, 90% | 96.2%, 94.0% | `signoff ... --only coverage`, in CI |
 
