@@ -88,7 +88,7 @@ if {$part eq "repair"} {
 
   # Repair slew, capacitance and setup on the global routes. The slew margin covers the extraction:
   # these estimates found 17 slew misses on the release run's database, whose extracted wires had 195 at SS.
-  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin -max_wire_length $max_wire_length \
+  repair_design -slew_margin $grt_slew_margin -cap_margin $grt_slew_margin -max_wire_length $grt_max_wire_length \
     -max_utilization $max_utilization
   reroute_changed grt_congestion_design.rpt
   repair_timing -setup -setup_margin $grt_setup_margin -max_utilization $max_utilization

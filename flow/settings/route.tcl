@@ -23,6 +23,11 @@ set grt_repair_hold_margin 0
 # Slew and capacitance margin of the repair on the global routes, in percent of the limits
 set grt_slew_margin 25
 
+# Longest wire in um that the repair on the global routes leaves between two cells. The bus plan spaces
+# repeaters at most 100 um apart, and with the placement stage's 100 um here the routed wires of run 10
+# came out up to 10.7% longer (14 bus nets of 100.5 to 110.7 um, make bus-plan, record eco-clock).
+set grt_max_wire_length 90
+
 # Detailed routing threads and passes
 set route_threads 12
 set route_end_iteration 64
