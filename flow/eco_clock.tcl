@@ -189,6 +189,7 @@ proc repair_clock_slew {misses} {
     dict lappend by_net [[$iterm getNet] getName] [list $pin_name $x $y [clock_load_kind $iterm]]
   }
   set changed {}
+  set index 0
   dict for {net_name loads} $by_net {
     set net [$block findNet $net_name]
     set driver [$net getFirstOutput]
@@ -210,11 +211,14 @@ proc repair_clock_slew {misses} {
       set centre_x [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 1 }]] / double([llength $group])}]
       set centre_y [expr {[tcl::mathop::+ {*}[lmap load $group { lindex $load 2 }]] / double([llength $group])}]
       lassign [clock_cell_site $driver_x $driver_y $centre_x $centre_y 1.0 $macros] x y
-      set name eco_clock_copy_${eco_clock_copies}
-      set copy [odb::dbInst_create $block $driver_master $name]
+      # Number the copies past those of an earlier ECO round on the same database
+      while {[$block findInst eco_clock_copy_$index] ne "NULL" || [$block findNet eco_clock_net_copy_$index] ne "NULL"} {
+        incr index
+      }
+      set copy [odb::dbInst_create $block $driver_master eco_clock_copy_$index]
       $copy setLocation [expr {round($x)}] [expr {round($y)}]
       $copy setPlacementStatus PLACED
-      set output_net [odb::dbNet_create $block eco_clock_net_copy_${eco_clock_copies}]
+      set output_net [odb::dbNet_create $block eco_clock_net_copy_$index]
       $output_net setSigType CLOCK
       set input_net [[$driver_inst findITerm A] getNet]
       [$copy findITerm A] connect $input_net
