@@ -450,4 +450,25 @@ and the stations and repeater spacing still miss the plan:
    emu_out     | 822 of 1160 out  | 181.4 ps          | M1-M6 FAIL     | 142.5/100 um FAIL    | FAIL
    BUS PLAN FAIL
 
-No full run has yet been made with the fences and the repeater repair.
+On the final database of run 10 of 2026-12-25 (commit 93a35f8, with the station fences and the 100 um
+repeater repair on the global routes; extracted wires, ``make bus-plan``, record eco-clock), every
+station of the six buses stands in its region. The spacing misses on 14 nets that the repair left at
+100 um or less on the global routes and that came out 100.5 to 110.7 um once routed (two nets belong to
+both link transmit and line read), one write-data net is over its 15 um, and the link and emulator buses
+still take M7 (173, 129, 104 and 6 nets):
+
+.. code-block:: text
+
+   bus         | stations         | worst stage slack | layers         | spacing              | result
+   link_rx     | 335 in place     | -2.4 ps           | M1-M6 FAIL     | 42.2/100 um          | FAIL
+   link_tx     | 311 in place     | 384.0 ps          | M1-M6 FAIL     | 105.3/100 um FAIL    | FAIL
+   line_read   | 256 in place     | 11.6 ps           | M1-M7          | 105.3/100 um FAIL    | FAIL
+   line_write  | 256 in place     | 147.5 ps          | M1-M7          | 110.7/100 um FAIL    | FAIL
+   emu_in      | 1032 in place    | 177.1 ps          | M1-M6 FAIL     | 99.7/100 um          | FAIL
+   emu_out     | 1160 in place    | 175.9 ps          | M1-M6 FAIL     | 99.4/100 um          | FAIL
+   BUS PLAN FAIL
+
+The link receive stage's -2.4 ps is the setup miss of the sign-off slack group on the same database
+(link registers to the data-array address pins). Commit 35a2da0 makes the repair on the global routes
+leave at most 90 um between cells, so that the routed stages keep within 100 um; it has not yet been in
+a full run. Nothing yet holds the link and emulator buses off M7.
