@@ -304,6 +304,16 @@ proc clock_at_tt {database spef tag} {
   lassign [dict get $tt_port_skew clk_core] count mean worst deviation limit over
   lappend eco_notes "clk_core port registers at TT, $tag" [format "%d, mean %.1f ps, worst %s %.1f ps off, %d over %.2f ps" \
     $count $mean $worst $deviation $over $limit]
+
+  # Repair only a clock network that misses a limit, and then everything over the targets. A second round
+  # on c11's result, with no sink over the limit, moved six clock nets for sinks between 55 and 57 ps and
+  # buffer inputs over 100 ps, and hold at FF fell from -7.4 to -10.5 ps (record eco-clock).
+  set port_over 0
+  dict for {clock figures} $tt_port_skew { incr port_over [lindex $figures end] }
+  if {[dict get $tt_over_limit sink] == 0 && $port_over == 0} {
+    lappend eco_notes "clock repair, $tag" "none needed: no sink over the slew limit, no port register over its spread"
+    return {}
+  }
   return $tt_loads_over_target
 }
 
@@ -364,9 +374,30 @@ if {$resuming} {
   record_limits before
   report_design_area
   step_done "extraction and timing before"
+  set clock_misses {}
   if {$eco_clock_repair} {
     set clock_misses [clock_at_tt $build_dir/$eco_input.odb $build_dir/eco_before.spef before]
     step_done "clock network at TT"
+  }
+
+  # A database with nothing to repair, as a later round may find, is saved as it is
+  set misses [llength $clock_misses]
+  foreach corner $corners {
+    foreach path_delay {max min} {
+      if {[sta::worst_slack -$path_delay -corner $corner] < 0} { incr misses }
+    }
+  }
+  foreach corner $eco_slew_corners {
+    foreach check {max_slew max_capacitance} {
+      incr misses [dict size [limit_violators $check $corner]]
+    }
+  }
+  if {$misses == 0} {
+    puts "Nothing to repair: $eco_input.odb is saved as eco.odb"
+    lappend eco_notes "nothing to repair" "$eco_input.odb saved as it is"
+    file copy -force $build_dir/$eco_input.odb $build_dir/eco.odb
+    write_report
+    exit
   }
 
   # Threshold-voltage ECO: change only the cells' threshold voltage, whose flavours share every pin and

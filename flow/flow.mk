@@ -115,10 +115,25 @@ $(FLOW_BUILD)/route.odb: $(FLOW_BUILD)/route.inputs
 # which the stage writes before it removes any wire. A route that ends with violations is saved as
 # eco_unclean.odb, and the second session (ECO_RESUME=unclean) routes the nets of those violations again;
 # it ends at once where the first route was clean.
+#
+# The ECO runs in two rounds. The second starts from the first one's routed result (eco_round1.odb, with
+# its report kept as eco_round1_timing.rpt), so that it reads the nets that the first round changed from
+# their extracted wires, where the first round had estimated them from placement; it saves its input as
+# it is where nothing is left to repair. On run 10's routed database the first round's repairs read setup
+# +5.6 ps and hold +5.0 ps on those estimates, and -28.7 and -7.4 ps once routed; a second round by hand
+# (trial c12) took setup to -15.2 ps and the slew pins at SS from 20 to 0, with hold at -10.5 ps after it
+# had also changed six clock nets, which a round now does only where the clock misses a limit (record
+# eco-clock).
 $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(call flow_run,eco,$(FLOW_OPENROAD) flow/eco.tcl)
 	$(call flow_run,eco_ripup,ECO_RESUME=unclean $(FLOW_OPENROAD) flow/eco.tcl)
 	@test -f $(FLOW_BUILD)/eco.odb || { echo "== eco wrote no eco.odb"; exit 1; }
+	@head -4 $(FLOW_BUILD)/eco_timing.rpt
+	@mv $(FLOW_BUILD)/eco.odb $(FLOW_BUILD)/eco_round1.odb
+	@cp $(FLOW_BUILD)/eco_timing.rpt $(FLOW_BUILD)/eco_round1_timing.rpt
+	$(call flow_run,eco_round2,ECO_INPUT=eco_round1 $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_run,eco_round2_ripup,ECO_RESUME=unclean $(FLOW_OPENROAD) flow/eco.tcl)
+	@test -f $(FLOW_BUILD)/eco.odb || { echo "== eco round 2 wrote no eco.odb"; exit 1; }
 	@head -4 $(FLOW_BUILD)/eco_timing.rpt
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.inputs
