@@ -205,3 +205,38 @@ hold +5.0 ps) and routing takes 30 ps and 12 ps of that back. The worst setup en
 ``model_port.staged_a_item[27]`` (-28.7 ps), ``data_array.part[3].way[3]`` ``addr_in[4]`` (-21.1 ps)
 and ``link_tx.lnk_tx_data[113]`` (-19.3 ps); the hold misses are five scan-in pins of
 ``line_buffer.bank[1].held_data`` and ``model_port`` registers (-7.4 to -0.5 ps).
+
+Trial c12: a second ECO round on c11's result
+----------------------------------------------
+
+Build ``/var/cache/ruteng_ra/c12_build`` (c11's folder up to ``eco.odb``, that database copied to
+``eco_round1.odb``), clone ``/work/ra_c12`` at commit e03be8f (1edba44 with unique names for the copies,
+since the first attempt on 1edba44 stopped when ``eco_clock_copy_0`` existed already), run by hand with
+``ECO_INPUT=eco_round1 openroad ... flow/eco.tcl`` (4,391 s, one session: its route was clean).
+
+.. list-table:: ``eco_timing.rpt`` of c12 (flow extraction before and after)
+   :header-rows: 1
+
+   * - State
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Slew pins at SS / FF
+   * - before (c11's ``eco.odb``)
+     - -28.7 (31 endpoints)
+     - -7.4 (6 endpoints)
+     - 20 / 0
+   * - repaired (estimate)
+     - +5.1
+     - +5.3
+     - 0 / 0
+   * - after routing
+     - -15.2 (13 endpoints, TNS -0.12 ns)
+     - -10.5 (5 endpoints, 4 of them scan-in pins, TNS -0.036 ns)
+     - 0 / 0
+
+The round changed 36 cells: 26 threshold-voltage swaps, 4 clock repeaters and 2 copies on 6 clock nets
+(for sinks of 55 to 57 ps and buffer inputs over 100 ps, all under sign-off's limits), one slew buffer and
+29 delay cells. Detailed routing went 386, 18, 28, 2, 1, 1, 0 on 70 nets without wires. The clock at TT
+stays within the limits (worst sink 54.6 ps, port registers within 27.3 ps). Commit 30e4f9e puts a second
+round into ``make eco`` and lets a round repair the clock only where it misses a limit, since the clock
+changes of this round are the likely cause of the worse hold.
