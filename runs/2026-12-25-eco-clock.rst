@@ -237,6 +237,8 @@ since the first attempt on 1edba44 stopped when ``eco_clock_copy_0`` existed alr
 The round changed 36 cells: 26 threshold-voltage swaps, 4 clock repeaters and 2 copies on 6 clock nets
 (for sinks of 55 to 57 ps and buffer inputs over 100 ps, all under sign-off's limits), one slew buffer and
 29 delay cells. Detailed routing went 386, 18, 28, 2, 1, 1, 0 on 70 nets without wires. The clock at TT
-stays within the limits (worst sink 54.6 ps, port registers within 27.3 ps). Commit 30e4f9e puts a second
+stays within the limits (worst sink 54.6 ps, port registers within 27.3 ps). The final stage by hand on
+the result read the same setup and hold, and ``scripts/clock_report.tcl`` on it gives clk_core 109.1 /
+87.2 / 73.4 ps at SS / TT / FF, insertion 546.4 to 655.5 ps at SS. Commit 30e4f9e puts a second
 round into ``make eco`` and lets a round repair the clock only where it misses a limit, since the clock
 changes of this round are the likely cause of the worse hold.

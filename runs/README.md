@@ -64,3 +64,4 @@ last column.
 | 2026-12-25 | 93a35f8 (run 10) | final, flow extraction | -21.9 (data-array addr_in); reset bound to the outputs +68.2 | -0.20 | +2.7 | | | | | [run10](2026-12-25-run10.rst) |
 | 2026-12-25 | 93a35f8 (run 10) | sign-off (signoff command with --record and make signoff-own side by side): FAIL, failed clocks, open slack and electrical | -21.9 at SS (26 endpoints); TT +158.2, FF +240.6 | -0.20 | +41.7 / +17.1 / +2.7 at SS / TT / FF | | 0 (routing group) | | 15,314.7 | [eco-clock](2026-12-25-eco-clock.rst) |
 | 2026-12-25 | 1edba44 (c11: ECO with the clock repair on run 10's route.odb, two sessions) | metal ECO and final, flow extraction | -28.7 (31 endpoints) | -0.35 | -7.4 (6 scan-in endpoints) | | 0 after the second session (1,443 left by the first) | | | [eco-clock](2026-12-25-eco-clock.rst) |
+| 2026-12-25 | e03be8f (c12: second ECO round by hand on c11's eco.odb, then final by hand) | metal ECO and final, flow extraction | -15.2 (13 endpoints) | -0.12 | -10.5 (5 endpoints) | | 0 in one session | | | [eco-clock](2026-12-25-eco-clock.rst) |
