@@ -199,6 +199,15 @@ pass to its 64th; the second session routed the 834 nets named in them again: 9,
      - 76.2 ps (``link_rx.snoop_owed[3]_reg``, 4 over 55.55 ps)
      - 27.5 ps (none over)
 
+``make signoff-own`` on c11's final database: scan-shift, xcheck and check-floorplan-final pass (SLVT 0.9%
+of 120,231 cells); clock-report fails with clk_core 109.1 / 84.4 / 69.9 ps at SS / TT / FF and insertion
+546.4 to 655.5 ps at SS (run 10: 125.5 / 116.8 / 107.5 ps, 672.0 ps); bus-plan fails as on run 10 (every
+station in region; spacing to 110.7 um; M7 on 175, 132, 105 and 6 nets; worst stage slack -2.8 ps on
+link receive, +23.9 ps on line read). The latest sink at SS, ``model_port.op_tag[1]_reg``, now stands
+behind a new repeater (``eco_clock56300``, 61 ps) and a padding buffer of the balancing
+(``clkpad_clk_core22187``, 50 ps) that the branch no longer needs: the repair does not take padding out
+again.
+
 The clock figures are what the repair aimed at. Setup and hold came out worse than run 10's own ECO
 (-21.9 and +2.7 ps): as before, the repairs estimate the nets they change from placement (setup +5.6 ps,
 hold +5.0 ps) and routing takes 30 ps and 12 ps of that back. The worst setup endpoints are
