@@ -251,3 +251,65 @@ the result read the same setup and hold, and ``scripts/clock_report.tcl`` on it 
 87.2 / 73.4 ps at SS / TT / FF, insertion 546.4 to 655.5 ps at SS. Commit 30e4f9e puts a second
 round into ``make eco`` and lets a round repair the clock only where it misses a limit, since the clock
 changes of this round are the likely cause of the worse hold.
+
+Sign-off of c11
+---------------
+
+``signoff run signoff/ruteng_ra.toml --out build/signoff/ruteng_ra --record -j 8`` in ``/work/ra_c11``
+(commit 1edba44) on c11's final database, 17:01 to 19:30 UTC, with ``make signoff-own`` beside it.
+``runs/signoff.csv`` is the file that this run wrote.
+
+Verdict: ``SIGNOFF FAIL ruteng_ra (not signed off): 25 passed; failed: clocks; open: slack, electrical``.
+
+* clocks (22 of 23 items): every port-skew and slew item passes: clk_core port registers within 38.2 /
+  28.8 / 26.7 ps of their mean at SS / TT / FF (0 of 860 over 55.55 ps), clock-pin slew at TT 56.9 ps
+  (0 of 14,886 over 60 ps, worst ``model_port.row[26].item_q[15]_reg/CLK``). The one failing item is
+  ``pending/*``: the clone's ``signoff/pending`` still held the ``ruteng_ra:clocks`` row, under which
+  nothing failed. The row is removed on main.
+* slack (39 of 42): setup at SS -28.7 ps at 31 of 32,790 endpoints (0.35 ns in all,
+  ``model_port.snoop_reserved[1]_reg`` to ``model_port.staged_a_item[27]_reg/D``); hold at FF -7.4 ps
+  at 6 of 32,754 endpoints in both modes (``model_port.row[63].item_q[17]_reg`` to
+  ``line_buffer.bank[1].held_data[156]_reg/SI``); setup at TT +162.0 ps and FF +244.4 ps, hold at SS
+  +14.1 ps and TT +5.2 ps.
+* electrical (11 of 13): 20 slew pins at SS in both modes (worst ``eco_slew56309/A``, 0.352 ns); no
+  capacitance pin (worst 21.07 fF against 23.04 fF).
+* Every other group passed: routing (0 opens, shorts, rule violations on 123,140 nets), drc (160 of 800
+  windows), lvs, IR drop VDD 1.99% and VSS 1.81%, power 113.5 mW at TT.
+
+The sign-off figures equal the flow's own extraction on this database (setup -28.7 ps, hold -7.4 ps, 20
+slew pins at SS), as they did on run 10.
+
+Trial c13: a third ECO round, with the clock repair only where a limit is missed
+---------------------------------------------------------------------------------
+
+Build ``/var/cache/ruteng_ra/c13_build`` (c12's folder, its ``eco.odb`` copied to ``eco_round2.odb``),
+clone ``/work/ra_c13`` at commit 30e4f9e, ``ECO_INPUT=eco_round2 openroad ... flow/eco.tcl`` by hand
+(3,384 s, one session), then ``flow/final.tcl`` by hand. The TT session found no sink over the slew limit
+and no port register over its spread, so the round left the clock alone ("clock repair, before: none
+needed"). It made 12 threshold-voltage swaps and 17 delay cells, and routed 69, 8, 2, 0.
+
+.. list-table:: ``eco_timing.rpt`` of c13 (flow extraction)
+   :header-rows: 1
+
+   * - State
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+     - Slew pins at SS / FF
+   * - before (c12's ``eco.odb``)
+     - -15.2 (13 endpoints, TNS -0.12 ns)
+     - -10.5 (5 endpoints)
+     - 0 / 0
+   * - repaired (estimate)
+     - +5.8
+     - +5.2
+     - 0 / 0
+   * - after routing
+     - -15.2 (7 endpoints, TNS -0.054 ns)
+     - +5.2 (none below zero)
+     - 0 / 0
+
+The clock at TT stayed as c12 left it (no sink over 60 ps, port registers within 27.3 ps). The three
+rounds of c11, c12 and c13 together are what ``make eco`` of commit 30e4f9e does in its two rounds plus
+one more; no sign-off group has run on c12 or c13. The worst setup endpoint (-15.2 ps) did not move in
+the third round: the swaps found no faster cell on it, and the setup repair's sizing reads it as met on
+the placement estimates.

@@ -65,3 +65,5 @@ last column.
 | 2026-12-25 | 93a35f8 (run 10) | sign-off (signoff command with --record and make signoff-own side by side): FAIL, failed clocks, open slack and electrical | -21.9 at SS (26 endpoints); TT +158.2, FF +240.6 | -0.20 | +41.7 / +17.1 / +2.7 at SS / TT / FF | | 0 (routing group) | | 15,314.7 | [eco-clock](2026-12-25-eco-clock.rst) |
 | 2026-12-25 | 1edba44 (c11: ECO with the clock repair on run 10's route.odb, two sessions) | metal ECO and final, flow extraction | -28.7 (31 endpoints) | -0.35 | -7.4 (6 scan-in endpoints) | | 0 after the second session (1,443 left by the first) | | | [eco-clock](2026-12-25-eco-clock.rst) |
 | 2026-12-25 | e03be8f (c12: second ECO round by hand on c11's eco.odb, then final by hand) | metal ECO and final, flow extraction | -15.2 (13 endpoints) | -0.12 | -10.5 (5 endpoints) | | 0 in one session | | | [eco-clock](2026-12-25-eco-clock.rst) |
+| 2026-12-25 | 1edba44 (c11) | sign-off (signoff command with --record and make signoff-own side by side): FAIL (clocks only on a stale pending row; every clock item passes), open slack and electrical | -28.7 at SS (31 endpoints); TT +162.0, FF +244.4 | -0.35 | +14.1 / +5.2 / -7.4 at SS / TT / FF | | 0 (routing group) | | 15,333.6 | [eco-clock](2026-12-25-eco-clock.rst) |
+| 2026-12-25 | 30e4f9e (c13: third ECO round by hand on c12's eco.odb) | metal ECO, flow extraction | -15.2 (7 endpoints) | -0.05 | +5.2 (none below zero) | | 0 in one session | | | [eco-clock](2026-12-25-eco-clock.rst) |
