@@ -308,7 +308,8 @@ needed"). It made 12 threshold-voltage swaps and 17 delay cells, and routed 69, 
      - +5.2 (none below zero)
      - 0 / 0
 
-The clock at TT stayed as c12 left it (no sink over 60 ps, port registers within 27.3 ps). The three
+The final stage by hand on the result read the same (setup -15.2 ps, TNS -0.054 ns; hold +5.2 ps). The
+clock at TT stayed as c12 left it (no sink over 60 ps, port registers within 27.3 ps). The three
 rounds of c11, c12 and c13 together are what ``make eco`` of commit 30e4f9e does in its two rounds plus
 one more; no sign-off group has run on c12 or c13. The worst setup endpoint (-15.2 ps) did not move in
 the third round: the swaps found no faster cell on it, and the setup repair's sizing reads it as met on
