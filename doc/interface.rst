@@ -176,7 +176,8 @@ Link messages
 
 A message is one beat or two. Every message that carries a line has two beats: beat 0 holds bytes 0 to
 31 of the line and beat 1 bytes 32 to 63. ``lnk_*_last`` is high on the final beat. The data bus of a
-dataless message is don't-care.
+dataless message is don't-care. ``lnk_rx_valid`` may fall between the beats of one message. No other
+message may come between them.
 
 .. list-table:: Message header
    :header-rows: 1
@@ -300,8 +301,8 @@ dataless message is don't-care.
      - Engine to home, snoop answered with the line
 
 A received message with class 3, an opcode that its class does not list, a ``CompData`` with a state
-other than UC or SC, or a completion whose ``txn`` names no entry waiting for it is dropped and
-counted in ``PROTOCOL_ERRORS``.
+other than UC or SC, a ``CompData``, ``Comp`` or ``Retry`` whose ``txn`` names no entry waiting for it, or a received
+``SnpResp`` or ``SnpRespData`` is dropped and counted in ``PROTOCOL_ERRORS``.
 
 Credits
 -------
@@ -309,7 +310,8 @@ Credits
 Each class has its own credits, counted in messages. A pulse on bit c of ``lnk_rx_credit`` gives the
 controller one receive credit of class c, and the controller must hold a credit before it sends a
 message of that class. In the same way a pulse on bit c of ``lnk_tx_credit`` gives the engine one
-transmit credit, and the engine sends a message of class c only while it holds one.
+transmit credit, and the engine sends a message of class c only while it holds one. The controller
+grants at most 255 transmit credits of a class that the engine has not used.
 
 .. list-table::
    :header-rows: 1
@@ -326,7 +328,7 @@ transmit credit, and the engine sends a message of class c only while it holds o
      - When the snoop's response has left ``lnk_tx`` and the model queue can take one more notice
    * - RSP
      - 8
-     - In the second cycle after the edge that took the message's last beat
+     - The credit pulse is high at the third rising edge after the edge that took the message's last beat
 
 After a core reset the engine holds no transmit credits and the controller holds none of the engine's
 receive credits. The engine returns its receive credits only when the directory sweep has ended, and
@@ -384,7 +386,8 @@ A snoop that finds its line in the pending table is answered as follows.
   line buffer and from the line buffer otherwise. A ``CopyBack`` that has not been sent (its first beat
   not yet loaded for ``lnk_tx``), or that was refused, is sent as an ``Evict`` instead. One already sent is completed as usual, and the home must
   complete a ``CopyBack`` from an agent it no longer records as a holder with ``Comp`` and discard its
-  data.
+  data. A ``CopyBack`` refused just after a snoop to its line was answered is sent again as
+  ``CopyBack`` or as ``Evict``. Either is correct.
 - An ``Evict``: ``SnpResp`` I.
 
 A tag parity error in the snooped set does not delay the response. The way with the error is treated
@@ -427,7 +430,8 @@ words are the line's parts 0 to 3 (bytes 0 to 15 first). ``last`` is high on the
      - ``MAck`` status: 0 done, 1 refused for lack of permission
    * - 55:18
      - ``address``
-     - Line address, host address bits 43:6; in ``MParity`` bits 25:18 give the set and 27:26 the way
+     - Line address, host address bits 43:6; in ``MParity`` bits 25:18 give the set and 27:26 the way.
+       In ``MData`` and ``MAck``, the line of the request.
    * - 127:56
      - reserved
      - Sent as 0, ignored on receive
@@ -499,15 +503,18 @@ later ``MNotice`` for the same line.
 
 A miss that needs a way of a full set evicts a victim first. The victim is the first invalid way, or
 else the next way in round-robin order that has no fill pending. The round-robin pointer is shared
-by all sets, starts at way 0 after a core reset, and moves to the way after each victim taken. The model receives ``MNotice`` I for
+by all sets, starts at way 0 after a core reset, and moves to the way after each valid way that is evicted for a miss. A free way's choice and
+``MEvict`` leave it. The model receives ``MNotice`` I for
 the victim.
 
 Stop handshake
 --------------
 
-``stop_req`` and ``stop_ack`` form a four-phase handshake. The engine raises ``stop_req`` when the
-next message for the model is a notice (``MNotice``, ``MResetAll`` or ``MParity``). The model raises
-``stop_ack`` once it has stopped, and it must keep taking words on ``emu_out`` while stopped. The
+``stop_req`` and ``stop_ack`` form a four-phase handshake. The engine raises ``stop_req`` when a
+notice (``MNotice``, ``MResetAll`` or ``MParity``) reaches the head of the model queue, which can be
+while earlier ``MData`` or ``MAck`` words are still being sent. The model raises ``stop_ack`` once it
+has stopped. The model must take words on ``emu_out`` while a request of its own waits on ``emu_in``,
+as well as while it is stopped. The
 engine sends notices only while ``stop_ack`` is high. When the next message is no longer a notice, the
 stop phase closes: no further notice is sent in it, and ``stop_req`` falls once every notice word of
 the phase has been taken at ``emu_out``. The model then lowers ``stop_ack`` and resumes, and
@@ -559,12 +566,12 @@ data is valid while ``cfg_ack`` is high. Addresses are word addresses.
      - ``SNOOPS``
      - RO, W clears
      - 0
-     - Snoops taken
+     - ``SnpShared`` and ``SnpUnique`` taken
    * - 0x006
      - ``REFUSALS``
      - RO, W clears
      - 0
-     - ``Retry`` responses received
+     - ``Retry`` responses that refused an entry in Sent
    * - 0x007
      - ``NOTICES_DROPPED``
      - RO, W clears

@@ -93,7 +93,8 @@ Parameters
      - Every response is taken at line rate, so the count only covers the controller's pipeline.
    * - Model queue
      - 64
-     - Holds the notices of a 32-snoop burst and one delivery per pending entry (see Model queue).
+     - One item reserved for each SNP credit, pending read and the model operation. At 24 entries the
+       rest holds the notices of a 32-snoop burst.
    * - Tag write queue
      - 2
      - As planned
@@ -255,8 +256,8 @@ Receive rules
 
 A fill is taken beat by beat. Its first beat needs the named entry in Sent, and its last beat completes
 the fill. A protocol error is counted on the last beat of the offending message, and a REQ-class or
-class-3 message returns no credit. An RSP credit pulse is given in the second cycle after the edge that
-took the message's last beat. ``lnk_rx_ready`` falls after every SNP-class beat, malformed or not.
+class-3 message returns no credit. An RSP credit pulse is high at the third rising edge after the edge
+that took the message's last beat. ``lnk_rx_ready`` falls after every SNP-class beat, malformed or not.
 
 Fill path and line rate
 -----------------------
@@ -332,7 +333,7 @@ is always free again before the next fill beat.
 
 A ``CopyBack`` is sent from the line buffer. The request is taken from the send queue into the
 transmitter's header register, bank 0 is read so that the output register loads two edges later, and
-the load is made only when no snoop was taken one to four edges earlier and the response buffer is
+the load is made only when no snoop was taken three to six edges earlier and the response buffer is
 empty. A request sent from the line buffer has both beats read into the transmit side, in cycles when
 their banks are free, before its first beat loads the output register, so a stall between its beats
 never moves a read onto a fill's write.
@@ -382,7 +383,8 @@ Everything the engine sends to the model goes through one in-order queue of 64 i
 (entry number), acknowledges (tag and status), notices (address and new state), ``MResetAll`` and
 ``MParity``. A push is registered before its row is written and the head item is held in a register,
 so an item reaches the emulator FIFO two core cycles after its event. Items are queued when their event happens, so the order to the model follows the order
-of events. When the head item is a notice, the engine raises ``stop_req`` and sends it once
+of events. The engine raises ``stop_req`` when a notice reaches the head of the model queue, which
+can be while earlier ``MData`` or ``MAck`` words are still being sent, and sends the notice once
 ``stop_ack`` is high.
 
 The queue never overflows, because every item is reserved before the event that makes it: each SNP
@@ -391,8 +393,8 @@ credit is returned only if an item can be reserved for it. A snoop that needs no
 item. A parity notice has no reservation. It waits in a one-entry holding register until the queue can
 take it, and a second parity error found while one is held is dropped and counted in
 ``NOTICES_DROPPED``. A delivery item carries the line address and granted state, so the payload macro
-holds only the model tag. A snoop whose message is malformed returns its credit at once and keeps its
-item.
+holds only the model tag. A snoop whose message is malformed returns its credit at the third rising edge after its last beat, as
+an RSP message does, and keeps its item.
 
 Resets
 ------

@@ -538,11 +538,10 @@ Not covered
   power-on reset is treated as a core reset, so every run expects ``MResetAll`` first.
 - Received messages of class 3 and of class REQ, and malformed snoops, are not sent, because the
   credit rules give the controller no credit for them.
-- RSP receive credits are never exhausted, because the engine returns each one in the cycle after the
-  message and the controller cannot outrun that.
+- RSP receive credits are never exhausted, because the engine's credit pulse is high at the third rising
+  edge after the message's last beat and the controller cannot outrun that.
 - Counter saturation at 0xFFFF_FFFF, scan shift and ``test_mode``, and ``PENDING_ENTRIES`` other than
   24 are not run.
-- The order of messages about different lines within a phase, the address field of ``MData`` and
-  ``MAck`` and the state field of requests other than ``CopyBack`` are not checked, because the
-  interface does not fix them.
+- The order of messages about different lines within a phase and the state field of requests other
+  than ``CopyBack`` are not checked, because the interface does not fix them.
 - Configuration accesses while the core is in reset are not made.
