@@ -219,13 +219,13 @@ proc show_routes {} {
 # Change threshold voltages only: setup repair by swaps, then an SLVT driver for every data pin over the
 # slew limit, except on hold paths that the swaps took below zero
 proc swap_threshold_voltages {} {
-  global block corners eco_notes eco_setup_margin eco_slew_corners vt_changes
+  global block corners eco_notes eco_setup_repair_margin eco_slew_corners vt_changes
   set vt_changes [dict create]
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
   # Repair setup by threshold-voltage swaps alone
-  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_margin -skip_pin_swap -skip_gate_cloning \
+  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_repair_margin -skip_pin_swap -skip_gate_cloning \
     -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
 
   # Undo any other resize, which the repair still makes in its last steps
@@ -470,7 +470,7 @@ if {$resuming} {
     }
     set kept_cells [dict values $kept_cells]
     foreach inst $kept_cells { $inst setDoNotTouch 1 }
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -max_utilization $max_utilization
+    repair_timing -setup -setup_margin $eco_setup_repair_margin -skip_buffer_removal -max_utilization $max_utilization
     foreach inst $kept_cells { $inst setDoNotTouch 0 }
     lappend eco_notes "cells held in the setup repair" [llength $kept_cells]
     record_timing setup

@@ -4,6 +4,11 @@
 # hold at FF, 235 below 5 ps and 536 below 10 ps, and sign-off read hold within 0.2 ps of the flow.
 set eco_setup_margin 5
 set eco_hold_margin 5
+# Setup margin of the repairs by swaps and by sizing and buffering. Each ECO round read its repaired paths
+# at about +5 ps with the changed nets estimated from placement, and 15 to 30 ps lower once they were
+# routed (run 10 to c11: -28.7 ps; c12 and c13: -15.2 ps; record eco-clock), so the repair aims above zero
+# by that loss. The delay cells of the hold repair still leave only eco_setup_margin of setup slack.
+set eco_setup_repair_margin 25
 
 # Nets with more pins than this keep their wires through the ECO, as the clock nets do
 set eco_reroute_pin_limit 200
