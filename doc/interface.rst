@@ -169,7 +169,10 @@ A valid/ready port transfers a beat at every rising edge where both are high. Th
 beat stable until it is taken. Every handshake output (``lnk_rx_ready``, ``lnk_rx_credit``,
 ``lnk_tx_valid``, ``emu_in_ready``, ``emu_out_valid``, ``stop_req``, ``cfg_ack``) is forced low at the
 instant its domain's reset asserts and stays low until the logic behind the port has left reset. No
-port ever takes or gives a transfer while the logic behind it is in reset.
+port ever takes or gives a transfer while the logic behind it is in reset. The logic behind ``emu_in``
+and ``emu_out`` is the emulator side of the bridge, which ``rst_core_n`` does not reset. After a core
+reset it finishes the engine message it had begun and keeps ``emu_in_ready`` low until the model has
+taken ``MResetAll`` (see Core reset below).
 
 Link messages
 -------------
@@ -483,8 +486,8 @@ words are the line's parts 0 to 3 (bytes 0 to 15 first). ``last`` is high on the
    * - 4
      - ``MResetAll``
      - 1
-     - The engine was reset. Every line and every outstanding request of the model is gone. Sent only
-       while the model is stopped.
+     - The engine was reset. Every line of the model is gone, and so is every request whose first word
+       was taken before the model takes this word. Sent only while the model is stopped.
    * - 5
      - ``MParity``
      - 1
@@ -501,6 +504,32 @@ A miss that needs a way of a full set evicts a victim first. The victim is the f
 else the next way in round-robin order that has no fill pending. The round-robin pointer is shared
 by all sets, starts at way 0 after a core reset, and moves to the way after each victim taken. The model receives ``MNotice`` I for
 the victim.
+
+Core reset
+~~~~~~~~~~
+
+The model cannot see ``rst_core_n``. It learns of a core reset from ``MResetAll``, which the engine
+sends after its directory sweep, and the framing of both directions survives the reset.
+
+- Every engine message is whole. A message that the model has begun to take is finished after the
+  reset, each word held until it is taken, and the next message is ``MResetAll``. Messages not yet
+  begun are dropped.
+- ``emu_in_ready`` falls when the emulator side notices the reset, two or three ``clk_emu`` cycles
+  after ``rst_core_n`` asserts, and stays low until the edge after the model takes ``MResetAll``, so
+  no request word is taken in between. Words taken in the cycles before it falls are lost.
+- If the reset cut a request message, the model finishes it once ``emu_in_ready`` is high again and
+  the engine discards its remaining words.
+- A request whose first word was taken before the model took ``MResetAll`` is dropped. It may have
+  been answered before ``MResetAll``, and it is never answered after it. Every request whose first
+  word is taken after ``MResetAll`` is carried out, so the model may reuse every tag at once.
+
+The power-on reset is a core reset, so the model's first request is taken after the first
+``MResetAll``. While ``emu_in_ready`` is low the model must go on taking words at ``emu_out`` and answer
+the stop handshake.
+
+After ``rst_emu_n`` an ``MResetAll`` still owed from an earlier core reset is sent to the restarted
+model once its side has left reset, and the restarted model's requests are held until it has taken that word, as
+after a core reset.
 
 Stop handshake
 --------------

@@ -58,7 +58,8 @@ Structure
    * - ``ra_emu_bridge``
      - ``emu_bridge``
      - emu, core
-     - Two asynchronous FIFOs of eight 129-bit words, stop handshake synchronizers
+     - Two asynchronous FIFOs of eight 129-bit words, message framing across a core reset, request
+       hold until ``MResetAll``, stop handshake synchronizers
    * - ``ra_config``
      - ``config``
      - cfg, core
@@ -413,19 +414,45 @@ asynchronously asserted reset.
      - Every core unit restarts. The directory sweeps its 256 sets to invalid (256 cycles), then the
        receive credits are returned and ``lnk_rx_ready`` rises. The pending table and the model queue
        are emptied, and every transaction with the host is lost, so the controller must be reset with
-       the core. Both halves of both emulator FIFOs and of the configuration handshake restart empty.
-       After the sweep the engine sends ``MResetAll``, because the model's lines and requests are gone.
+       the core. Both halves of both emulator FIFOs and of the configuration handshake restart empty,
+       once the emulator side has finished the engine message it had begun. After the sweep the engine
+       sends ``MResetAll``, because the model's lines and requests are gone. The emulator side takes no
+       request word from the time it notices the reset until the model has taken ``MResetAll``.
    * - ``rst_emu_n``
      - Both halves of both emulator FIFOs and the stop handshake restart. The model port drops any
        partly received message and every queued item, counting dropped notices. Entries waiting to
-       deliver are freed, and reads still outstanding with the host are marked orphaned. An
-       ``MResetAll`` that falls due while the emulator side is in reset is dropped and counted. An
-       orphaned entry releases its model-queue item at the reset, and an orphaned read installs its
-       fill as granted and sends nothing to the model. The directory and data copy stay, so the
-       restarted model finds the engine's lines as hits.
+       deliver are freed, and reads still outstanding with the host are marked orphaned. An orphaned
+       entry releases its model-queue item at the reset, and an orphaned read installs its fill as
+       granted and sends nothing to the model. An ``MResetAll`` still owed from a core reset waits until
+       the emulator side has restarted. The directory and data copy stay, so the restarted model finds
+       the engine's lines as hits.
    * - ``rst_cfg_n``
      - Both halves of the configuration handshake restart, and the registers return to their reset
        values. Core traffic goes on.
+
+The model cannot see ``rst_core_n``, so the bridge keeps the message framing of both directions across
+a core reset, and ``MResetAll`` divides the model's requests into those that are dropped and those that
+are carried out.
+
+- The core side publishes the words of an engine message to the emulator side only once the message's
+  last word is in the FIFO. Its publish pointer is a Gray count that steps once a cycle, has no reset,
+  and keeps stepping while the core is in reset. The emulator side therefore always holds every word
+  of a message it has begun. When it notices a core reset it keeps giving that message's words at
+  ``emu_out``, each held until it is taken, and accepts the flush only after the last word has been
+  taken. It begins no other message during the flush.
+- The model port keeps a flag that ``MResetAll`` is owed, from the reset until the item is queued.
+  The emulator side reads it through a two-flop synchronizer. Once it sees the flag outside its own
+  flush, it holds ``emu_in_ready`` low until the model takes the ``MResetAll`` word at ``emu_out``.
+  The hold is returned to the core through a two-flop synchronizer, and ``MResetAll`` is queued only
+  while the core sees it. An ``MResetAll`` that was queued and then lost to a
+  ``rst_emu_n`` is therefore never sent, and one that was not yet queued is sent to the restarted
+  model with its requests held in the same way.
+- The emulator side tracks the request message in progress. If a core flush cuts one, the rest of it
+  is taken after ``MResetAll`` and discarded, so it is never decoded as a request.
+
+A request whose first word was taken before the model took ``MResetAll`` gets no ``MData`` or ``MAck``
+after it, and every request whose first word is taken after it is carried out. Because the power-on
+reset is a core reset, the model's first request is taken after the first ``MResetAll``.
 
 Clocks and scan
 ---------------

@@ -1,6 +1,8 @@
 // Emulator bridge
 
-module ra_emu_bridge (
+module ra_emu_bridge
+  import ra_pkg::*;
+(
   // emulator side
   input  logic         clk_emu,
   input  logic         rst_emu_sync_n,
@@ -30,7 +32,9 @@ module ra_emu_bridge (
   output logic         notice_in_flight,
   input  logic         stop_request,
   output logic         stop_acknowledged,
-  output logic         emu_in_reset
+  output logic         emu_in_reset,
+  input  logic         reset_all_owed,
+  output logic         requests_held
 );
 
   // Reset of one side alone
@@ -47,11 +51,16 @@ module ra_emu_bridge (
   //                     reset; words it writes into emu_out are discarded
   //   rst_core_n alone  the emulator may still read words written before the
   //                     reset; words it writes into emu_in are discarded
+  //
+  // Message framing survives a core flush on both sides. The emulator side
+  // finishes the engine message it has begun before it accepts the flush,
+  // and discards the rest of a request message that the flush cut.
 
   logic       emu_reset;
   logic       emu_flush_request_q;
   logic       emu_flush_request_echo;
   logic       core_flush_request_seen;
+  logic       core_flush_accept_q;
   logic       emu_flush;
   logic       emu_flush_q;
   logic       emu_halt;
@@ -108,7 +117,7 @@ module ra_emu_bridge (
 
   ra_sync sync_core_flush_echo (
     .clk      (clk_core),
-    .async_in (core_flush_request_seen),
+    .async_in (core_flush_accept_q),
     .sync_out (core_flush_request_echo)
   );
 
@@ -125,7 +134,7 @@ module ra_emu_bridge (
   end
 
   assign emu_halt = emu_reset | emu_flush | emu_flush_q;
-  assign emu_clear = emu_flush_request_echo | core_flush_request_seen;
+  assign emu_clear = emu_flush_request_echo | core_flush_accept_q;
 
   // Halt the core side in the same way
   assign core_flush = core_flush_request_q | core_flush_request_echo | emu_flush_request_seen;
@@ -154,11 +163,81 @@ module ra_emu_bridge (
   logic [3:0]   in_read_gray_q;
   logic         in_full_after;
   logic         in_ready_q;
+  logic         in_take;
   logic         in_write;
+  logic         in_message_q;
+  logic         in_cut_q;
 
   assign emu_in_ready = in_ready_q & rst_emu_sync_n;
-  assign in_write = emu_in_valid & emu_in_ready;
+  assign in_take = emu_in_valid & emu_in_ready;
+  assign in_write = in_take & ~in_cut_q;
   assign in_write_pointer_next = in_write_pointer_q + 4'd1;
+
+  // Track the request message in progress
+  always_ff @(posedge clk_emu) begin
+    if (emu_reset) begin
+      in_message_q <= 1'b0;
+    end else if (in_take) begin
+      in_message_q <= ~emu_in_last;
+    end
+  end
+
+  // Discard the rest of a request message cut by a core flush
+  always_ff @(posedge clk_emu) begin
+    if (emu_reset) begin
+      in_cut_q <= 1'b0;
+    end else if (in_take && emu_in_last) begin
+      in_cut_q <= 1'b0;
+    end else if (core_flush_request_seen && (in_message_q || in_take)) begin
+      in_cut_q <= 1'b1;
+    end
+  end
+
+  // Hold requests from a core reset until the model has taken MResetAll
+  //
+  // The model drops every request it sent before MResetAll, so no request word
+  // is taken in between. The taken flag stops a stale owed level from holding
+  // requests again once MResetAll has gone. A new core flush clears it, since
+  // an older MResetAll can still be taken during that flush.
+  logic reset_all_owed_emu;
+  logic reset_all_taken;
+  logic reset_all_taken_q;
+  logic requests_held_q;
+  logic requests_held_set;
+
+  ra_sync sync_reset_all_owed (
+    .clk      (clk_emu),
+    .async_in (reset_all_owed),
+    .sync_out (reset_all_owed_emu)
+  );
+
+  assign requests_held_set = reset_all_owed_emu & ~emu_halt & ~reset_all_taken_q;
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_reset) begin
+      requests_held_q <= 1'b0;
+    end else if (reset_all_taken) begin
+      requests_held_q <= 1'b0;
+    end else if (requests_held_set) begin
+      requests_held_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk_emu) begin
+    if (emu_reset) begin
+      reset_all_taken_q <= 1'b0;
+    end else if (reset_all_taken) begin
+      reset_all_taken_q <= 1'b1;
+    end else if (core_flush_request_seen || !reset_all_owed_emu) begin
+      reset_all_taken_q <= 1'b0;
+    end
+  end
+
+  ra_sync sync_requests_held (
+    .clk      (clk_core),
+    .async_in (requests_held_q),
+    .sync_out (requests_held)
+  );
 
   always_ff @(posedge clk_emu) begin
     if (in_write) begin
@@ -190,7 +269,7 @@ module ra_emu_bridge (
   assign in_full_after = (in_write_gray_after == {~in_read_gray_emu[3:2], in_read_gray_emu[1:0]});
 
   always_ff @(posedge clk_emu) begin
-    if (emu_halt) begin
+    if (emu_halt || requests_held_q || requests_held_set) begin
       in_ready_q <= 1'b0;
     end else begin
       in_ready_q <= ~in_full_after;
@@ -270,37 +349,74 @@ module ra_emu_bridge (
     end
   end
 
+  // Publish emu_out words to the emulator side only up to the end of a whole message
+  //
+  // The publish pointer steps once a cycle, so that it stays a Gray count. It
+  // has no reset and keeps stepping while the core is in reset, so that the
+  // emulator side always finds every word of a message it has begun.
+  logic [3:0] out_boundary_q;
+  logic [3:0] out_publish_pointer_q;
+  logic [3:0] out_publish_gray_q;
+  logic [3:0] out_publish_pointer_next;
+  logic       out_publish;
+
+  assign out_publish = (out_publish_pointer_q != out_boundary_q)
+                       || (out_write && model_out_last && (out_publish_pointer_q == out_write_pointer_q));
+  assign out_publish_pointer_next = out_publish_pointer_q + 4'd1;
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      out_boundary_q <= 4'd0;
+    end else if (out_write && model_out_last) begin
+      out_boundary_q <= out_write_pointer_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (core_clear) begin
+      out_publish_pointer_q <= 4'd0;
+      out_publish_gray_q <= 4'd0;
+    end else if (out_publish) begin
+      out_publish_pointer_q <= out_publish_pointer_next;
+      out_publish_gray_q <= out_publish_pointer_next ^ (out_publish_pointer_next >> 1);
+    end
+  end
+
   // Read emu_out through the output register
   logic [3:0]   out_read_pointer_q;
   logic [3:0]   out_read_pointer_next;
-  logic [3:0]   out_write_gray_emu;
+  logic [3:0]   out_publish_gray_emu;
   logic [128:0] out_head;
   logic [127:0] out_data_q;
   logic         out_last_q;
   logic         out_valid_q;
+  logic         out_message_q;
+  logic         out_header_q;
   logic         out_available;
   logic         out_pop;
   logic         out_load;
 
   ra_sync #(
     .WIDTH (4)
-  ) sync_out_write_gray (
+  ) sync_out_publish_gray (
     .clk      (clk_emu),
-    .async_in (out_write_gray_q),
-    .sync_out (out_write_gray_emu)
+    .async_in (out_publish_gray_q),
+    .sync_out (out_publish_gray_emu)
   );
 
-  assign out_available = (out_read_gray_q != out_write_gray_emu);
+  // Keep loading through a flush until the message begun is whole
+  assign out_available = (out_read_gray_q != out_publish_gray_emu);
   assign out_head = out_word_q[out_read_pointer_q[2:0]];
   assign emu_out_valid = out_valid_q & rst_emu_sync_n;
   assign emu_out_data = out_data_q;
   assign emu_out_last = out_last_q;
   assign out_pop = emu_out_valid & emu_out_ready;
-  assign out_load = ~emu_halt & out_available & (~out_valid_q | out_pop);
+  assign out_load = (~emu_halt | out_message_q) & out_available & (~out_valid_q | out_pop);
   assign out_read_pointer_next = out_read_pointer_q + 4'd1;
 
+  // Hold the word until it is taken, through a core flush too
   always_ff @(posedge clk_emu) begin
-    if (emu_halt) begin
+    if (emu_reset) begin
       out_valid_q <= 1'b0;
     end else if (out_load) begin
       out_valid_q <= 1'b1;
@@ -310,10 +426,14 @@ module ra_emu_bridge (
   end
 
   always_ff @(posedge clk_emu) begin
-    if (emu_halt) begin
+    if (emu_reset) begin
       out_last_q <= 1'b0;
+      out_message_q <= 1'b0;
+      out_header_q <= 1'b0;
     end else if (out_load) begin
       out_last_q <= out_head[128];
+      out_message_q <= ~out_head[128];
+      out_header_q <= ~out_message_q;
     end
   end
 
@@ -331,6 +451,13 @@ module ra_emu_bridge (
       out_read_pointer_q <= out_read_pointer_next;
       out_read_gray_q <= out_read_pointer_next ^ (out_read_pointer_next >> 1);
     end
+  end
+
+  assign reset_all_taken = out_pop & out_header_q & (out_data_q[3:0] == MODEL_RESET_ALL);
+
+  // Accept a core flush once the last word begun has been taken
+  always_ff @(posedge clk_emu) begin
+    core_flush_accept_q <= core_flush_request_seen & ~out_message_q & ~out_valid_q;
   end
 
   // Count words taken at emu_out, for the notice drain on the core side

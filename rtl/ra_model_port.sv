@@ -23,6 +23,8 @@ module ra_model_port
   output logic                  stop_request,
   input  logic                  stop_acknowledged,
   input  logic                  emu_in_reset,
+  output logic                  reset_all_owed,
+  input  logic                  requests_held,
 
   // directory slot and receive claim
   input  logic                  sweep_done,
@@ -487,7 +489,7 @@ module ra_model_port
       port_a_item = {ITEM_PARITY, 3'd0, 2'd0, 8'd0, 28'd0, parity_held_location};
       port_a_parity = 1'b1;
       port_a_notice = 1'b1;
-    end else if (reset_all_pending && sweep_done) begin
+    end else if (reset_all_pending && sweep_done && requests_held) begin
       port_a_item = {ITEM_RESET_ALL, 3'd0, 2'd0, 8'd0, 38'd0};
       port_a_reset_all = 1'b1;
       port_a_notice = 1'b1;
@@ -497,6 +499,7 @@ module ra_model_port
   end
 
   assign port_a_write = port_a_valid && !emu_in_reset;
+  assign reset_all_owed = reset_all_pending;
   assign port_c_write = delivery_valid && !emu_in_reset;
   assign port_c_item = {ITEM_DATA_ENTRY, delivery_state, 2'd0, 2'd0, 6'(delivery_entry), delivery_address};
 

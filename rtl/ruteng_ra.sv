@@ -271,6 +271,8 @@ module ruteng_ra #(
   logic                  stop_request;
   logic                  stop_acknowledged;
   logic                  emu_in_reset;
+  logic                  reset_all_owed;
+  logic                  requests_held;
 
   logic                  parity_event;
   logic [9:0]            parity_location;
@@ -580,6 +582,8 @@ module ruteng_ra #(
     .stop_request           (stop_request),
     .stop_acknowledged      (stop_acknowledged),
     .emu_in_reset           (emu_in_reset),
+    .reset_all_owed         (reset_all_owed),
+    .requests_held          (requests_held),
     .sweep_done             (sweep_done),
     .snoop_e0               (snoop_valid),
     .snoop_e1               (stage1_snoop),
@@ -684,7 +688,9 @@ module ruteng_ra #(
     .notice_in_flight  (notice_in_flight),
     .stop_request      (stop_request),
     .stop_acknowledged (stop_acknowledged),
-    .emu_in_reset      (emu_in_reset)
+    .emu_in_reset      (emu_in_reset),
+    .reset_all_owed    (reset_all_owed),
+    .requests_held     (requests_held)
   );
 
   // configuration registers
