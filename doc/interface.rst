@@ -527,8 +527,9 @@ The power-on reset is a core reset, so the model's first request is taken after 
 ``MResetAll``. While ``emu_in_ready`` is low the model must go on taking words at ``emu_out`` and answer
 the stop handshake.
 
-After ``rst_emu_n`` an ``MResetAll`` still owed from an earlier core reset is sent to the restarted
-model once its side has left reset, and the restarted model's requests are held until it has taken that word, as
+After ``rst_emu_n`` the restarted model receives nothing that answers a request taken before the
+reset. An ``MResetAll`` still owed from an earlier core reset is sent to the restarted model once its
+side has left reset, and the restarted model's requests are held until it has taken that word, as
 after a core reset.
 
 Stop handshake

@@ -420,12 +420,14 @@ asynchronously asserted reset.
        request word from the time it notices the reset until the model has taken ``MResetAll``.
    * - ``rst_emu_n``
      - Both halves of both emulator FIFOs and the stop handshake restart. The model port drops any
-       partly received message and every queued item, counting dropped notices. Entries waiting to
-       deliver are freed, and reads still outstanding with the host are marked orphaned. An orphaned
-       entry releases its model-queue item at the reset, and an orphaned read installs its fill as
-       granted and sends nothing to the model. An ``MResetAll`` still owed from a core reset waits until
-       the emulator side has restarted. The directory and data copy stay, so the restarted model finds
-       the engine's lines as hits.
+       partly received message and every queued item, counting dropped notices. The model operation
+       in progress still finishes, so its directory and pending-table effects stand, but it queues no
+       ``MData`` or ``MAck`` and a read it allocates is orphaned. Entries waiting to deliver are freed,
+       and reads still outstanding with the host are marked orphaned. An orphaned entry releases its
+       model-queue item at the reset, and an orphaned read installs its fill as granted and sends
+       nothing to the model. An ``MResetAll`` still owed from a core reset waits until the emulator side
+       has restarted. The directory and data copy stay, so the restarted model finds the engine's
+       lines as hits.
    * - ``rst_cfg_n``
      - Both halves of the configuration handshake restart, and the registers return to their reset
        values. Core traffic goes on.

@@ -71,6 +71,7 @@ module ra_model_port
 
   // pending table
   output logic                  alloc_valid,
+  output logic                  alloc_orphan,
   output logic [3:0]            alloc_opcode,
   output logic [37:0]           alloc_address,
   output logic [1:0]            alloc_way,
@@ -157,6 +158,7 @@ module ra_model_port
   logic         op_evict_ack;
   logic [ENTRY_BITS-1:0] op_entry;
   logic [1:0]   op_buffered;
+  logic         op_void;
 
   // request intake
   logic take_word;
@@ -350,6 +352,7 @@ module ra_model_port
   assign alloc_valid = go_reserve || act_evict;
   assign alloc_address = victim_miss ? victim_address : op_address;
   assign alloc_tag = op_tag;
+  assign alloc_orphan = op_void;
 
   always_comb begin
     alloc_opcode = is_unique ? OP_READ_UNIQUE : OP_READ_SHARED;
@@ -470,6 +473,7 @@ module ra_model_port
   logic                  port_a_parity;
   logic                  port_a_reset_all;
   logic                  port_a_notice;
+  logic                  port_a_void;
   logic                  port_a_write;
   logic                  port_c_write;
   logic [ITEM_WIDTH-1:0] port_c_item;
@@ -479,12 +483,14 @@ module ra_model_port
     port_a_parity = 1'b0;
     port_a_reset_all = 1'b0;
     port_a_notice = 1'b0;
+    port_a_void = 1'b0;
     port_a_item = model_item;
     if (notice_valid) begin
       port_a_item = {ITEM_NOTICE, notice_state, 2'd0, 8'd0, notice_address};
       port_a_notice = 1'b1;
     end else if (model_item_valid) begin
       port_a_notice = (model_item_kind == ITEM_NOTICE);
+      port_a_void = op_void && !go_victim;
     end else if (parity_held && (queue_space != 7'd0)) begin
       port_a_item = {ITEM_PARITY, 3'd0, 2'd0, 8'd0, 28'd0, parity_held_location};
       port_a_parity = 1'b1;
@@ -498,7 +504,7 @@ module ra_model_port
     end
   end
 
-  assign port_a_write = port_a_valid && !emu_in_reset;
+  assign port_a_write = port_a_valid && !port_a_void && !emu_in_reset;
   assign reset_all_owed = reset_all_pending;
   assign port_c_write = delivery_valid && !emu_in_reset;
   assign port_c_item = {ITEM_DATA_ENTRY, delivery_state, 2'd0, 2'd0, 6'(delivery_entry), delivery_address};
@@ -740,7 +746,7 @@ module ra_model_port
           end
         end
         OP_WAIT_LINE: begin
-          if (line_sent || emu_in_reset) begin
+          if (line_sent || emu_in_reset || (op_void && line_ready)) begin
             op_state <= OP_IDLE;
           end
         end
@@ -760,6 +766,21 @@ module ra_model_port
           op_state <= OP_IDLE;
         end
       endcase
+    end
+  end
+
+  // Void the operation in flight at an emulator reset
+  //
+  // The operation still finishes, so that its directory and pending-table
+  // effects stay consistent, but its MData or MAck is not queued and a read it
+  // allocates is orphaned. The restarted model never asked for them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_void <= 1'b0;
+    end else if (emu_in_reset) begin
+      op_void <= 1'b1;
+    end else if ((op_state == OP_IDLE) && take_word) begin
+      op_void <= 1'b0;
     end
   end
 

@@ -12,6 +12,7 @@ module ra_pending_table
 
   // allocation by the model port
   input  logic                  alloc_valid,
+  input  logic                  alloc_orphan,
   input  logic [3:0]            alloc_opcode,
   input  logic [37:0]           alloc_address,
   input  logic [1:0]            alloc_way,
@@ -410,7 +411,7 @@ module ra_pending_table
       end else begin
         if (alloc_valid && (alloc_entry == ENTRY_BITS'(e))) begin
           entry_state[e] <= (alloc_opcode == OP_COPY_BACK) ? ENTRY_BUFFERING : ENTRY_READY;
-          entry_orphan[e] <= emu_in_reset;
+          entry_orphan[e] <= emu_in_reset || alloc_orphan;
         end
         if (buffered_valid && (buffered_entry == ENTRY_BITS'(e))) begin
           entry_state[e] <= ENTRY_READY;

@@ -208,6 +208,7 @@ module ruteng_ra #(
   logic [9:0]            snoop_parity_location;
 
   logic                  alloc_valid;
+  logic                  alloc_orphan;
   logic [3:0]            alloc_opcode;
   logic [37:0]           alloc_address;
   logic [1:0]            alloc_way;
@@ -409,6 +410,7 @@ module ruteng_ra #(
     .rst_n                (rst_core_sync_n),
     .emu_in_reset         (emu_in_reset),
     .alloc_valid          (alloc_valid),
+    .alloc_orphan         (alloc_orphan),
     .alloc_opcode         (alloc_opcode),
     .alloc_address        (alloc_address),
     .alloc_way            (alloc_way),
@@ -620,6 +622,7 @@ module ruteng_ra #(
     .line                   (model_line),
     .station_data           (station_data),
     .alloc_valid            (alloc_valid),
+    .alloc_orphan           (alloc_orphan),
     .alloc_opcode           (alloc_opcode),
     .alloc_address          (alloc_address),
     .alloc_way              (alloc_way),
