@@ -208,6 +208,7 @@ module ruteng_ra #(
   logic [9:0]            snoop_parity_location;
 
   logic                  alloc_valid;
+  logic                  alloc_orphan;
   logic [3:0]            alloc_opcode;
   logic [37:0]           alloc_address;
   logic [1:0]            alloc_way;
@@ -271,6 +272,8 @@ module ruteng_ra #(
   logic                  stop_request;
   logic                  stop_acknowledged;
   logic                  emu_in_reset;
+  logic                  reset_all_owed;
+  logic                  requests_held;
 
   logic                  parity_event;
   logic [9:0]            parity_location;
@@ -407,6 +410,7 @@ module ruteng_ra #(
     .rst_n                (rst_core_sync_n),
     .emu_in_reset         (emu_in_reset),
     .alloc_valid          (alloc_valid),
+    .alloc_orphan         (alloc_orphan),
     .alloc_opcode         (alloc_opcode),
     .alloc_address        (alloc_address),
     .alloc_way            (alloc_way),
@@ -580,6 +584,8 @@ module ruteng_ra #(
     .stop_request           (stop_request),
     .stop_acknowledged      (stop_acknowledged),
     .emu_in_reset           (emu_in_reset),
+    .reset_all_owed         (reset_all_owed),
+    .requests_held          (requests_held),
     .sweep_done             (sweep_done),
     .snoop_e0               (snoop_valid),
     .snoop_e1               (stage1_snoop),
@@ -616,6 +622,7 @@ module ruteng_ra #(
     .line                   (model_line),
     .station_data           (station_data),
     .alloc_valid            (alloc_valid),
+    .alloc_orphan           (alloc_orphan),
     .alloc_opcode           (alloc_opcode),
     .alloc_address          (alloc_address),
     .alloc_way              (alloc_way),
@@ -684,7 +691,9 @@ module ruteng_ra #(
     .notice_in_flight  (notice_in_flight),
     .stop_request      (stop_request),
     .stop_acknowledged (stop_acknowledged),
-    .emu_in_reset      (emu_in_reset)
+    .emu_in_reset      (emu_in_reset),
+    .reset_all_owed    (reset_all_owed),
+    .requests_held     (requests_held)
   );
 
   // configuration registers
