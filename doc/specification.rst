@@ -254,9 +254,10 @@ Receive rules
 ~~~~~~~~~~~~~
 
 A fill is taken beat by beat. Its first beat needs the named entry in Sent, and its last beat completes
-the fill. A protocol error is counted on the last beat of the offending message, and a REQ-class or
-class-3 message returns no credit. An RSP credit pulse is given in the second cycle after the edge that
-took the message's last beat. ``lnk_rx_ready`` falls after every SNP-class beat, malformed or not.
+the fill. A protocol error is counted once, on the last beat of the offending message, and a
+REQ-class or class-3 message returns no credit. An RSP credit pulse is given in the second cycle after
+the edge that took the message's last beat. ``lnk_rx_ready`` falls after every SNP-class beat,
+malformed or not.
 
 Fill path and line rate
 -----------------------

@@ -169,9 +169,7 @@ module ra_link_rx
   end
 
   // a message counts as an error on its last beat
-  assign protocol_error = rx_valid && rx_last && !(snoop_ok || data_ok || comp_ok || retry_ok || grant_ok)
-                          || (rx_valid && !rx_last && !is_response_class && !is_snoop_class)
-                          || (rx_valid && !rx_last && is_snoop_class && !snoop_ok);
+  assign protocol_error = rx_valid && rx_last && !(snoop_ok || data_ok || comp_ok || retry_ok || grant_ok);
 
   // outputs
   assign snoop_valid = snoop_ok;
