@@ -301,3 +301,20 @@ line), no miss path and no eviction, one fill, one buffered ``CopyBack``, three 
 transmit cycle, and it does not count per offset which write-to-snoop offsets it reached. An earlier
 protocol configuration with two outstanding model requests and unordered channels did not finish
 within the limit (over 34 million states at 280 s) and was cut to the size above.
+
+Model queue reservation proof
+-----------------------------
+
+``formal/ra_queue_space.sv`` binds a checker into the model port, and ``make -C formal queue-space``
+proves with SymbiYosys (yices, k-induction of depth 4, about 3 s) that the queued and reserved items of
+the model queue never exceed 64, and that each free-space flag is set only while that many items are
+free. The model port is checked alone, and its neighbours enter as assumptions:
+
+- A pending read is counted from the edge after its allocation until the edge after the one that
+  queues its delivery. At most 40 reads are counted.
+- A receive credit is asked for only while fewer than six items are reserved for snoops, and every
+  notice or snoop release uses a reserved item.
+
+The head item register is left free, so the queue rows and the message words drop out of the proof, and
+the clock gates pass the clock. Two cover statements show that every grant and push can happen in one
+cycle.

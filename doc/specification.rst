@@ -387,13 +387,22 @@ of events. When the head item is a notice, the engine raises ``stop_req`` and se
 ``stop_ack`` is high.
 
 The queue never overflows, because every item is reserved before the event that makes it: each SNP
-credit given to the controller, each pending read and each model operation reserves one item. An SNP
-credit is returned only if an item can be reserved for it. A snoop that needs no notice releases its
-item. A parity notice has no reservation. It waits in a one-entry holding register until the queue can
-take it, and a second parity error found while one is held is dropped and counted in
-``NOTICES_DROPPED``. A delivery item carries the line address and granted state, so the payload macro
-holds only the model tag. A snoop whose message is malformed returns its credit at once and keeps its
-item.
+credit given to the controller, each pending read and each model operation reserves one item. The
+queued and reserved items are summed in eight bits, which hold the largest value of every term, so the
+sum never wraps. A pending read stays in the count of reads until the edge after its delivery is
+queued, so the delivery enters the sum at that edge, when its row is written. No item is counted twice,
+and the sum never exceeds 64.
+
+Three registered flags tell whether at least one, two or three items are free. They are computed from
+the sum and the grants of the cycle before, so no grant waits on the adder, and a released item is seen
+free one cycle later. An SNP credit is returned only while one item is free. A model operation
+reserves its item only while two are free if a credit is reserved in the same cycle, and one otherwise.
+A snoop that needs no notice releases its item. ``MParity`` and ``MResetAll`` have no reservation, and
+each is queued only while three items are free, so it never takes an item granted in the same cycle. A
+parity notice waits in a one-entry holding register until then, and a second parity error found while
+one is held is dropped and counted in ``NOTICES_DROPPED``. A delivery item carries the line address
+and granted state, so the payload macro holds only the model tag. A snoop whose message is malformed
+returns its credit at once and keeps its item.
 
 Resets
 ------

@@ -4,7 +4,7 @@ BUILD ?= ../build/model
 CASES := ../tests/cases
 RUN := ./run_model.sh
 
-.PHONY: model model-broken protocol pipeline
+.PHONY: model model-broken protocol pipeline queue-space
 
 model: protocol pipeline
 
@@ -13,6 +13,11 @@ protocol:
 
 pipeline:
 	$(RUN) ra_pipeline.m ra_pipeline $(BUILD)
+
+# Prove the model queue's reservation bound on the model port alone
+queue-space:
+	mkdir -p $(BUILD)
+	sby -f ra_queue_space.sby --prefix $(BUILD)/ra_queue_space
 
 # Each broken variant must fail with its own message
 define broken

@@ -139,10 +139,21 @@ module ra_model_port
   logic [3:0]            snoop_reserved;
   logic                  op_reserved;
   logic                  op_release_late;
-  logic [6:0]            queue_space;
+  logic [7:0]            queue_held;
+  logic                  space_for_one;
+  logic                  space_for_two;
+  logic                  space_for_three;
 
-  assign queue_space = 7'(QUEUE_DEPTH) - queue_count - {3'd0, snoop_reserved} - {6'd0, op_reserved}
-                       - {6'd0, op_release_late} - 7'(reads_outstanding);
+  // Count the items queued or reserved in eight bits, which hold the largest
+  // value of every term. A lookup-side item counts from its push, which releases
+  // its reservation. A delivery counts from the edge that writes its row, because
+  // its read leaves reads_outstanding only at that edge.
+  logic [6:0] written_count;
+  logic       staged_a_write;
+  logic       staged_c_write;
+
+  assign queue_held = 8'(written_count) + 8'(staged_a_write) + 8'(snoop_reserved) + 8'(op_reserved)
+                      + 8'(op_release_late) + 8'(reads_outstanding);
 
   // operation state
   logic [3:0]   op_state;
@@ -483,11 +494,11 @@ module ra_model_port
       port_a_notice = 1'b1;
     end else if (model_item_valid) begin
       port_a_notice = (model_item_kind == ITEM_NOTICE);
-    end else if (parity_held && (queue_space != 7'd0)) begin
+    end else if (parity_held && space_for_three) begin
       port_a_item = {ITEM_PARITY, 3'd0, 2'd0, 8'd0, 28'd0, parity_held_location};
       port_a_parity = 1'b1;
       port_a_notice = 1'b1;
-    end else if (reset_all_pending && sweep_done) begin
+    end else if (reset_all_pending && sweep_done && space_for_three) begin
       port_a_item = {ITEM_RESET_ALL, 3'd0, 2'd0, 8'd0, 38'd0};
       port_a_reset_all = 1'b1;
       port_a_notice = 1'b1;
@@ -530,12 +541,9 @@ module ra_model_port
   assign notice_dropped = (port_a_valid && port_a_notice && emu_in_reset) || parity_dropped;
 
   // Register both pushes one cycle before the row write, so that the item
-  // logic and the row decode do not share a cycle. The counts move at the
-  // push, so the reservations see a staged item as queued.
+  // logic and the row decode do not share a cycle.
   logic [5:0]            port_c_row;
   logic                  pop;
-  logic                  staged_a_write;
-  logic                  staged_c_write;
   logic [5:0]            staged_a_row;
   logic [5:0]            staged_c_row;
   logic [ITEM_WIDTH-1:0] staged_a_item;
@@ -594,17 +602,43 @@ module ra_model_port
   end
 
   // reservations: snoop credits, the model operation, pending reads
-  logic model_reserve;
-  logic snoop_reserve_used;
+  logic       model_reserve;
+  logic       snoop_reserve_used;
+  logic       spare_push;
+  logic [1:0] granted_items;
+  logic [6:1] free_at_least;
 
-  assign credit_reserve_grant = (queue_space != 7'd0);
+  assign credit_reserve_grant = space_for_one;
   assign model_reserve = (op_state == OP_RESERVE) && !op_reserved
-                         && (queue_space > {6'd0, credit_reserve_request});
+                         && (credit_reserve_request ? space_for_two : space_for_one);
   assign snoop_reserve_used = notice_valid || notice_release;
 
-  // rows written and not yet taken, for the head register
-  logic [6:0] written_count;
+  // Register the free space left after this cycle's grants, so that no grant or
+  // push waits on the sum. The late grants only select among compares of the sum,
+  // and a release is seen one edge later. MParity and MResetAll have no
+  // reservation, so each waits for three free items.
+  assign spare_push = (parity_held || (reset_all_pending && sweep_done)) && space_for_three;
+  assign granted_items = 2'(credit_reserve_request && space_for_one) + 2'(model_reserve) + 2'(spare_push);
 
+  always_comb begin
+    for (int k = 1; k <= 6; k++) begin
+      free_at_least[k] = (queue_held <= 8'(QUEUE_DEPTH - k));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      space_for_one <= 1'b0;
+      space_for_two <= 1'b0;
+      space_for_three <= 1'b0;
+    end else begin
+      space_for_one <= free_at_least[3'(granted_items) + 3'd1];
+      space_for_two <= free_at_least[3'(granted_items) + 3'd2];
+      space_for_three <= free_at_least[3'(granted_items) + 3'd3];
+    end
+  end
+
+  // rows written and not yet taken, for the head register
   always_ff @(posedge clk) begin
     if (!rst_n || emu_in_reset) begin
       written_count <= 7'd0;
