@@ -52,6 +52,8 @@ CMD_HOST_WRITE = 0x74
 CMD_GRANT_WITH_FILL = 0x75
 CMD_CLAIM_TRIAL = 0x76
 CMD_CLAIM_SUMMARY = 0x77
+CMD_RESET_AFTER_WORDS = 0x62
+CMD_FORBID_LINE = 0x7A
 
 # Snoop flags
 SNOOP_LOOSE = 1
@@ -65,6 +67,11 @@ SNOOP_BEHIND_FILL = 128
 
 # Model request flags
 MODEL_RACE = 1
+MODEL_DECOY_DATA = 2
+
+# Words counted before a reset
+WORDS_MDATA = 0
+WORDS_EMU_IN = 1
 
 # Expected-record kinds and flags
 KIND_SNOOP = 1
@@ -87,6 +94,7 @@ DOMAIN_CFG = 2
 
 REQ_POOL = 8
 RSP_POOL = 8
+CORE_PERIOD_PS = 1111
 
 # Model-write claim trials, with offsets in cycles from the MWrite header (its lookup issues about 20 cycles
 # later): fills released early so that they stream across the claim, then fills released right behind the snoop
@@ -666,6 +674,62 @@ def stale_copy_back(case):
     # The engine holds nothing of the line, so a read misses and gets the other agent's data
     case.model(ra.M_READ, line)
     case.phase_end()
+
+
+def expect_core_reset(case):
+    for event in case.system.core_reset():
+        case.expect_emulator(event, order=0xFFFF)
+    case.busy_tags.clear()
+    case.order_ids.clear()
+
+
+def cut_mdata(case):
+    """rst_core_n after the model took one to four words of an MData, with emu_out_ready high or low"""
+    tag = 0x20
+    for words in range(1, 5):
+        for delay, low in ((2, 8), (11, 8), (2, 0), (20, 0)):
+            case.label(f"cut MData {words}")
+            line = case.make_lines(1, ra.STATE_UC)[0]
+            case.command(CMD_LOOSE, a=1)
+            case.command(CMD_MODEL, a=ra.M_READ, b=tag, line=line)
+            case.command(CMD_RESET_AFTER_WORDS, a=DOMAIN_CORE, b=WORDS_MDATA, c=words, d=low,
+                         line=delay * CORE_PERIOD_PS, seed=2000)
+            expect_core_reset(case)
+            case.phase_end(timeout=3000)
+            case.command(CMD_LOOSE, a=0)
+
+
+def cut_mwrite(case):
+    """rst_core_n after one to four words of an MWrite whose data words read as MRead headers"""
+    for words in range(1, 5):
+        case.label(f"cut MWrite {words}")
+        line = case.make_lines(1, ra.STATE_UC)[0]
+        decoy = case.fresh_lines(1)[0]
+        case.command(CMD_FORBID_LINE, line=decoy)
+        case.command(CMD_LOOSE, a=1)
+        case.command(CMD_MODEL, a=ra.M_WRITE, b=0x21, d=MODEL_DECOY_DATA, line=line, seed=decoy)
+        case.command(CMD_RESET_AFTER_WORDS, a=DOMAIN_CORE, b=WORDS_EMU_IN, c=words, line=300, seed=2000)
+        expect_core_reset(case)
+        case.phase_end(timeout=3000)
+        case.command(CMD_LOOSE, a=0)
+
+
+def sweep_requests(case):
+    """Model requests sent during the sweep after rst_core_n, which MResetAll cancels"""
+    opcodes = (ra.M_READ, ra.M_EVICT, ra.M_WRITE)
+    for number, offset in enumerate(range(0, 277, 23)):
+        case.label(f"sweep request {offset}")
+        line = case.fresh_lines(1)[0]
+        case.command(CMD_LOOSE, a=1)
+        case.command(CMD_RESET_ASSERT, a=DOMAIN_CORE, b=300)
+        case.wait(2)
+        case.command(CMD_RESET_RELEASE, a=DOMAIN_CORE, b=200)
+        case.wait(offset)
+        case.command(CMD_MODEL, a=opcodes[number % 3], b=0x22, line=line, seed=ra.initial_seed(line))
+        expect_core_reset(case)
+        case.phase_end(timeout=3000)
+        case.command(CMD_LOOSE, a=0)
+        case.retired.add(line)
 
 
 # Runs
@@ -1473,6 +1537,7 @@ def case_config():
     case.phase_end()
     case.cfg_read(ra.REG_SNOOPS)
     case.cfg_wait()
+
     case.latency_probe(case.make_lines(1, ra.STATE_SD)[0])
     case.phase_end()
     case.end()
@@ -1531,6 +1596,10 @@ def case_reset_core():
     case.command(CMD_RESET_RELEASE, a=DOMAIN_CORE, b=500)
     case.command(CMD_CFG_READ, a=ra.REG_STATUS, b=READ_EQUAL, line=0x1, seed=0)
     case.phase_end(timeout=3000)
+
+    cut_mdata(case)
+    cut_mwrite(case)
+    sweep_requests(case)
 
     case.label("after reset")
     case.cfg_read(ra.REG_STATUS, 1, mask=0x1)
@@ -1751,6 +1820,19 @@ def case_reset_cfg():
     return case
 
 
+def section_case(name, section, host_latency=16, watchdog_cycles=60000):
+    """One section as a run of its own, for a demonstration outside design.json"""
+    def build():
+        case = Case(name, watchdog_cycles=watchdog_cycles)
+        case.command(CMD_HOST_LATENCY, a=host_latency)
+        section(case)
+        case.latency_probe(case.make_lines(1, ra.STATE_SD)[0])
+        case.phase_end()
+        case.end()
+        return case
+    return build
+
+
 CASES = {
     "workload": case_workload,
     "snoop_burst": case_snoop_burst,
@@ -1765,16 +1847,23 @@ CASES = {
     "reset_cfg": case_reset_cfg,
 }
 
+# Sections that also run alone, as +test=NAME
+SECTIONS = {
+    "cut_mdata": section_case("cut_mdata", cut_mdata, host_latency=20),
+    "cut_mwrite": section_case("cut_mwrite", cut_mwrite, host_latency=20),
+    "sweep_requests": section_case("sweep_requests", sweep_requests, host_latency=20),
+}
+
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
                                                        "tests", "cases"))
-    parser.add_argument("names", nargs="*", default=list(CASES))
+    parser.add_argument("names", nargs="*", default=list(CASES) + list(SECTIONS))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.names:
-        case = CASES[name]()
+        case = {**CASES, **SECTIONS}[name]()
         commands, records = case.write(arguments.out)
         print(f"{name}: {commands} commands, {records} expected records, {case.phase} phases")
 

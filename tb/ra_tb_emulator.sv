@@ -31,16 +31,18 @@ module ra_tb_emulator
   int gap_left;
   bit gap_started;
 
-  // Requests the model waits on, by tag
+  // Requests the model waits on, by tag, with the emulator cycle of each request's last word
   bit          tag_busy [256];
-  bit          tag_old [256];
   logic [3:0]  tag_opcode [256];
   logic [37:0] tag_line [256];
+  longint      tag_sent [256];
 
   // Message being received
   int received;
   logic [127:0] message_header;
   logic [511:0] message_data;
+  bit message_cut;
+  bit reset_all_due;
 
   // Output stability
   bit out_pending;
@@ -67,20 +69,28 @@ module ra_tb_emulator
     phase_notices = 0;
     phase_closed = 0;
     phase_reset = 0;
-    for (int tag = 0; tag < 256; tag++) begin
+    message_cut = 0;
+    reset_all_due = 0;
+    for (int tag = 0; tag < 256; tag++)
       tag_busy[tag] = 0;
-      tag_old[tag] = 0;
-    end
   endfunction
 
   function automatic logic [127:0] request_word(model_command_t command, int index);
     logic [127:0] value;
     logic [511:0] line;
+    value = '0;
     if (index == 0) begin
-      value = '0;
       value[3:0] = command.opcode;
       value[11:4] = command.tag;
       value[55:18] = command.line;
+      return value;
+    end
+
+    // Data words that read as MRead headers for the line in the seed, with tag DECOY_TAG
+    if ((command.flags & MODEL_DECOY_DATA) != 0) begin
+      value[3:0] = M_READ;
+      value[11:4] = DECOY_TAG;
+      value[55:18] = {6'd0, command.seed};
       return value;
     end
     line = line_data(command.seed);
@@ -122,12 +132,13 @@ module ra_tb_emulator
     end
     if (opcode == E_NOTICE && state != STATE_I && state != STATE_SC && state != STATE_SD)
       fail($sformatf("MNotice for line 0x%0h with state %s", line, state_name(state)));
+    // Drop every request whose last word went out before this edge
     if (opcode == E_RESET_ALL) begin
+      reset_alls_taken++;
+      reset_all_due = 0;
       for (int index = 0; index < 256; index++)
-        if (tag_old[index]) begin
+        if (tag_busy[index] && tag_sent[index] < emu_cycle)
           tag_busy[index] = 0;
-          tag_old[index] = 0;
-        end
     end
     if (opcode < E_DATA || opcode > E_PARITY) begin
       fail($sformatf("emulator message with opcode %0d", opcode));
@@ -135,7 +146,7 @@ module ra_tb_emulator
     end
 
     found = match_emulator(opcode, tag, state, status, line, message_data);
-    if (!found && loose && opcode == E_DATA && message_data != memory_read(line))
+    if (!found && loose && opcode == E_DATA && !message_cut && message_data != memory_read(line))
       fail($sformatf("MData for tag 0x%0h (line 0x%0h) differs from memory", tag, line));
     if (!found && loose && opcode == E_PARITY)
       fail("MParity without a parity error");
@@ -148,9 +159,9 @@ module ra_tb_emulator
       model_last_activity = core_cycle;
       if (trace)
         $display("trace %0d emu_in %h last %0d", core_cycle, emu_in_data, emu_in_last);
+      emu_in_words++;
       if (word == 0) begin
         tag_busy[request.tag] = request.opcode != 0;
-        tag_old[request.tag] = 0;
         tag_opcode[request.tag] = request.opcode;
         tag_line[request.tag] = request.line;
         if ((request.flags & MODEL_RACE) != 0) begin
@@ -159,6 +170,7 @@ module ra_tb_emulator
         end
       end
       if (word == words - 1) begin
+        tag_sent[request.tag] = emu_cycle;
         sending = 0;
         gap_started = 0;
       end else begin
@@ -183,12 +195,12 @@ module ra_tb_emulator
                stop_req, stop_ack);
     if (trace && (stop_req != stop_req_before || stop_ack != stop_ack_before))
       $display("trace %0d stop_req %0d stop_ack %0d", core_cycle, stop_req, stop_ack);
+    // Frame by word count and last alone, as a model that never sees rst_core_n must
     if (emu_out_valid && emu_out_ready) begin
-      if (!rst_core_n) begin
-        received = 0;
-      end else if (received == 0) begin
+      if (received == 0) begin
         message_header = emu_out_data;
         message_data = '0;
+        message_cut = 0;
         if (emu_out_data[127:56] != '0)
           fail($sformatf("emu_out header reserved bits 0x%0h", emu_out_data[127:56]));
         if (emu_out_data[3:0] >= E_NOTICE && emu_out_data[3:0] <= E_PARITY) begin
@@ -208,6 +220,7 @@ module ra_tb_emulator
         if (emu_out_data[3:0] == E_DATA) begin
           if (emu_out_last)
             fail("MData header marked last");
+          emu_out_data_words++;
           received = 1;
         end else begin
           if (!emu_out_last)
@@ -216,8 +229,10 @@ module ra_tb_emulator
         end
       end else begin
         message_data[(received-1)*128 +: 128] = emu_out_data;
+        emu_out_data_words++;
         if (emu_out_last != (received == 4))
-          fail($sformatf("MData word %0d has last %0d", received, emu_out_last));
+          fail($sformatf("MData word %0d has last %0d (word 0x%032h): the message is not whole", received,
+                         emu_out_last, emu_out_data));
         if (received == 4) begin
           received = 0;
           message_done();
@@ -233,7 +248,11 @@ module ra_tb_emulator
     if (!rst_core_n)
       phase_reset = 1;
     if (!stop_req && stop_req_before) begin
-      if (!phase_notices && !phase_reset)
+      if (reset_all_due && !phase_reset)
+        fail($sformatf("the stop phase after a core reset closed without an MResetAll message (%s)",
+                       message_cut ? "its header was framed as a word of a message cut by the reset"
+                                   : "no MResetAll header was framed"));
+      else if (!phase_notices && !phase_reset)
         fail("stop_req fell after a stop phase that sent no notice");
       phase_notices = 0;
       phase_closed = 0;
@@ -264,12 +283,11 @@ module ra_tb_emulator
     stop_ack = 1'b0;
   end
 
-  // Requests made before a core reset are gone once MResetAll arrives
+  // The rest of a message cut by a core reset may carry any data
   always @(negedge rst_core_n) begin
-    for (int tag = 0; tag < 256; tag++)
-      if (tag_busy[tag])
-        tag_old[tag] = 1;
-    received = 0;
+    reset_all_due = 1;
+    if (received > 0)
+      message_cut = 1;
   end
 
   initial begin
@@ -326,7 +344,8 @@ module ra_tb_emulator
         emu_in_data = '0;
         emu_in_last = 1'b0;
       end
-      model_idle = !sending && model_commands.size() == 0 && received == 0 && !stop_req && !stop_ack;
+      // A message cut by a core reset goes on only after the release
+      model_idle = !sending && model_commands.size() == 0 && (received == 0 || !rst_core_n) && !stop_req && !stop_ack;
     end
   end
 

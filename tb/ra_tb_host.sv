@@ -255,6 +255,9 @@ module ra_tb_host
     end
     if (hdr[51])
       fail($sformatf("request for line 0x%0h has the error bit set", line));
+    if (forbidden_lines.exists(line))
+      fail($sformatf("request opcode %0d for line 0x%0h, which only the data words of an MWrite cut by a core reset name",
+                     opcode, line));
 
     // Check a replay against its refusal
     if (txn_status[txn] == TXN_GRANTED) begin

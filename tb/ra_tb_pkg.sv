@@ -44,6 +44,8 @@ package ra_tb_pkg;
   localparam logic [7:0] CMD_GRANT_WITH_FILL   = 8'h75;
   localparam logic [7:0] CMD_CLAIM_TRIAL       = 8'h76;
   localparam logic [7:0] CMD_CLAIM_SUMMARY     = 8'h77;
+  localparam logic [7:0] CMD_RESET_AFTER_WORDS = 8'h62;
+  localparam logic [7:0] CMD_FORBID_LINE       = 8'h7A;
 
   // Snoop and model-request flags
   localparam int SNOOP_LOOSE      = 1;
@@ -55,6 +57,8 @@ package ra_tb_pkg;
   localparam int SNOOP_EXACT      = 64;
   localparam int SNOOP_BEHIND_FILL = 128;
   localparam int MODEL_RACE       = 1;
+  localparam int MODEL_DECOY_DATA = 2;
+  localparam logic [7:0] DECOY_TAG = 8'h7E;
   localparam int NO_RECORD        = 16'hFFFF;
 
   // Link classes and opcodes
@@ -231,6 +235,10 @@ package ra_tb_pkg;
   longint model_out_ready_low_until = 0;
   longint race_event_cycle = -1;
   longint race_header_cycle = -1;
+  longint emu_in_words = 0;
+  longint emu_out_data_words = 0;
+  int reset_alls_taken = 0;
+  bit forbidden_lines [logic [37:0]];
   bit cfg_idle = 1;
 
   // Figures

@@ -594,6 +594,37 @@ module ruteng_ra_tb;
         set_reset(a, 1'b0);
         $display("bench: %0d: %s asserted", core_cycle, domain_name(a));
       end
+      CMD_RESET_AFTER_WORDS: begin
+        longint target;
+        target = (b == 0 ? emu_out_data_words : emu_in_words) + c;
+        while ((b == 0 ? emu_out_data_words : emu_in_words) < target) begin
+          @(posedge emu_sample);
+          #0.01;
+          waited++;
+          if (waited > 5000) begin
+            fail($sformatf("%s not asserted: %0d %s words not taken within 5000 clk_emu cycles", domain_name(a), c,
+                           b == 0 ? "MData" : "emu_in"));
+            finish_run();
+          end
+        end
+
+        // Hold emu_out_ready low from the next edge, so the words left of the message wait
+        if (d > 0)
+          model_out_ready_low_until = emu_cycle + d;
+        @(posedge clk_emu);
+        #(line / 1000.0);
+        set_reset(a, 1'b0);
+        $display("bench: %0d: %s asserted %0d ps after %s word %0d", core_cycle, domain_name(a), line,
+                 b == 0 ? "MData" : "emu_in", c);
+        if (seed != 0) begin
+          #(seed / 1000.0);
+          set_reset(a, 1'b1);
+          $display("bench: %0d: %s released after %0d ps", core_cycle, domain_name(a), seed);
+        end
+      end
+      CMD_FORBID_LINE: begin
+        forbidden_lines[line[37:0]] = 1;
+      end
       CMD_RESET_RELEASE: begin
         domain_edge(a, b);
         set_reset(a, 1'b1);
@@ -670,6 +701,15 @@ module ruteng_ra_tb;
       @(posedge core_sample);
       if (core_cycle > 4000) begin
         fail("engine never returned its receive credits after reset");
+        finish_run();
+      end
+    end
+
+    // The model starts once it has the power-on MResetAll, which drops whatever it had outstanding
+    while (reset_alls_taken == 0) begin
+      @(posedge core_sample);
+      if (core_cycle > 6000) begin
+        fail("no MResetAll reached the model after the power-on reset");
         finish_run();
       end
     end
