@@ -732,6 +732,47 @@ def sweep_requests(case):
         case.retired.add(line)
 
 
+def emulator_reset_answers(case):
+    """rst_emu_n placed 0 to 33 emulator cycles after each kind of model request"""
+    case.label("answers and reset")
+    offsets = sorted({1, 2, *range(0, 34, 3)})
+    opcodes = (ra.M_READ, ra.M_READ_UNIQUE, ra.M_WRITE, ra.M_EVICT)
+    clean = case.make_lines(1, ra.STATE_UC)
+    touched = []
+
+    # Two MEvict of one UC line 4 ns apart, the reset 2.7 ns after the second is taken
+    line = clean.pop()
+    touched.append(line)
+    case.command(CMD_LOOSE, a=1)
+    case.command(CMD_MODEL, a=ra.M_EVICT, b=19, line=line)
+    case.command(CMD_MODEL, a=ra.M_EVICT, b=20, c=1, line=line)
+    case.command(CMD_RESET_AFTER_WORDS, a=DOMAIN_EMU, b=WORDS_EMU_IN, c=2, line=2700, seed=12000)
+    case.phase_end(timeout=4000, quiet=150)
+
+    # Each request behind an MEvict of its line, so that it waits for the line's entry across the reset
+    for offset in offsets:
+        case.label(f"reset after {offset}")
+        clean = case.make_lines(len(opcodes), ra.STATE_UC)
+        for opcode in opcodes:
+            line = clean.pop()
+            touched.append(line)
+            case.command(CMD_MODEL, a=ra.M_EVICT, b=19, line=line)
+            case.command(CMD_MODEL, a=opcode, b=20, c=1, line=line, seed=ra.initial_seed(line))
+            case.command(CMD_RESET_AFTER_WORDS, a=DOMAIN_EMU, b=WORDS_EMU_IN, c=6 if opcode == ra.M_WRITE else 2,
+                         line=offset * 4000 + 700, seed=12000)
+            case.phase_end(timeout=4000, quiet=150)
+
+    # Invalidate the lines whose state the resets left open
+    for line in touched:
+        case.command(CMD_SNOOP, a=ra.SNP_UNIQUE, b=2, c=SNOOP_LOOSE, d=0xFFFF, line=line)
+        case.system.engine.count(ra.REG_SNOOPS)
+        case.system.engine.forget(line)
+        case.retired.add(line)
+    case.command(CMD_WAIT_SNOOPS)
+    case.phase_end(timeout=4000, quiet=150)
+    case.command(CMD_LOOSE, a=0)
+
+
 # Runs
 def case_workload():
     case = Case("workload", watchdog_cycles=60000)
@@ -1765,6 +1806,8 @@ def case_reset_emu():
     case.phase_end()
     case.check_registers([ra.REG_NOTICES_DROPPED, ra.REG_SNOOPS])
 
+    emulator_reset_answers(case)
+
     case.label("latency probe")
     case.latency_probe(case.make_lines(1, ra.STATE_SD)[0])
     case.phase_end()
@@ -1852,6 +1895,7 @@ SECTIONS = {
     "cut_mdata": section_case("cut_mdata", cut_mdata, host_latency=20),
     "cut_mwrite": section_case("cut_mwrite", cut_mwrite, host_latency=20),
     "sweep_requests": section_case("sweep_requests", sweep_requests, host_latency=20),
+    "emulator_reset_answers": section_case("emulator_reset_answers", emulator_reset_answers, host_latency=20),
 }
 
 
