@@ -53,6 +53,8 @@ CMD_GRANT_WITH_FILL = 0x75
 CMD_CLAIM_TRIAL = 0x76
 CMD_CLAIM_SUMMARY = 0x77
 CMD_RESET_AFTER_WORDS = 0x62
+CMD_SNOOP_MARK = 0x78
+CMD_SNOOP_COUNT = 0x79
 CMD_FORBID_LINE = 0x7A
 
 # Snoop flags
@@ -674,6 +676,43 @@ def stale_copy_back(case):
     # The engine holds nothing of the line, so a read misses and gets the other agent's data
     case.model(ra.M_READ, line)
     case.phase_end()
+
+
+def queue_near_full(case):
+    """Fills delivered into a model queue that snoop notices have filled to the last reserved item"""
+    case.label("queue near full")
+    targets = case.make_lines(60, ra.STATE_UC)
+    case.phase_end(timeout=10000)
+
+    # The model stops: stop_ack withheld and no emu_out word taken, while every entry holds a read
+    free_items = ra.MODEL_QUEUE_ITEMS - ra.PENDING_ENTRIES
+    case.command(CMD_EMU_STOP, a=2, b=1)
+    case.command(CMD_EMU_OUT_READY, a=0, b=4000)
+    case.hold(True)
+    reads = case.fresh_lines(ra.PENDING_ENTRIES)
+    for line in reads:
+        case.model(ra.M_READ, line)
+    case.wait_held()
+    case.wait(40)
+
+    # Notices in the order of their snoops, then the deliveries pushed onto them
+    case.command(CMD_SNOOP_MARK)
+    case.forced_order = 0xFFFD
+    for line in targets:
+        case.snoop(ra.SNP_SHARED, line, delta=2)
+    case.forced_order = None
+    case.command(CMD_SNOOP_COUNT, a=free_items, b=300)
+    case.release_fills()
+    case.command(CMD_SNOOP_COUNT, a=free_items, b=300)
+
+    # SnpUnique to read lines whose MData is still queued
+    for line in reads[:6]:
+        case.snoop(ra.SNP_UNIQUE, line, delta=2)
+    case.command(CMD_SNOOP_COUNT, a=free_items, b=200)
+    case.command(CMD_EMU_OUT_READY, a=0, b=0)
+    case.command(CMD_EMU_STOP, a=3, b=0)
+    case.phase_end(timeout=10000)
+    case.check_registers([ra.REG_NOTICES_DROPPED])
 
 
 def expect_core_reset(case):
@@ -1411,6 +1450,8 @@ def case_notices():
     case.phase_end(timeout=10000)
     case.check_registers([ra.REG_NOTICES_DROPPED])
 
+    queue_near_full(case)
+
     case.label("latency probe")
     case.latency_probe(dirty[8])
     case.phase_end()
@@ -1892,6 +1933,7 @@ CASES = {
 
 # Sections that also run alone, as +test=NAME
 SECTIONS = {
+    "queue_near_full": section_case("queue_near_full", queue_near_full),
     "cut_mdata": section_case("cut_mdata", cut_mdata, host_latency=20),
     "cut_mwrite": section_case("cut_mwrite", cut_mwrite, host_latency=20),
     "sweep_requests": section_case("sweep_requests", sweep_requests, host_latency=20),

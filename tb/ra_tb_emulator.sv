@@ -127,6 +127,11 @@ module ra_tb_emulator
         fail($sformatf("MData for MReadUnique tag 0x%0h grants %s", tag, state_name(state)));
       if (opcode == E_ACK && status > 1)
         fail($sformatf("MAck with status %0d", status));
+      if (opcode == E_ACK && tag_opcode[tag] == M_READ)
+        fail($sformatf("MAck answers tag 0x%0h, an MRead", tag));
+      if (opcode == E_DATA && line != tag_line[tag])
+        fail($sformatf("MData for tag 0x%0h carries line 0x%0h, its MRead named line 0x%0h", tag, line,
+                       tag_line[tag]));
       line = tag_line[tag];
       tag_busy[tag] = 0;
     end

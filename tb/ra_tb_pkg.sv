@@ -45,6 +45,8 @@ package ra_tb_pkg;
   localparam logic [7:0] CMD_CLAIM_TRIAL       = 8'h76;
   localparam logic [7:0] CMD_CLAIM_SUMMARY     = 8'h77;
   localparam logic [7:0] CMD_RESET_AFTER_WORDS = 8'h62;
+  localparam logic [7:0] CMD_SNOOP_MARK        = 8'h78;
+  localparam logic [7:0] CMD_SNOOP_COUNT       = 8'h79;
   localparam logic [7:0] CMD_FORBID_LINE       = 8'h7A;
 
   // Snoop and model-request flags

@@ -243,6 +243,7 @@ module ruteng_ra_tb;
   string test_name;
   longint watchdog_cycles = 100000;
   int tx_burst_left = 0;
+  int snoop_mark = 0;
   bit finished = 0;
 
   task automatic finish_run();
@@ -621,6 +622,17 @@ module ruteng_ra_tb;
           set_reset(a, 1'b1);
           $display("bench: %0d: %s released after %0d ps", core_cycle, domain_name(a), seed);
         end
+      end
+      CMD_SNOOP_MARK: begin
+        snoop_mark = host_snoops_taken;
+      end
+      CMD_SNOOP_COUNT: begin
+        core_cycles(b);
+        $display("bench: %0d: %0d snoops taken since the mark, %0d still waiting", core_cycle,
+                 host_snoops_taken - snoop_mark, host_snoops_waiting);
+        if (host_snoops_taken - snoop_mark > a)
+          fail($sformatf("%0d snoops taken with the model queue full, at most %0d have an item",
+                         host_snoops_taken - snoop_mark, a));
       end
       CMD_FORBID_LINE: begin
         forbidden_lines[line[37:0]] = 1;
