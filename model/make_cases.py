@@ -812,6 +812,20 @@ def emulator_reset_answers(case):
     case.command(CMD_LOOSE, a=0)
 
 
+def two_beat_errors(case):
+    """Two-beat malformed messages of every class, each counted once"""
+    case.label("two-beat errors")
+    for kind in (5, 6, 7, 8):
+        case.cfg_write(ra.REG_PROTOCOL_ERRORS, 0)
+        case.cfg_wait()
+        case.command(CMD_HOST_BAD, a=kind)
+        case.system.engine.protocol_error()
+        case.phase_end()
+        case.cfg_read(ra.REG_PROTOCOL_ERRORS)
+        case.cfg_wait()
+    case.command(CMD_CHECK_CREDITS)
+
+
 # Runs
 def case_workload():
     case = Case("workload", watchdog_cycles=60000)
@@ -1620,6 +1634,8 @@ def case_config():
     case.cfg_read(ra.REG_SNOOPS)
     case.cfg_wait()
 
+    two_beat_errors(case)
+
     case.latency_probe(case.make_lines(1, ra.STATE_SD)[0])
     case.phase_end()
     case.end()
@@ -1938,6 +1954,7 @@ SECTIONS = {
     "cut_mwrite": section_case("cut_mwrite", cut_mwrite, host_latency=20),
     "sweep_requests": section_case("sweep_requests", sweep_requests, host_latency=20),
     "emulator_reset_answers": section_case("emulator_reset_answers", emulator_reset_answers, host_latency=20),
+    "two_beat_errors": section_case("two_beat_errors", two_beat_errors),
 }
 
 

@@ -551,6 +551,16 @@ module ra_tb_host
       1: item = response(ITEM_BAD, OP_COMP, 6'd63, 38'h1234, STATE_I, '0, 1, 0);
       2: item = response(ITEM_BAD, OP_COMP_DATA, 6'd62, 38'h2345, STATE_UC, line_data(32'hBAD0), 2, 0);
       3: item = response(ITEM_BAD, OP_COMP_DATA, 6'd61, 38'h3456, STATE_UD, line_data(32'hBAD1), 2, 0);
+
+      // Two-beat messages of class 3, REQ CopyBack, SNP opcode 5 and RSP opcode 5
+      5, 6, 7, 8: begin
+        logic [1:0] classes [4];
+        logic [3:0] opcodes [4];
+        classes = '{2'd3, CLASS_REQ, CLASS_SNP, CLASS_RSP};
+        opcodes = '{4'd1, OP_COPY_BACK, 4'd5, 4'd5};
+        item = response(ITEM_BAD, opcodes[kind-5], 6'd0, 38'h4567 + kind, STATE_I, line_data(32'hBAD0 + kind), 2, 0);
+        item.class_id = classes[kind-5];
+      end
       default: begin
         // Unlisted opcode with two beats and a fill's fields, named at a read whose fill is held
         bit found;
@@ -763,11 +773,20 @@ module ra_tb_host
         end
     end
 
-    // Protocol-error messages
-    if (bad_messages.size() > 0 && rsp_credits > 0) begin
-      item = bad_item(bad_messages.pop_front());
-      rsp_credits--;
-      return 1;
+    // Protocol-error messages, each spending a credit of its class where the class has credits
+    if (bad_messages.size() > 0) begin
+      bit spend_rsp;
+      bit spend_snp;
+      spend_rsp = bad_messages[0] <= 4 || bad_messages[0] == 8;
+      spend_snp = bad_messages[0] == 7;
+      if ((!spend_rsp || rsp_credits > 0) && (!spend_snp || snp_credits > 0)) begin
+        item = bad_item(bad_messages.pop_front());
+        if (spend_rsp)
+          rsp_credits--;
+        if (spend_snp)
+          snp_credits--;
+        return 1;
+      end
     end
     return 0;
   endfunction
