@@ -57,7 +57,8 @@
       "+test=config",
       "+test=reset_core",
       "+test=reset_emu",
-      "+test=reset_cfg"
+      "+test=reset_cfg",
+      "+test=starvation"
     ]
   },
   "spec": "doc/specification.rst",

@@ -56,6 +56,7 @@ CMD_RESET_AFTER_WORDS = 0x62
 CMD_SNOOP_MARK = 0x78
 CMD_SNOOP_COUNT = 0x79
 CMD_FORBID_LINE = 0x7A
+CMD_REQUEST_WAIT = 0x7B
 
 # Snoop flags
 SNOOP_LOOSE = 1
@@ -70,6 +71,7 @@ SNOOP_BEHIND_FILL = 128
 # Model request flags
 MODEL_RACE = 1
 MODEL_DECOY_DATA = 2
+MODEL_TIMED = 4
 
 # Words counted before a reset
 WORDS_MDATA = 0
@@ -97,6 +99,11 @@ DOMAIN_CFG = 2
 REQ_POOL = 8
 RSP_POOL = 8
 CORE_PERIOD_PS = 1111
+
+# Most core cycles from the head of the send queue to lnk_tx among snoops; the bench adds the same miss's path
+# with no snoop in the way, which it measures first, and sizes the snoop stream for a path of up to 40 cycles
+REQUEST_WAIT_BOUND = 40
+REQUEST_PATH_CYCLES = 40
 
 # Model-write claim trials, with offsets in cycles from the MWrite header (its lookup issues about 20 cycles
 # later): fills released early so that they stream across the claim, then fills released right behind the snoop
@@ -824,6 +831,25 @@ def two_beat_errors(case):
         case.cfg_read(ra.REG_PROTOCOL_ERRORS)
         case.cfg_wait()
     case.command(CMD_CHECK_CREDITS)
+
+
+def request_among_snoops(case):
+    """One model miss while SnpShared to lines not held arrive every two cycles"""
+    case.label("request alone")
+    case.model(ra.M_READ, case.fresh_lines(1)[0], flags=MODEL_TIMED)
+    case.command(CMD_REQUEST_WAIT, c=1)
+    case.phase_end()
+
+    case.label("request starving")
+    lead = 80
+    margin = 64
+    stream = case.fresh_lines((lead + REQUEST_PATH_CYCLES + REQUEST_WAIT_BOUND + 2 * margin) // 2)
+    for line in stream:
+        case.snoop(ra.SNP_SHARED, line, delta=2)
+    case.wait(lead)
+    case.model(ra.M_READ, case.fresh_lines(1)[0], flags=MODEL_TIMED)
+    case.command(CMD_REQUEST_WAIT, a=REQUEST_WAIT_BOUND, b=margin)
+    case.phase_end()
 
 
 # Runs
@@ -1920,6 +1946,23 @@ def case_reset_cfg():
     return case
 
 
+def case_starvation():
+    case = Case("starvation", watchdog_cycles=20000)
+    case.command(CMD_HOST_LATENCY, a=16)
+    case.label("prepare")
+    probe = case.make_lines(1, ra.STATE_SD)[0]
+    case.phase_end()
+
+    request_among_snoops(case)
+
+    case.label("latency probe")
+    case.latency_probe(probe)
+    case.phase_end()
+    case.command(CMD_CHECK_CREDITS)
+    case.end()
+    return case
+
+
 def section_case(name, section, host_latency=16, watchdog_cycles=60000):
     """One section as a run of its own, for a demonstration outside design.json"""
     def build():
@@ -1945,6 +1988,7 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_emu": case_reset_emu,
     "reset_cfg": case_reset_cfg,
+    "starvation": case_starvation,
 }
 
 # Sections that also run alone, as +test=NAME

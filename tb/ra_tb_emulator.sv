@@ -173,6 +173,11 @@ module ra_tb_emulator
           race_event_cycle = core_cycle;
           race_header_cycle = core_cycle;
         end
+        if ((request.flags & MODEL_TIMED) != 0) begin
+          timed_request_cycle = core_cycle;
+          timed_request_sent = -1;
+          timed_request_line = request.line;
+        end
       end
       if (word == words - 1) begin
         tag_sent[request.tag] = emu_cycle;

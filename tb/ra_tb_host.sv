@@ -258,6 +258,8 @@ module ra_tb_host
     if (forbidden_lines.exists(line))
       fail($sformatf("request opcode %0d for line 0x%0h, which only the data words of an MWrite cut by a core reset name",
                      opcode, line));
+    if (timed_request_cycle >= 0 && line == timed_request_line && timed_request_sent < 0)
+      timed_request_sent = core_cycle;
 
     // Check a replay against its refusal
     if (txn_status[txn] == TXN_GRANTED) begin

@@ -48,6 +48,7 @@ package ra_tb_pkg;
   localparam logic [7:0] CMD_SNOOP_MARK        = 8'h78;
   localparam logic [7:0] CMD_SNOOP_COUNT       = 8'h79;
   localparam logic [7:0] CMD_FORBID_LINE       = 8'h7A;
+  localparam logic [7:0] CMD_REQUEST_WAIT      = 8'h7B;
 
   // Snoop and model-request flags
   localparam int SNOOP_LOOSE      = 1;
@@ -60,6 +61,7 @@ package ra_tb_pkg;
   localparam int SNOOP_BEHIND_FILL = 128;
   localparam int MODEL_RACE       = 1;
   localparam int MODEL_DECOY_DATA = 2;
+  localparam int MODEL_TIMED      = 4;
   localparam logic [7:0] DECOY_TAG = 8'h7E;
   localparam int NO_RECORD        = 16'hFFFF;
 
@@ -240,6 +242,9 @@ package ra_tb_pkg;
   longint emu_in_words = 0;
   longint emu_out_data_words = 0;
   int reset_alls_taken = 0;
+  longint timed_request_cycle = -1;
+  longint timed_request_sent = -1;
+  logic [37:0] timed_request_line = '0;
   bit forbidden_lines [logic [37:0]];
   bit cfg_idle = 1;
 

@@ -244,6 +244,7 @@ module ruteng_ra_tb;
   longint watchdog_cycles = 100000;
   int tx_burst_left = 0;
   int snoop_mark = 0;
+  longint request_path_cycles = 0;
   bit finished = 0;
 
   task automatic finish_run();
@@ -636,6 +637,38 @@ module ruteng_ra_tb;
       end
       CMD_FORBID_LINE: begin
         forbidden_lines[line[37:0]] = 1;
+      end
+      CMD_REQUEST_WAIT: begin
+        longint limit;
+        longint wait_cycles;
+        while (timed_request_cycle < 0) begin
+          @(posedge core_sample);
+          waited++;
+          if (waited > 20000) begin
+            fail("timed model request not taken within 20000 cycles");
+            finish_run();
+          end
+        end
+
+        // Count from the MRead word, less the same miss's path with no snoop in the way
+        limit = c != 0 ? 20000 : a + request_path_cycles;
+        while (timed_request_sent < 0 && core_cycle - timed_request_cycle <= limit + b)
+          @(posedge core_sample);
+        wait_cycles = timed_request_sent < 0 ? core_cycle - timed_request_cycle : timed_request_sent - timed_request_cycle;
+        timed_request_cycle = -1;
+        if (c != 0) begin
+          request_path_cycles = wait_cycles;
+          $display("bench: %0d: request for line 0x%0h sent %0d cycles after its MRead was taken, with no snoop in the way",
+                   core_cycle, timed_request_line, wait_cycles);
+        end else if (timed_request_sent < 0 || wait_cycles > limit) begin
+          fail($sformatf("request for line 0x%0h %s %0d cycles after its MRead was taken, bound %0d (%0d plus the %0d-cycle path with no snoop)",
+                         timed_request_line, timed_request_sent < 0 ? "not sent" : "sent", wait_cycles, limit, a,
+                         request_path_cycles));
+        end else begin
+          $display("bench: %0d: request for line 0x%0h sent %0d cycles after its MRead was taken, among %0d snoops",
+                   core_cycle, timed_request_line, wait_cycles, host_snoops_taken);
+          $display("FIGURE request_wait_cycles %0d", wait_cycles - request_path_cycles);
+        end
       end
       CMD_RESET_RELEASE: begin
         domain_edge(a, b);
