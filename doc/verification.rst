@@ -64,7 +64,12 @@ Run ``make cases`` (``python3 model/make_cases.py``) after a change to the model
 write into the old word), and the kit's sequential cell models for the clock gate. To look into a
 failure, run the program in ``build/bench/obj`` with ``+test=NAME +period_ns=1.111`` and add
 ``+trace`` to print every transfer at the ports, or ``+error_limit=N`` to go on past the first twelve
-errors. All eleven runs take about one second on the RTL.
+errors. All twelve runs take about three seconds on the RTL.
+
+Six sections also exist as runs of their own, outside ``design.json``, so that each can be shown
+alone: ``queue_near_full``, ``cut_mdata``, ``cut_mwrite``, ``sweep_requests``,
+``emulator_reset_answers`` and ``two_beat_errors``. Each starts from reset, prepares its own lines and
+ends with a latency probe. Run one with ``+test=NAME`` as above.
 
 Home agent and accelerator model
 --------------------------------
@@ -99,7 +104,15 @@ Home agent and accelerator model
      - ``stop_ack`` rises a set number of ``clk_emu`` cycles after ``stop_req`` (0 to 6) or is withheld,
        and falls in the cycle after ``stop_req`` falls. ``emu_out_ready`` is high except in stall windows
    * - Core reset
-     - The controller's port and credit counts restart with ``rst_core_n``
+     - The controller's port and credit counts restart with ``rst_core_n``. The model never sees
+       ``rst_core_n``: it frames ``emu_out`` words by count and ``last`` alone, and it starts sending
+       requests only after the power-on ``MResetAll``
+   * - ``MResetAll``
+     - The model drops every request whose last word was taken before the edge that takes
+       ``MResetAll``, and it uses the same tags again afterwards
+   * - Emulator reset
+     - The model restarts with ``rst_emu_n``, with no request outstanding, and issues tags from the
+       start
 
 Checks in every run
 -------------------
@@ -119,9 +132,12 @@ Checks in every run
 - One request per line is outstanding at the home agent, a ``txn`` is not reused while outstanding,
   and a refused request comes back only after a grant, in the order of refusal, with the same line,
   opcode and data (a snooped ``CopyBack`` may return as an ``Evict``).
-- Every ``MData`` and ``MAck`` answers a request that the model has outstanding. ``MNotice``,
-  ``MResetAll`` and ``MParity`` arrive only while ``stop_ack`` and ``stop_req`` are both high, and
-  ``stop_req`` rises only after ``stop_ack`` has fallen.
+- Every ``MData`` and ``MAck`` answers a request that the model has outstanding, so an answer to a
+  request dropped by ``MResetAll`` or by ``rst_emu_n`` fails the run. ``MData`` carries the line of
+  its request, and an ``MRead`` never gets ``MAck``. ``MData`` has exactly five words with ``last`` on
+  the fifth, and the stop phase after a core reset must bring ``MResetAll`` as a message of its own.
+  ``MNotice``, ``MResetAll`` and ``MParity`` arrive only while ``stop_ack`` and ``stop_req`` are both
+  high, and ``stop_req`` rises only after ``stop_ack`` has fallen.
 - A stop phase (``stop_req`` high) sends at least one notice, unless a core reset falls inside it.
   Once a non-notice message follows a notice in the phase, the phase is closed and no further notice
   may arrive in it. A phase that ends with no further message stays open, because the interface does
@@ -216,7 +232,13 @@ tests.
    * - ``notices``
      - Notices with ``stop_ack`` after 0, 1 and 6 cycles among ``MData``; ``emu_out`` stalls; 72
        notices with ``stop_ack`` withheld, which must stop the snoops (the model queue holds 64 items)
-       and then arrive in order; the same with eight reads and two victim notices holding items
+       and then arrive in order; the same with eight reads and two victim notices holding items. In
+       ``queue near full``, every entry holds a read whose fill is held while the model withholds
+       ``stop_ack`` and takes no ``emu_out`` word. Of 60 ``SnpShared`` to UC lines at most 40 (64 items
+       less 24 reads) may be taken, and no more once the fills are delivered into the full queue and
+       ``SnpUnique`` reaches six read lines whose ``MData`` is still queued. Every notice and ``MData``
+       must then arrive once, the notices in snoop order and each ``MNotice`` I after its line's
+       ``MData``
      - Stop handshake, bounded model queue, C1, P2
      - latency
    * - ``credits``
@@ -229,8 +251,11 @@ tests.
      - Every register read at reset and written; the parity check switched off and on with snoops;
        counters read and cleared; ``STATUS`` pending count with five held reads; ``SNOOPS`` cleared and
        then counting six snoops, twice, with an odd number of accesses between so that the clear falls
-       on both phases of the port's request toggle; reads during traffic
-     - Register map, parity-check enable
+       on both phases of the port's request toggle; reads during traffic. In ``two-beat errors``, a
+       two-beat message of class 3, a two-beat REQ ``CopyBack``, a two-beat SNP-class message with
+       opcode 5 and a two-beat RSP-class message with opcode 5, each alone, must each raise
+       ``PROTOCOL_ERRORS`` by exactly 1, with every credit back when quiet
+     - Register map, parity-check enable, protocol-error count
      - latency
    * - ``reset_core``
      - ``rst_core_n`` asserted 300 ps after the third edge of a transmit backlog: six snoop responses
@@ -238,8 +263,14 @@ tests.
        while beats are offered and taken; a snoop offered from
        the first cycle after release, a model request offered through the reset, a ``STATUS`` read in
        the first ``clk_cfg`` cycle; ``MResetAll`` before the model's next answer; credits after the
-       sweep
-     - R6, R7, C5, core-reset credit rule, sweep
+       sweep. In ``cut MData``, an ``MRead`` hit is cut by ``rst_core_n`` 2 to 20 cycles after the model
+       took one to four of its words, with ``emu_out_ready`` high or held low across the reset, and the
+       message must stay whole and each word must stay offered until taken. In ``cut MWrite``, an
+       ``MWrite`` of a UC line is cut after one to four words and finished by the model, its data words
+       reading as ``MRead`` headers for a line X, and no request for X may reach the home agent. In
+       ``sweep request``, ``MRead``, ``MEvict`` or ``MWrite`` is sent 0 to 276 cycles into the sweep
+       with tag 0x22 each time, and nothing may answer it after ``MResetAll``
+     - R6, R7, C5, core-reset credit rule, sweep, message framing across a core reset
      - latency
    * - ``reset_emu``
      - ``rst_emu_n`` with requests backed up in the bridge; a request in the first cycle after
@@ -248,14 +279,26 @@ tests.
        twice, with ``ReadShared`` in the even entries and then in the odd ones, after which no
        ``MData`` may arrive for any of them; deliveries dropped by an emulator reset, then the same lines
        read again; ten state changes while the emulator side is held in reset, counted in
-       ``NOTICES_DROPPED``; ``STATUS`` bit 16
-     - R6, R7, C2, P5, orphaned entries, dropped notices
+       ``NOTICES_DROPPED``; ``STATUS`` bit 16. In ``answers and reset``, ``MEvict`` of a UC line with
+       tag 19 and 4 ns later with tag 20, then ``rst_emu_n`` for 12 ns from 2.7 ns after the second word
+       is taken. Then ``MRead``, ``MReadUnique``, ``MWrite`` and ``MEvict``, each behind an ``MEvict``
+       of its line, with the reset 0 to 33 ``clk_emu`` cycles after the request. Nothing may answer a
+       request taken before the reset
+     - R6, R7, C2, P5, orphaned entries, dropped notices, answers across the reset
      - latency
    * - ``reset_cfg``
      - ``rst_cfg_n`` asserted just after ``cfg_ack`` rises, with model traffic running; registers at
        their reset values in the first access after release; core traffic unaffected
      - R7, configuration reset
      - latency
+   * - ``starvation``
+     - An ``MRead`` miss alone gives the path from its word to ``ReadShared`` with no snoop in the
+       way. Then ``SnpShared`` to lines not held every two cycles, and a second ``MRead`` miss 80 cycles
+       into the stream. Its ``ReadShared`` must leave within that path plus 40 cycles, the wait that
+       :doc:`specification` allows a request at the head of the send queue, while every snoop keeps
+       its latency bound. The run gives up 64 cycles past the bound
+     - Request progress among snoops
+     - latency, request wait
 
 Model-checking cases
 --------------------
@@ -536,13 +579,18 @@ Not covered
   reaches the restarted model, and invalidates these lines with ``SnpUnique`` under loose checking.
 - The counter values across a core reset are left open, so the bench clears them after one. The
   power-on reset is treated as a core reset, so every run expects ``MResetAll`` first.
-- Received messages of class 3 and of class REQ, and malformed snoops, are not sent, because the
-  credit rules give the controller no credit for them.
+- Received messages of class 3 and of class REQ, and malformed snoops, are sent only in the
+  ``two-beat errors`` section of ``config``, one at a time on a quiet link.
 - RSP receive credits are never exhausted, because the engine returns each one in the cycle after the
   message and the controller cannot outrun that.
 - Counter saturation at 0xFFFF_FFFF, scan shift and ``test_mode``, and ``PENDING_ENTRIES`` other than
   24 are not run.
-- The order of messages about different lines within a phase, the address field of ``MData`` and
+- The order of messages about different lines within a phase, the address field of
   ``MAck`` and the state field of requests other than ``CopyBack`` are not checked, because the
   interface does not fix them.
 - Configuration accesses while the core is in reset are not made.
+- The data words of an ``MData`` cut by a core reset are not compared with the line, because the
+  interface does not say what the rest of such a message carries.
+- The ports do not show when a request reaches the head of the send queue, so the ``starvation`` run
+  counts from the ``MRead`` word and subtracts the path of a miss on a quiet link. The extra cycles
+  that a model lookup needs to claim its slot among snoops are not allowed for.
