@@ -294,9 +294,9 @@ tests.
    * - ``starvation``
      - An ``MRead`` miss alone gives the path from its word to ``ReadShared`` with no snoop in the
        way. Then ``SnpShared`` to lines not held every two cycles, and a second ``MRead`` miss 80 cycles
-       into the stream. Its ``ReadShared`` must leave within that path plus 40 cycles, the wait that
-       :doc:`specification` allows a request at the head of the send queue, while every snoop keeps
-       its latency bound. The run gives up 64 cycles past the bound
+       into the stream. Its ``ReadShared`` must leave within that path plus 34 cycles, the wait that
+       :doc:`specification` allows a request in the transmitter's header register, while every snoop
+       keeps its latency bound. The run gives up 64 cycles past the bound
      - Request progress among snoops
      - latency, request wait
 
@@ -591,6 +591,6 @@ Not covered
 - Configuration accesses while the core is in reset are not made.
 - The data words of an ``MData`` cut by a core reset are not compared with the line, because the
   interface does not say what the rest of such a message carries.
-- The ports do not show when a request reaches the head of the send queue, so the ``starvation`` run
-  counts from the ``MRead`` word and subtracts the path of a miss on a quiet link. The extra cycles
-  that a model lookup needs to claim its slot among snoops are not allowed for.
+- The ports do not show when a request enters the transmitter's header register, so the
+  ``starvation`` run counts from the ``MRead`` word and subtracts the path of a miss on a quiet link.
+  The extra cycles that a model lookup needs to claim its slot among snoops are not allowed for.

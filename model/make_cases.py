@@ -100,9 +100,9 @@ REQ_POOL = 8
 RSP_POOL = 8
 CORE_PERIOD_PS = 1111
 
-# Most core cycles from the head of the send queue to lnk_tx among snoops; the bench adds the same miss's path
-# with no snoop in the way, which it measures first, and sizes the snoop stream for a path of up to 40 cycles
-REQUEST_WAIT_BOUND = 40
+# Most core cycles from the transmitter's header register to lnk_tx among snoops; the bench adds the same miss's
+# path with no snoop in the way, which it measures first, and sizes the snoop stream for a path of up to 40 cycles
+REQUEST_WAIT_BOUND = 34
 REQUEST_PATH_CYCLES = 40
 
 # Model-write claim trials, with offsets in cycles from the MWrite header (its lookup issues about 20 cycles
