@@ -52,6 +52,11 @@ CMD_HOST_WRITE = 0x74
 CMD_GRANT_WITH_FILL = 0x75
 CMD_CLAIM_TRIAL = 0x76
 CMD_CLAIM_SUMMARY = 0x77
+CMD_RESET_AFTER_WORDS = 0x62
+CMD_SNOOP_MARK = 0x78
+CMD_SNOOP_COUNT = 0x79
+CMD_FORBID_LINE = 0x7A
+CMD_REQUEST_WAIT = 0x7B
 
 # Snoop flags
 SNOOP_LOOSE = 1
@@ -65,6 +70,12 @@ SNOOP_BEHIND_FILL = 128
 
 # Model request flags
 MODEL_RACE = 1
+MODEL_DECOY_DATA = 2
+MODEL_TIMED = 4
+
+# Words counted before a reset
+WORDS_MDATA = 0
+WORDS_EMU_IN = 1
 
 # Expected-record kinds and flags
 KIND_SNOOP = 1
@@ -87,6 +98,12 @@ DOMAIN_CFG = 2
 
 REQ_POOL = 8
 RSP_POOL = 8
+CORE_PERIOD_PS = 1111
+
+# Most core cycles from the transmitter's header register to lnk_tx among snoops; the bench adds the same miss's
+# path with no snoop in the way, which it measures first, and sizes the snoop stream for a path of up to 40 cycles
+REQUEST_WAIT_BOUND = 34
+REQUEST_PATH_CYCLES = 40
 
 # Model-write claim trials, with offsets in cycles from the MWrite header (its lookup issues about 20 cycles
 # later): fills released early so that they stream across the claim, then fills released right behind the snoop
@@ -665,6 +682,173 @@ def stale_copy_back(case):
 
     # The engine holds nothing of the line, so a read misses and gets the other agent's data
     case.model(ra.M_READ, line)
+    case.phase_end()
+
+
+def queue_near_full(case):
+    """Fills delivered into a model queue that snoop notices have filled to the last reserved item"""
+    case.label("queue near full")
+    targets = case.make_lines(60, ra.STATE_UC)
+    case.phase_end(timeout=10000)
+
+    # The model stops: stop_ack withheld and no emu_out word taken, while every entry holds a read
+    free_items = ra.MODEL_QUEUE_ITEMS - ra.PENDING_ENTRIES
+    case.command(CMD_EMU_STOP, a=2, b=1)
+    case.command(CMD_EMU_OUT_READY, a=0, b=4000)
+    case.hold(True)
+    reads = case.fresh_lines(ra.PENDING_ENTRIES)
+    for line in reads:
+        case.model(ra.M_READ, line)
+    case.wait_held()
+    case.wait(40)
+
+    # Notices in the order of their snoops, then the deliveries pushed onto them
+    case.command(CMD_SNOOP_MARK)
+    case.forced_order = 0xFFFD
+    for line in targets:
+        case.snoop(ra.SNP_SHARED, line, delta=2)
+    case.forced_order = None
+    case.command(CMD_SNOOP_COUNT, a=free_items, b=300)
+    case.release_fills()
+    case.command(CMD_SNOOP_COUNT, a=free_items, b=300)
+
+    # SnpUnique to read lines whose MData is still queued
+    for line in reads[:6]:
+        case.snoop(ra.SNP_UNIQUE, line, delta=2)
+    case.command(CMD_SNOOP_COUNT, a=free_items, b=200)
+    case.command(CMD_EMU_OUT_READY, a=0, b=0)
+    case.command(CMD_EMU_STOP, a=3, b=0)
+    case.phase_end(timeout=10000)
+    case.check_registers([ra.REG_NOTICES_DROPPED])
+
+
+def expect_core_reset(case):
+    for event in case.system.core_reset():
+        case.expect_emulator(event, order=0xFFFF)
+    case.busy_tags.clear()
+    case.order_ids.clear()
+
+
+def cut_mdata(case):
+    """rst_core_n after the model took one to four words of an MData, with emu_out_ready high or low"""
+    tag = 0x20
+    for words in range(1, 5):
+        for delay, low in ((2, 8), (11, 8), (2, 0), (20, 0)):
+            case.label(f"cut MData {words}")
+            line = case.make_lines(1, ra.STATE_UC)[0]
+            case.command(CMD_LOOSE, a=1)
+            case.command(CMD_MODEL, a=ra.M_READ, b=tag, line=line)
+            case.command(CMD_RESET_AFTER_WORDS, a=DOMAIN_CORE, b=WORDS_MDATA, c=words, d=low,
+                         line=delay * CORE_PERIOD_PS, seed=2000)
+            expect_core_reset(case)
+            case.phase_end(timeout=3000)
+            case.command(CMD_LOOSE, a=0)
+
+
+def cut_mwrite(case):
+    """rst_core_n after one to four words of an MWrite whose data words read as MRead headers"""
+    for words in range(1, 5):
+        case.label(f"cut MWrite {words}")
+        line = case.make_lines(1, ra.STATE_UC)[0]
+        decoy = case.fresh_lines(1)[0]
+        case.command(CMD_FORBID_LINE, line=decoy)
+        case.command(CMD_LOOSE, a=1)
+        case.command(CMD_MODEL, a=ra.M_WRITE, b=0x21, d=MODEL_DECOY_DATA, line=line, seed=decoy)
+        case.command(CMD_RESET_AFTER_WORDS, a=DOMAIN_CORE, b=WORDS_EMU_IN, c=words, line=300, seed=2000)
+        expect_core_reset(case)
+        case.phase_end(timeout=3000)
+        case.command(CMD_LOOSE, a=0)
+
+
+def sweep_requests(case):
+    """Model requests sent during the sweep after rst_core_n, which MResetAll cancels"""
+    opcodes = (ra.M_READ, ra.M_EVICT, ra.M_WRITE)
+    for number, offset in enumerate(range(0, 277, 23)):
+        case.label(f"sweep request {offset}")
+        line = case.fresh_lines(1)[0]
+        case.command(CMD_LOOSE, a=1)
+        case.command(CMD_RESET_ASSERT, a=DOMAIN_CORE, b=300)
+        case.wait(2)
+        case.command(CMD_RESET_RELEASE, a=DOMAIN_CORE, b=200)
+        case.wait(offset)
+        case.command(CMD_MODEL, a=opcodes[number % 3], b=0x22, line=line, seed=ra.initial_seed(line))
+        expect_core_reset(case)
+        case.phase_end(timeout=3000)
+        case.command(CMD_LOOSE, a=0)
+        case.retired.add(line)
+
+
+def emulator_reset_answers(case):
+    """rst_emu_n placed 0 to 33 emulator cycles after each kind of model request"""
+    case.label("answers and reset")
+    offsets = sorted({1, 2, *range(0, 34, 3)})
+    opcodes = (ra.M_READ, ra.M_READ_UNIQUE, ra.M_WRITE, ra.M_EVICT)
+    clean = case.make_lines(1, ra.STATE_UC)
+    touched = []
+
+    # Two MEvict of one UC line 4 ns apart, the reset 2.7 ns after the second is taken
+    line = clean.pop()
+    touched.append(line)
+    case.command(CMD_LOOSE, a=1)
+    case.command(CMD_MODEL, a=ra.M_EVICT, b=19, line=line)
+    case.command(CMD_MODEL, a=ra.M_EVICT, b=20, c=1, line=line)
+    case.command(CMD_RESET_AFTER_WORDS, a=DOMAIN_EMU, b=WORDS_EMU_IN, c=2, line=2700, seed=12000)
+    case.phase_end(timeout=4000, quiet=150)
+
+    # Each request behind an MEvict of its line, so that it waits for the line's entry across the reset
+    for offset in offsets:
+        case.label(f"reset after {offset}")
+        clean = case.make_lines(len(opcodes), ra.STATE_UC)
+        for opcode in opcodes:
+            line = clean.pop()
+            touched.append(line)
+            case.command(CMD_MODEL, a=ra.M_EVICT, b=19, line=line)
+            case.command(CMD_MODEL, a=opcode, b=20, c=1, line=line, seed=ra.initial_seed(line))
+            case.command(CMD_RESET_AFTER_WORDS, a=DOMAIN_EMU, b=WORDS_EMU_IN, c=6 if opcode == ra.M_WRITE else 2,
+                         line=offset * 4000 + 700, seed=12000)
+            case.phase_end(timeout=4000, quiet=150)
+
+    # Invalidate the lines whose state the resets left open
+    for line in touched:
+        case.command(CMD_SNOOP, a=ra.SNP_UNIQUE, b=2, c=SNOOP_LOOSE, d=0xFFFF, line=line)
+        case.system.engine.count(ra.REG_SNOOPS)
+        case.system.engine.forget(line)
+        case.retired.add(line)
+    case.command(CMD_WAIT_SNOOPS)
+    case.phase_end(timeout=4000, quiet=150)
+    case.command(CMD_LOOSE, a=0)
+
+
+def two_beat_errors(case):
+    """Two-beat malformed messages of every class, each counted once"""
+    case.label("two-beat errors")
+    for kind in (5, 6, 7, 8):
+        case.cfg_write(ra.REG_PROTOCOL_ERRORS, 0)
+        case.cfg_wait()
+        case.command(CMD_HOST_BAD, a=kind)
+        case.system.engine.protocol_error()
+        case.phase_end()
+        case.cfg_read(ra.REG_PROTOCOL_ERRORS)
+        case.cfg_wait()
+    case.command(CMD_CHECK_CREDITS)
+
+
+def request_among_snoops(case):
+    """One model miss while SnpShared to lines not held arrive every two cycles"""
+    case.label("request alone")
+    case.model(ra.M_READ, case.fresh_lines(1)[0], flags=MODEL_TIMED)
+    case.command(CMD_REQUEST_WAIT, c=1)
+    case.phase_end()
+
+    case.label("request starving")
+    lead = 80
+    margin = 64
+    stream = case.fresh_lines((lead + REQUEST_PATH_CYCLES + REQUEST_WAIT_BOUND + 2 * margin) // 2)
+    for line in stream:
+        case.snoop(ra.SNP_SHARED, line, delta=2)
+    case.wait(lead)
+    case.model(ra.M_READ, case.fresh_lines(1)[0], flags=MODEL_TIMED)
+    case.command(CMD_REQUEST_WAIT, a=REQUEST_WAIT_BOUND, b=margin)
     case.phase_end()
 
 
@@ -1306,6 +1490,8 @@ def case_notices():
     case.phase_end(timeout=10000)
     case.check_registers([ra.REG_NOTICES_DROPPED])
 
+    queue_near_full(case)
+
     case.label("latency probe")
     case.latency_probe(dirty[8])
     case.phase_end()
@@ -1473,6 +1659,9 @@ def case_config():
     case.phase_end()
     case.cfg_read(ra.REG_SNOOPS)
     case.cfg_wait()
+
+    two_beat_errors(case)
+
     case.latency_probe(case.make_lines(1, ra.STATE_SD)[0])
     case.phase_end()
     case.end()
@@ -1531,6 +1720,10 @@ def case_reset_core():
     case.command(CMD_RESET_RELEASE, a=DOMAIN_CORE, b=500)
     case.command(CMD_CFG_READ, a=ra.REG_STATUS, b=READ_EQUAL, line=0x1, seed=0)
     case.phase_end(timeout=3000)
+
+    cut_mdata(case)
+    cut_mwrite(case)
+    sweep_requests(case)
 
     case.label("after reset")
     case.cfg_read(ra.REG_STATUS, 1, mask=0x1)
@@ -1696,6 +1889,8 @@ def case_reset_emu():
     case.phase_end()
     case.check_registers([ra.REG_NOTICES_DROPPED, ra.REG_SNOOPS])
 
+    emulator_reset_answers(case)
+
     case.label("latency probe")
     case.latency_probe(case.make_lines(1, ra.STATE_SD)[0])
     case.phase_end()
@@ -1751,6 +1946,36 @@ def case_reset_cfg():
     return case
 
 
+def case_starvation():
+    case = Case("starvation", watchdog_cycles=20000)
+    case.command(CMD_HOST_LATENCY, a=16)
+    case.label("prepare")
+    probe = case.make_lines(1, ra.STATE_SD)[0]
+    case.phase_end()
+
+    request_among_snoops(case)
+
+    case.label("latency probe")
+    case.latency_probe(probe)
+    case.phase_end()
+    case.command(CMD_CHECK_CREDITS)
+    case.end()
+    return case
+
+
+def section_case(name, section, host_latency=16, watchdog_cycles=60000):
+    """One section as a run of its own, for a demonstration outside design.json"""
+    def build():
+        case = Case(name, watchdog_cycles=watchdog_cycles)
+        case.command(CMD_HOST_LATENCY, a=host_latency)
+        section(case)
+        case.latency_probe(case.make_lines(1, ra.STATE_SD)[0])
+        case.phase_end()
+        case.end()
+        return case
+    return build
+
+
 CASES = {
     "workload": case_workload,
     "snoop_burst": case_snoop_burst,
@@ -1763,6 +1988,17 @@ CASES = {
     "reset_core": case_reset_core,
     "reset_emu": case_reset_emu,
     "reset_cfg": case_reset_cfg,
+    "starvation": case_starvation,
+}
+
+# Sections that also run alone, as +test=NAME
+SECTIONS = {
+    "queue_near_full": section_case("queue_near_full", queue_near_full),
+    "cut_mdata": section_case("cut_mdata", cut_mdata, host_latency=20),
+    "cut_mwrite": section_case("cut_mwrite", cut_mwrite, host_latency=20),
+    "sweep_requests": section_case("sweep_requests", sweep_requests, host_latency=20),
+    "emulator_reset_answers": section_case("emulator_reset_answers", emulator_reset_answers, host_latency=20),
+    "two_beat_errors": section_case("two_beat_errors", two_beat_errors),
 }
 
 
@@ -1770,11 +2006,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..",
                                                        "tests", "cases"))
-    parser.add_argument("names", nargs="*", default=list(CASES))
+    parser.add_argument("names", nargs="*", default=list(CASES) + list(SECTIONS))
     arguments = parser.parse_args()
     os.makedirs(arguments.out, exist_ok=True)
     for name in arguments.names:
-        case = CASES[name]()
+        case = {**CASES, **SECTIONS}[name]()
         commands, records = case.write(arguments.out)
         print(f"{name}: {commands} commands, {records} expected records, {case.phase} phases")
 

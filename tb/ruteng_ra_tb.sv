@@ -243,6 +243,8 @@ module ruteng_ra_tb;
   string test_name;
   longint watchdog_cycles = 100000;
   int tx_burst_left = 0;
+  int snoop_mark = 0;
+  longint request_path_cycles = 0;
   bit finished = 0;
 
   task automatic finish_run();
@@ -594,6 +596,80 @@ module ruteng_ra_tb;
         set_reset(a, 1'b0);
         $display("bench: %0d: %s asserted", core_cycle, domain_name(a));
       end
+      CMD_RESET_AFTER_WORDS: begin
+        longint target;
+        target = (b == 0 ? emu_out_data_words : emu_in_words) + c;
+        while ((b == 0 ? emu_out_data_words : emu_in_words) < target) begin
+          @(posedge emu_sample);
+          #0.01;
+          waited++;
+          if (waited > 5000) begin
+            fail($sformatf("%s not asserted: %0d %s words not taken within 5000 clk_emu cycles", domain_name(a), c,
+                           b == 0 ? "MData" : "emu_in"));
+            finish_run();
+          end
+        end
+
+        // Hold emu_out_ready low from the next edge, so the words left of the message wait
+        if (d > 0)
+          model_out_ready_low_until = emu_cycle + d;
+        @(posedge clk_emu);
+        #(line / 1000.0);
+        set_reset(a, 1'b0);
+        $display("bench: %0d: %s asserted %0d ps after %s word %0d", core_cycle, domain_name(a), line,
+                 b == 0 ? "MData" : "emu_in", c);
+        if (seed != 0) begin
+          #(seed / 1000.0);
+          set_reset(a, 1'b1);
+          $display("bench: %0d: %s released after %0d ps", core_cycle, domain_name(a), seed);
+        end
+      end
+      CMD_SNOOP_MARK: begin
+        snoop_mark = host_snoops_taken;
+      end
+      CMD_SNOOP_COUNT: begin
+        core_cycles(b);
+        $display("bench: %0d: %0d snoops taken since the mark, %0d still waiting", core_cycle,
+                 host_snoops_taken - snoop_mark, host_snoops_waiting);
+        if (host_snoops_taken - snoop_mark > a)
+          fail($sformatf("%0d snoops taken with the model queue full, at most %0d have an item",
+                         host_snoops_taken - snoop_mark, a));
+      end
+      CMD_FORBID_LINE: begin
+        forbidden_lines[line[37:0]] = 1;
+      end
+      CMD_REQUEST_WAIT: begin
+        longint limit;
+        longint wait_cycles;
+        while (timed_request_cycle < 0) begin
+          @(posedge core_sample);
+          waited++;
+          if (waited > 20000) begin
+            fail("timed model request not taken within 20000 cycles");
+            finish_run();
+          end
+        end
+
+        // Count from the MRead word, less the same miss's path with no snoop in the way
+        limit = c != 0 ? 20000 : a + request_path_cycles;
+        while (timed_request_sent < 0 && core_cycle - timed_request_cycle <= limit + b)
+          @(posedge core_sample);
+        wait_cycles = timed_request_sent < 0 ? core_cycle - timed_request_cycle : timed_request_sent - timed_request_cycle;
+        timed_request_cycle = -1;
+        if (c != 0) begin
+          request_path_cycles = wait_cycles;
+          $display("bench: %0d: request for line 0x%0h sent %0d cycles after its MRead was taken, with no snoop in the way",
+                   core_cycle, timed_request_line, wait_cycles);
+        end else if (timed_request_sent < 0 || wait_cycles > limit) begin
+          fail($sformatf("request for line 0x%0h %s %0d cycles after its MRead was taken, bound %0d (%0d plus the %0d-cycle path with no snoop)",
+                         timed_request_line, timed_request_sent < 0 ? "not sent" : "sent", wait_cycles, limit, a,
+                         request_path_cycles));
+        end else begin
+          $display("bench: %0d: request for line 0x%0h sent %0d cycles after its MRead was taken, among %0d snoops",
+                   core_cycle, timed_request_line, wait_cycles, host_snoops_taken);
+          $display("FIGURE request_wait_cycles %0d", wait_cycles - request_path_cycles);
+        end
+      end
       CMD_RESET_RELEASE: begin
         domain_edge(a, b);
         set_reset(a, 1'b1);
@@ -670,6 +746,15 @@ module ruteng_ra_tb;
       @(posedge core_sample);
       if (core_cycle > 4000) begin
         fail("engine never returned its receive credits after reset");
+        finish_run();
+      end
+    end
+
+    // The model starts once it has the power-on MResetAll, which drops whatever it had outstanding
+    while (reset_alls_taken == 0) begin
+      @(posedge core_sample);
+      if (core_cycle > 6000) begin
+        fail("no MResetAll reached the model after the power-on reset");
         finish_run();
       end
     end
