@@ -333,7 +333,10 @@ receive credits. The engine returns its receive credits only when the directory 
 ``lnk_rx_ready`` rises at the same time. ``rst_core_n`` must also reset the controller's message port
 and credit counts, and the controller must grant its transmit credits only after the engine's first
 receive credit pulse, so that no grant is lost while the engine is in reset. The engine accepts at most
-one snoop every two cycles: ``lnk_rx_ready`` is low in the cycle after a snoop is taken.
+one snoop every two cycles: ``lnk_rx_ready`` is low in the cycle after a snoop is taken. It is also low
+for a few cycles when a host request has waited 16 cycles for a transmit edge, so that the request
+leaves within the bound of the specification (Snoop intake and transmit reservation). Such a hold lasts
+longer only while ``lnk_tx_ready`` is low.
 
 Snoops
 ------

@@ -181,16 +181,17 @@ Snoop intake and transmit reservation
 -------------------------------------
 
 ``lnk_rx_ready`` is registered. It is low in the cycle after a snoop is taken, while the tag write
-queue is full, during the reset sweep, and in the cycles that a model operation claims (see Model
-operations). Because at most one snoop is taken every two cycles, the read bus carries at most one
-snoop line every two cycles and no two snoops compete for an E3 slot.
+queue is full, during the reset sweep, in the cycles that a model operation claims (see Model
+operations), and while a waiting request claims the receive side (see below). Because at most one snoop
+is taken every two cycles, the read bus carries at most one snoop line every two cycles and no two
+snoops compete for an E3 slot.
 
 A snoop taken at edge t owns transmit load edges from t+4. Snoop responses load the output register
 in the order the snoops were taken, each at its earliest free edge: t+4 for a dataless response, t+5
 and t+6 for a response with data. A request message loads the output register only at an edge that no
-accepted snoop can still need. Requests are therefore started only when no snoop is in the pipeline
-whose response could load at that edge or the next one, which the transmit side knows four cycles
-ahead.
+accepted snoop can still need. The transmitter therefore arms a request only in a cycle that follows four
+edges without a snoop taken, with the response buffer empty and no response arriving. The request's
+first beat loads two edges after that cycle, and a ``CopyBack``'s second beat at the next edge.
 
 The bound follows from the two-cycle intake. The only conflict is a dataless response behind a data
 response taken two cycles earlier: the data response loads t+5 and t+6, and the dataless snoop taken at
@@ -202,6 +203,47 @@ When ``lnk_tx_ready`` is low or no RSP transmit credit is held, responses wait i
 which has one line slot per SNP credit and is bypassed when empty. An SNP credit returns only when its
 snoop's response has left, so a stalled transmitter never loses a response and snoops stop when all
 six credits are in use.
+
+Request claim
+~~~~~~~~~~~~~
+
+A snoop every two cycles never leaves four edges free, so a waiting request claims the receive side.
+When a request in the transmitter's header register has held a REQ transmit credit for 16 cycles
+without being armed, the transmitter registers a claim. ``lnk_rx_ready`` is low from the next edge and
+rises two edges after the request is armed. The snoops in flight then answer within their bounds, the
+window clears, and the request is armed. The claim is withdrawn while the oldest buffered response waits
+for an RSP transmit credit, because the request cannot be armed before that response leaves and holding
+the receive side would only stop fills.
+
+A request that enters the header register holding a REQ transmit credit has its first beat taken at
+``lnk_tx`` within 34 core cycles, while ``lnk_tx_ready`` is high and the RSP transmit credits do not run
+out. The cycles are counted from the edge at which it enters the header register.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Waiting with a credit, up to the claim at edge c
+     - 16
+   * - The last beat is taken at c+1. At most six snoops are owed a response (one per SNP credit), at
+       most 12 beats, which load one per edge, so the response buffer is empty by c+13. The four-edge
+       window is clear from c+6.
+     - 13
+   * - Arming, the first beat's load and its take
+     - 3
+   * - A ``CopyBack``'s bank-0 read, made in the arming cycle, loses to the model port's line-buffer
+       accesses for at most two cycles. Its beat-1 read is made before it and is done by c+10.
+     - 2
+   * - Bound
+     - 34
+
+The claim only removes snoops, and the request still loads only at edges that no accepted snoop needs,
+so both snoop latency bounds stand. Without a waiting request the intake is unchanged, so the line rate
+of a snoop burst is unchanged. On a snoop every two cycles a claim stops the intake for eight edges
+(from c+2 to c+9), which costs four snoops for each request that waits. A claim lasts longer only while
+``lnk_tx_ready`` is low, because the responses ahead of the request cannot leave.
 
 Model operations
 ----------------
@@ -331,9 +373,8 @@ ever needs the held beat. Fills never write one bank in two consecutive cycles, 
 is always free again before the next fill beat.
 
 A ``CopyBack`` is sent from the line buffer. The request is taken from the send queue into the
-transmitter's header register, bank 0 is read so that the output register loads two edges later, and
-the load is made only when no snoop was taken one to four edges earlier and the response buffer is
-empty. A request sent from the line buffer has both beats read into the transmit side, in cycles when
+transmitter's header register, bank 0 is read in the cycle in which the request is armed, and the
+output register loads at the next edge but one (see Snoop intake and transmit reservation). A request sent from the line buffer has both beats read into the transmit side, in cycles when
 their banks are free, before its first beat loads the output register, so a stall between its beats
 never moves a read onto a fill's write.
 

@@ -22,6 +22,7 @@ module ra_link_rx
   input  logic                  sweep_done,
   input  logic                  queue_full_next,
   input  logic                  model_claim,
+  input  logic                  request_claim,
 
   // entry lookup by the arriving identifier
   output logic [PENDING_ENTRIES-1:0] lookup_select,
@@ -114,10 +115,11 @@ module ra_link_rx
   assign rx_entry_way = lookup_way;
   assign rx_entry_set = lookup_set;
 
-  // ready: low after a snoop, while the write queue is full, during the sweep and model claims
+  // ready: low after a snoop, while the write queue is full, during the sweep, model and request claims
   logic ready_next;
 
-  assign ready_next = sweep_done && !(take && (lnk_rx_class == CLASS_SNP)) && !queue_full_next && !model_claim;
+  assign ready_next = sweep_done && !(take && (lnk_rx_class == CLASS_SNP)) && !queue_full_next && !model_claim
+                      && !request_claim;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

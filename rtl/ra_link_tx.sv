@@ -18,8 +18,9 @@ module ra_link_tx
   output logic                  lnk_tx_last,
   input  logic [2:0]            lnk_tx_credit,
 
-  // snoop taken at E0, for the reservation
+  // snoop taken at E0, for the reservation, and the receive hold for a waiting request
   input  logic                  snoop_taken,
+  output logic                  request_claim,
 
   // snoop response at E3 and its beats in the read-bus station
   input  logic                  response_valid,
@@ -53,6 +54,7 @@ module ra_link_tx
 
   localparam int SLOTS = 6;
   localparam int HEADER_BITS = 52;
+  localparam int PATIENCE = 16;
 
   // transmit credits
   logic [7:0] request_credits;
@@ -214,6 +216,31 @@ module ra_link_tx
   assign arm_try = request_valid && !request_second && !request_armed && window_clear && (request_credits != 8'd0)
                    && (!request_two_beats || request_beat1_ready);
   assign arm = arm_try && (!request_two_beats || buffer_read_grant);
+
+  // A snoop every two cycles never leaves the window clear, so once a request
+  // has waited PATIENCE cycles with its credit, hold lnk_rx_ready low until it
+  // arms. Release the hold while the response head waits for an RSP credit,
+  // because stopping the receive side then only delays the fills.
+  logic                  request_waiting;
+  logic                  response_stalled;
+  logic [3:0]            request_wait;
+
+  assign request_waiting = request_valid && !request_second && !request_armed && (request_credits != 8'd0);
+  assign response_stalled = head_valid && (response_credits == 8'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_wait <= 4'd0;
+      request_claim <= 1'b0;
+    end else begin
+      if (!request_waiting) begin
+        request_wait <= 4'd0;
+      end else if (request_wait != 4'(PATIENCE - 1)) begin
+        request_wait <= request_wait + 4'd1;
+      end
+      request_claim <= request_waiting && (request_wait == 4'(PATIENCE - 1)) && !response_stalled;
+    end
+  end
 
   // Read beat 1 into its holding register before bank 0 is read for the load,
   // so that a stall between the beats never needs bank 1 again.

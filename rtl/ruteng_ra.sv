@@ -111,6 +111,7 @@ module ruteng_ra #(
   logic                  sweep_done;
   logic                  queue_full_next;
   logic                  model_claim;
+  logic                  request_claim;
   logic                  parity_enable;
 
   logic [PENDING_ENTRIES-1:0] lookup_select;
@@ -293,6 +294,7 @@ module ruteng_ra #(
     .sweep_done             (sweep_done),
     .queue_full_next        (queue_full_next),
     .model_claim            (model_claim),
+    .request_claim          (request_claim),
     .lookup_select          (lookup_select),
     .lookup_state           (lookup_state),
     .lookup_opcode          (lookup_opcode),
@@ -333,6 +335,7 @@ module ruteng_ra #(
     .lnk_tx_last         (lnk_tx_last),
     .lnk_tx_credit       (lnk_tx_credit),
     .snoop_taken         (snoop_valid),
+    .request_claim       (request_claim),
     .response_valid      (response_valid),
     .response_header     (response_header),
     .response_data       (response_data),
