@@ -1039,15 +1039,15 @@ def case_snoop_races():
     case.grant(1)
     case.phase_end()
 
-    # Keep the transmitter's load blocked by a snoop every two cycles, so the CopyBack is never loaded
-    # before the snoop to its line turns it into an Evict
+    # Block the transmitter's load with a snoop every two cycles, and send the snoop to the CopyBack's line
+    # before the request claims the receive side, so the staged CopyBack turns into an Evict unsent
     case.label("copyback not loaded")
     stream = case.fresh_lines(40)
     case.system.engine.request_credits = 0
     case.model(ra.M_EVICT, dirty[6])
     for number, line in enumerate(stream):
         case.snoop(ra.SNP_SHARED, line, delta=1)
-        if number == 30:
+        if number == 10:
             case.snoop(ra.SNP_UNIQUE, dirty[6], delta=1)
     case.expect(case.system.grant_request_credits(None))
     case.phase_end()
