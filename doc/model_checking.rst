@@ -301,3 +301,11 @@ line), no miss path and no eviction, one fill, one buffered ``CopyBack``, three 
 transmit cycle, and it does not count per offset which write-to-snoop offsets it reached. An earlier
 protocol configuration with two outstanding model requests and unordered channels did not finish
 within the limit (over 34 million states at 280 s) and was cut to the size above.
+
+The pipeline model also leaves out the request claim on ``lnk_rx_ready`` (see the specification,
+Snoop intake and transmit reservation). The claim only takes snoops away, and the environment can
+already offer nothing at any edge, so the checks above cover it. The request bound is checked by the
+bench alone, because with three snoops and a ``CopyBack`` that is ready from the first edge no request
+can starve. A variant with the SNP credits recycled, the ``CopyBack`` granted at an edge of the
+environment's choice and the wait counted did not finish within the limit (14 million states at
+289 s, with 1.6 million still queued).
