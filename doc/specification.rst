@@ -191,9 +191,9 @@ snoops compete for an E3 slot.
 A snoop taken at edge t owns transmit load edges from t+4. Snoop responses load the output register
 in the order the snoops were taken, each at its earliest free edge: t+4 for a dataless response, t+5
 and t+6 for a response with data. A request message loads the output register only at an edge that no
-accepted snoop can still need. The transmitter therefore arms a request only in a cycle that follows four
-edges without a snoop taken, with the response buffer empty and no response arriving. The request's
-first beat loads two edges after that cycle, and a ``CopyBack``'s second beat at the next edge.
+accepted snoop can still need. The transmitter therefore arms a request at edge a only if no snoop was
+taken at edges a-5 to a-2 and, in the cycle before a, the response buffer is empty and no response
+arrives. The request's first beat loads at a+1, and a ``CopyBack``'s second beat at a+2.
 
 The bound follows from the two-cycle intake. The only conflict is a dataless response behind a data
 response taken two cycles earlier: the data response loads t+5 and t+6, and the dataless snoop taken at
@@ -219,7 +219,8 @@ the receive side would only stop fills.
 
 A request that enters the header register holding a REQ transmit credit has its first beat taken at
 ``lnk_tx`` within 34 core cycles, while ``lnk_tx_ready`` is high and the RSP transmit credits do not run
-out. The cycles are counted from the edge at which it enters the header register.
+out. The cycles are counted from the edge at which it enters the header register, or from the edge at
+which a REQ credit arrives if it enters without one.
 
 .. list-table::
    :header-rows: 1
@@ -230,12 +231,12 @@ out. The cycles are counted from the edge at which it enters the header register
    * - Waiting with a credit, up to the claim at edge c
      - 16
    * - The last beat is taken at c+1. At most six snoops are owed a response (one per SNP credit), at
-       most 12 beats, which load one per edge, so the response buffer is empty by c+13. The four-edge
-       window is clear from c+6.
+       most 12 beats, which load one per edge, so the response buffer is empty by c+13. The snoop
+       window alone would allow arming from c+7.
      - 13
-   * - Arming, the first beat's load and its take
+   * - Arming at c+14, the first beat's load and its take
      - 3
-   * - A ``CopyBack``'s bank-0 read, made in the arming cycle, loses to the model port's line-buffer
+   * - A ``CopyBack``'s bank-0 read, made at the arming edge, loses to the model port's line-buffer
        accesses for at most two cycles. Its beat-1 read is made before it and is done by c+10.
      - 2
    * - Bound
@@ -376,12 +377,12 @@ ever needs the held beat. Fills never write one bank in two consecutive cycles, 
 is always free again before the next fill beat.
 
 A ``CopyBack`` is sent from the line buffer. The request is taken from the send queue into the
-transmitter's header register, bank 0 is read in the cycle in which the request is armed, and the
-output register loads at the next edge but one. The load is made only when no snoop was taken three to
+transmitter's header register, and bank 0 is read at the edge at which the request is armed, so that
+the beat is ready for the load at the next edge. The load is made only when no snoop was taken three to
 six edges earlier and the response buffer is empty (see Snoop intake and transmit reservation). A
-request sent from the line buffer has both beats read into the transmit side, in cycles when
-their banks are free, before its first beat loads the output register, so a stall between its beats
-never moves a read onto a fill's write.
+request sent from the line buffer has both beats read into the transmit side, in cycles when their
+banks are free, before its first beat loads the output register, so a stall between its beats never
+moves a read onto a fill's write.
 
 Pending table
 -------------
