@@ -546,11 +546,13 @@ the unshared part of a tree of that depth costs up to another 5% of the period.
 Outline and RTL freeze
 ----------------------
 
-The RTL is frozen at commit 0a43c5a, the last change to ``rtl/`` and ``design.json``. From the freeze
-on, an RTL change needs a reason from a report, a review or a failing test, given in its commit message
-and its run record.
+The RTL was frozen at commit 0a43c5a. From the freeze on, an RTL change needs a reason from a report, a
+review or a failing test, given in its commit message and its run record. The RTL changed after the
+freeze for the failing tests of the ``notices``, ``config``, ``reset_core``, ``reset_emu`` and
+``starvation`` runs, and the last change to ``rtl/`` is commit f67422a.
 
-The outline was derived from the frozen RTL and is fixed in the floorplan settings. The core holds the
+The outline was derived from the frozen RTL and is fixed in the floorplan settings. It was kept for the
+later RTL. The core holds the
 cells as synthesized and scan-swapped plus the macros at 52% utilization, with a 1.3:1 aspect ratio and
 the long side west to east, rounded up to whole rows and sites.
 
