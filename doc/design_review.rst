@@ -188,3 +188,82 @@ These were found while the RTL was brought up, and changed the plan, so they had
      - A stop phase closes when the next message is no longer a notice, and ``stop_req`` stays high
        until every notice word of the phase has been taken.
      - Bench port assertion in every run
+
+Reset, model-queue and request-claim changes
+--------------------------------------------
+
+After the RTL freeze, faults found in the RTL changed the emulator port across resets, the model-queue
+count, the receive rules and the request claim. These changes had the same review, by working cases
+through the changed specification. D1 to D5 are the faults that changed the plan, and D6 and D7 were
+found in the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 10 34 28 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - With 40 entries, 40 reads are filled while the model takes no word and withholds ``stop_ack``,
+       and then 60 ``SnpShared`` reach UC lines. In the cycle after a delivery is pushed it counts both
+       as queued and as a pending read, so the 7-bit free count wraps to 127 and all 60 snoops are
+       taken (100 items for 64). Notices then arrive out of order, twice, and ahead of their line's
+       ``MData``.
+     - Queued and reserved items are summed in eight bits, a delivery enters the sum when its row is
+       written, and grants use three registered free flags. ``MParity`` and ``MResetAll`` wait for
+       three free items.
+     - Bench run ``notices`` (``queue near full``); the model queue reservation proof
+   * - D2
+     - serious
+     - ``rst_core_n`` after the model has taken one to four words of an ``MData`` ends the message
+       early, and ``MResetAll`` arrives as its next word with ``last`` set. The rest of an ``MWrite``
+       cut by the reset is decoded as requests, so a data word that reads as ``MRead`` sends
+       ``ReadShared``.
+     - The core side publishes only whole messages. The emulator side finishes a message it has
+       begun before it accepts the flush, and discards the rest of a cut request message.
+     - Bench run ``reset_core`` (``cut MData``, ``cut MWrite``)
+   * - D3
+     - serious
+     - An ``MRead`` sent 45 cycles into the sweep after ``rst_core_n`` is carried out, and its
+       ``MData`` follows ``MResetAll``. A model that reuses the tag takes it as the answer to a new
+       request.
+     - From the time the emulator side notices the reset until the model takes ``MResetAll``, no
+       request word is taken, and ``MResetAll`` is queued only once the core sees that hold.
+     - Bench run ``reset_core`` (``sweep request``)
+   * - D4
+     - serious
+     - ``MEvict`` with tag 20 is taken 2.7 ns before ``rst_emu_n``, and its ``MAck`` reaches the
+       restarted model, because the operation in flight ignores the reset and a read it allocates is
+       not orphaned.
+     - The operation in flight finishes, but it queues no ``MData`` or ``MAck``, and a read that it
+       allocates is orphaned.
+     - Bench run ``reset_emu`` (``answers and reset``)
+   * - D5
+     - serious
+     - With ``SnpShared`` to lines not held every two cycles, no four-edge window is ever free, and a
+       model miss sends no ``ReadShared`` in 20,000 cycles.
+     - A request that has held a REQ credit for 16 cycles holds ``lnk_rx_ready`` low until it is
+       armed, and its first beat is taken within 34 cycles.
+     - Bench run ``starvation``
+   * - D6
+     - serious
+     - During a stop phase the model holds ``emu_out_ready`` low with ``MNotice`` in the output
+       register, and ``rst_core_n`` asserts. ``stop_req`` falls and the model resumes. The word stays
+       offered, and the model later takes it with ``stop_req`` and ``stop_ack`` both low. An
+       ``MResetAll`` held across a second core reset is taken the same way.
+     - Keep ``stop_req`` high through the flush while the output register holds a notice word, and
+       accept the flush once that word is taken.
+     - open: not yet fixed. With a notice word held across ``rst_core_n``, the bench's notice check
+       fails.
+   * - D7
+     - minor
+     - A request claims the receive side while a response waits for ``lnk_tx_ready``. A controller
+       that holds ``lnk_tx_ready`` low until it has delivered a ``CompData`` then waits for ever,
+       because ``lnk_rx_ready`` stays low until the response leaves.
+     - State in the interface that ``lnk_tx_ready`` must not wait on ``lnk_rx_ready`` or on a
+       receive transfer.
+     - open: the bench's controller cannot couple its transmit ready to the receive side
