@@ -548,10 +548,12 @@ notice (``MNotice``, ``MResetAll`` or ``MParity``) reaches the head of the model
 while earlier ``MData`` or ``MAck`` words are still being sent. The model raises ``stop_ack`` once it
 has stopped. The model must take words on ``emu_out`` while a request of its own waits on ``emu_in``,
 as well as while it is stopped. The
-engine sends notices only while ``stop_ack`` is high. When the next message is no longer a notice, the
-stop phase closes: no further notice is sent in it, and ``stop_req`` falls once every notice word of
-the phase has been taken at ``emu_out``. The model then lowers ``stop_ack`` and resumes, and
-``stop_req`` rises again only after ``stop_ack`` has fallen. ``MData`` and ``MAck`` are sent whether or not the model is stopped.
+engine sends notices only while ``stop_req`` and ``stop_ack`` are both high. When the next message is
+no longer a notice, the stop phase closes: no further notice is sent in it, and ``stop_req`` falls once
+every notice word of the phase has been taken at ``emu_out``. The model then lowers ``stop_ack`` and
+resumes, and ``stop_req`` rises again only after ``stop_ack`` has fallen. A core reset ends an open
+stop phase once any notice word already offered at ``emu_out`` has been taken, and at once if there is
+none, even before ``stop_ack`` has risen. ``MData`` and ``MAck`` are sent whether or not the model is stopped.
 
 Configuration port
 ------------------

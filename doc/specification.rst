@@ -475,8 +475,10 @@ asynchronously asserted reset.
        once the emulator side has finished the engine message it had begun. After the sweep the engine
        sends ``MResetAll``, because the model's lines and requests are gone. The emulator side takes no
        request word from the time it notices the reset until the model has taken ``MResetAll``. The
-       registers return to their reset values, counters included. An open stop phase ends, and
-       ``stop_req`` falls even before ``stop_ack`` has risen.
+       registers return to their reset values, counters included. An open stop phase ends once the
+       model has taken any notice word already held at ``emu_out``, and until then ``stop_req`` stays
+       high and the flush waits. With no notice word held, ``stop_req`` falls even before ``stop_ack``
+       has risen.
    * - ``rst_emu_n``
      - Both halves of both emulator FIFOs and the stop handshake restart. The model port drops any
        partly received message and every queued item, counting dropped notices. The model operation

@@ -269,7 +269,10 @@ tests.
        ``MWrite`` of a UC line is cut after one to four words and finished by the model, its data words
        reading as ``MRead`` headers for a line X, and no request for X may reach the home agent. In
        ``sweep request``, ``MRead``, ``MEvict`` or ``MWrite`` is sent 0 to 276 cycles into the sweep
-       with tag 0x22 each time, and nothing may answer it after ``MResetAll``
+       with tag 0x22 each time, and nothing may answer it after ``MResetAll``. In ``notice over reset``,
+       an ``MNotice`` waits at ``emu_out`` with ``emu_out_ready`` low and ``stop_ack`` high when
+       ``rst_core_n`` is asserted, and in ``reset-all over reset`` the first ``MResetAll`` waits there
+       across a second ``rst_core_n``. Each must be taken with ``stop_req`` and ``stop_ack`` high
      - R6, R7, C5, core-reset credit rule, sweep, message framing across a core reset
      - latency
    * - ``reset_emu``

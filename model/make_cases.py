@@ -778,6 +778,41 @@ def sweep_requests(case):
         case.retired.add(line)
 
 
+def notice_over_reset(case):
+    """rst_core_n while a notice waits at emu_out, emu_out_ready low and stop_ack high"""
+    case.label("notice over reset")
+    line = case.make_lines(1, ra.STATE_UC)[0]
+    case.phase_end()
+    case.command(CMD_LOOSE, a=1)
+    case.command(CMD_EMU_OUT_READY, a=0, b=100)
+    case.command(CMD_SNOOP, a=ra.SNP_SHARED, b=2, c=SNOOP_LOOSE, d=0xFFFF, line=line)
+    case.wait(120)
+    case.command(CMD_RESET_ASSERT, a=DOMAIN_CORE, b=300)
+    case.wait(2)
+    case.command(CMD_RESET_RELEASE, a=DOMAIN_CORE, b=200)
+    expect_core_reset(case)
+    case.phase_end(timeout=3000)
+    case.command(CMD_LOOSE, a=0)
+    case.retired.add(line)
+
+
+def reset_all_over_reset(case):
+    """A second rst_core_n while the first MResetAll waits at emu_out"""
+    case.label("reset-all over reset")
+    case.command(CMD_LOOSE, a=1)
+    case.command(CMD_EMU_OUT_READY, a=0, b=200)
+    case.command(CMD_RESET_ASSERT, a=DOMAIN_CORE, b=300)
+    case.wait(2)
+    case.command(CMD_RESET_RELEASE, a=DOMAIN_CORE, b=200)
+    case.wait(400)
+    case.command(CMD_RESET_ASSERT, a=DOMAIN_CORE, b=300)
+    case.wait(2)
+    case.command(CMD_RESET_RELEASE, a=DOMAIN_CORE, b=200)
+    expect_core_reset(case)
+    case.phase_end(timeout=3000)
+    case.command(CMD_LOOSE, a=0)
+
+
 def emulator_reset_answers(case):
     """rst_emu_n placed 0 to 33 emulator cycles after each kind of model request"""
     case.label("answers and reset")
@@ -1724,6 +1759,8 @@ def case_reset_core():
     cut_mdata(case)
     cut_mwrite(case)
     sweep_requests(case)
+    notice_over_reset(case)
+    reset_all_over_reset(case)
 
     case.label("after reset")
     case.cfg_read(ra.REG_STATUS, 1, mask=0x1)

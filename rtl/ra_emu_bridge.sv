@@ -392,6 +392,9 @@ module ra_emu_bridge
   logic         out_valid_q;
   logic         out_message_q;
   logic         out_header_q;
+  logic         out_notice_q;
+  logic         out_head_notice;
+  logic         stop_open;
   logic         out_available;
   logic         out_pop;
   logic         out_load;
@@ -405,13 +408,17 @@ module ra_emu_bridge
   );
 
   // Keep loading through a flush until the message begun is whole
+  assign out_head_notice = ~out_message_q
+                           & ((out_head[3:0] == MODEL_NOTICE) | (out_head[3:0] == MODEL_RESET_ALL)
+                              | (out_head[3:0] == MODEL_PARITY));
   assign out_available = (out_read_gray_q != out_publish_gray_emu);
   assign out_head = out_word_q[out_read_pointer_q[2:0]];
   assign emu_out_valid = out_valid_q & rst_emu_sync_n;
   assign emu_out_data = out_data_q;
   assign emu_out_last = out_last_q;
   assign out_pop = emu_out_valid & emu_out_ready;
-  assign out_load = (~emu_halt | out_message_q) & out_available & (~out_valid_q | out_pop);
+  assign out_load = (~emu_halt | out_message_q) & out_available & (~out_valid_q | out_pop)
+                    & (~out_head_notice | stop_open);
   assign out_read_pointer_next = out_read_pointer_q + 4'd1;
 
   // Hold the word until it is taken, through a core flush too
@@ -434,6 +441,17 @@ module ra_emu_bridge
       out_last_q <= out_head[128];
       out_message_q <= ~out_head[128];
       out_header_q <= ~out_message_q;
+    end
+  end
+
+  // Mark a notice word until it is taken, to hold stop_req
+  always_ff @(posedge clk_emu) begin
+    if (emu_reset) begin
+      out_notice_q <= 1'b0;
+    end else if (out_load) begin
+      out_notice_q <= out_head_notice;
+    end else if (out_pop) begin
+      out_notice_q <= 1'b0;
     end
   end
 
@@ -516,6 +534,7 @@ module ra_emu_bridge
   logic stop_request_q;
   logic stop_request_emu;
   logic stop_req_q;
+  logic stop_ack_q;
 
   always_ff @(posedge clk_core) begin
     if (core_reset) begin
@@ -531,24 +550,33 @@ module ra_emu_bridge
     .sync_out (stop_request_emu)
   );
 
+  // Keep stop_req up through a core flush while a notice word waits at
+  // emu_out, because the model may resume as soon as it falls. Raise it again
+  // only after stop_ack has fallen, so that a late stop_ack from the phase
+  // before never lets a notice go.
   always_ff @(posedge clk_emu) begin
-    if (emu_halt) begin
+    if (emu_reset) begin
+      stop_req_q <= 1'b0;
+    end else if (out_notice_q) begin
+      stop_req_q <= stop_req_q;
+    end else if (emu_halt) begin
       stop_req_q <= 1'b0;
     end else begin
-      stop_req_q <= stop_request_emu;
+      stop_req_q <= stop_request_emu & (stop_req_q | ~stop_ack);
     end
   end
+
+  // Load a notice word only inside an acknowledged stop phase
+  assign stop_open = stop_ack_q & stop_req_q & stop_request_emu;
 
   assign stop_req = stop_req_q & rst_emu_sync_n;
 
   // Return the stop acknowledge to the core
-  logic stop_ack_q;
-
   always_ff @(posedge clk_emu) begin
     if (emu_halt) begin
       stop_ack_q <= 1'b0;
     end else begin
-      stop_ack_q <= stop_ack;
+      stop_ack_q <= stop_ack & stop_req_q;
     end
   end
 
