@@ -340,8 +340,9 @@ and credit counts, and the controller must grant its transmit credits only after
 receive credit pulse, so that no grant is lost while the engine is in reset. The engine accepts at most
 one snoop every two cycles: ``lnk_rx_ready`` is low in the cycle after a snoop is taken. It is also low
 for a few cycles when a host request has waited 16 cycles for a transmit edge, so that the request
-leaves within the bound of the specification (Snoop intake and transmit reservation). Such a hold lasts
-longer only while ``lnk_tx_ready`` is low.
+leaves within the bound of the specification (Snoop intake and transmit reservation). This hold is
+released while a beat at ``lnk_tx`` waits on ``lnk_tx_ready``, so a message offered under a receive
+credit is never held off by a transmit stall.
 
 Snoops
 ------

@@ -214,8 +214,10 @@ When a request in the transmitter's header register has held a REQ transmit cred
 without being armed, the transmitter registers a claim. ``lnk_rx_ready`` is low from the next edge and
 rises two edges after the request is armed. The snoops in flight then answer within their bounds, the
 window clears, and the request is armed. The claim is withdrawn while the oldest buffered response waits
-for an RSP transmit credit, because the request cannot be armed before that response leaves and holding
-the receive side would only stop fills.
+for an RSP transmit credit, and in the cycle after any cycle in which the output register holds a beat
+that ``lnk_tx_ready`` does not take. In both cases the request cannot be armed until the transmitter
+moves, and holding the receive side would only stop fills. The claim therefore never makes
+``lnk_rx_ready`` wait on ``lnk_tx_ready``.
 
 A request that enters the header register holding a REQ transmit credit has its first beat taken at
 ``lnk_tx`` within 34 core cycles, while ``lnk_tx_ready`` is high and the RSP transmit credits do not run

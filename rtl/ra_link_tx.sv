@@ -219,14 +219,18 @@ module ra_link_tx
 
   // A snoop every two cycles never leaves the window clear, so once a request
   // has waited PATIENCE cycles with its credit, hold lnk_rx_ready low until it
-  // arms. Release the hold while the response head waits for an RSP credit,
-  // because stopping the receive side then only delays the fills.
+  // arms. Release the hold while the response head waits for an RSP credit or
+  // the output register waits on lnk_tx_ready, because stopping the receive
+  // side then only delays the fills, and a controller whose lnk_tx_ready
+  // waits on a receive transfer would never move again.
   logic                  request_waiting;
   logic                  response_stalled;
+  logic                  output_stalled;
   logic [3:0]            request_wait;
 
   assign request_waiting = request_valid && !request_second && !request_armed && (request_credits != 8'd0);
   assign response_stalled = head_valid && (response_credits == 8'd0);
+  assign output_stalled = out_valid && !lnk_tx_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -238,7 +242,7 @@ module ra_link_tx
       end else if (request_wait != 4'(PATIENCE - 1)) begin
         request_wait <= request_wait + 4'd1;
       end
-      request_claim <= request_waiting && (request_wait == 4'(PATIENCE - 1)) && !response_stalled;
+      request_claim <= request_waiting && (request_wait == 4'(PATIENCE - 1)) && !response_stalled && !output_stalled;
     end
   end
 
