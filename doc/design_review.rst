@@ -195,7 +195,7 @@ Reset, model-queue and request-claim changes
 After the RTL freeze, faults found in the RTL changed the emulator port across resets, the model-queue
 count, the receive rules and the request claim. These changes had the same review, by working cases
 through the changed specification. D1 to D5 are the faults that changed the plan, and D6 and D7 were
-found in the review.
+found in the review and mended.
 
 .. list-table::
    :header-rows: 1
@@ -256,14 +256,15 @@ found in the review.
        offered, and the model later takes it with ``stop_req`` and ``stop_ack`` both low. An
        ``MResetAll`` held across a second core reset is taken the same way.
      - Keep ``stop_req`` high through the flush while the output register holds a notice word, and
-       accept the flush once that word is taken.
-     - open: not yet fixed. With a notice word held across ``rst_core_n``, the bench's notice check
-       fails.
+       accept the flush once that word is taken. A notice word loads only while ``stop_req`` and
+       ``stop_ack`` are both high.
+     - Bench run ``reset_core`` (``notice over reset``, ``reset-all over reset``)
    * - D7
      - minor
      - A request claims the receive side while a response waits for ``lnk_tx_ready``. A controller
        that holds ``lnk_tx_ready`` low until it has delivered a ``CompData`` then waits for ever,
        because ``lnk_rx_ready`` stays low until the response leaves.
-     - State in the interface that ``lnk_tx_ready`` must not wait on ``lnk_rx_ready`` or on a
-       receive transfer.
-     - open: the bench's controller cannot couple its transmit ready to the receive side
+     - Withdraw the claim at the edge after any cycle in which the transmit output register holds a
+       beat that ``lnk_tx_ready`` did not take, so a transmit stall never holds off the receive side.
+     - open: no bench run, because the bench's controller cannot couple its transmit ready to the
+       receive side

@@ -553,7 +553,7 @@ Outline and RTL freeze
 The RTL was frozen at commit 0a43c5a. From the freeze on, an RTL change needs a reason from a report, a
 review or a failing test, given in its commit message and its run record. The RTL changed after the
 freeze for the failing tests of the ``notices``, ``config``, ``reset_core``, ``reset_emu`` and
-``starvation`` runs, and the last change to ``rtl/`` is commit f67422a.
+``starvation`` runs, and the last change to ``rtl/`` is commit 906c11f.
 
 The outline was derived from the frozen RTL and is fixed in the floorplan settings. It was kept for the
 later RTL. The core holds the
