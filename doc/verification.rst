@@ -66,8 +66,8 @@ failure, run the program in ``build/bench/obj`` with ``+test=NAME +period_ns=1.1
 ``+trace`` to print every transfer at the ports, or ``+error_limit=N`` to go on past the first twelve
 errors. All twelve runs take about three seconds on the RTL.
 
-Six sections also exist as runs of their own, outside ``design.json``, so that each can be shown
-alone: ``queue_near_full``, ``cut_mdata``, ``cut_mwrite``, ``sweep_requests``,
+Seven sections also exist as runs of their own, outside ``design.json``, so that each can be shown
+alone: ``queue_near_full``, ``cut_mdata``, ``long_core_reset``, ``cut_mwrite``, ``sweep_requests``,
 ``emulator_reset_answers`` and ``two_beat_errors``. Each starts from reset, prepares its own lines and
 ends with a latency probe. Run one with ``+test=NAME`` as above.
 
@@ -119,7 +119,12 @@ Checks in every run
 
 - Every handshake output is low at every edge while its domain's reset is asserted, including the
   first edge after an asynchronous assertion, and at the first two edges after release.
-  ``emu_in`` and ``emu_out`` take no word once ``rst_core_n`` has been low for three ``clk_emu`` edges.
+  ``emu_in`` takes no word once ``rst_core_n`` has been low for three ``clk_emu`` edges.
+- While ``rst_core_n`` is low, ``emu_out`` offers only the rest of the engine message whose first word
+  it offered by the fourth ``clk_emu`` sample after the assertion, and nothing once that message's
+  last word has been taken. The reset reaches the emulator side through one ``clk_core`` edge and a
+  two-flop synchronizer, so a message can still begin at the third ``clk_emu`` edge. Each word of the
+  rest stays offered until it is taken, and the message must stay whole.
 - No receive credit and no ``lnk_rx_ready`` comes earlier than 256 cycles after ``rst_core_n``
   rises, and ``lnk_rx_ready`` is never high before the first receive credit.
 - ``lnk_rx_ready`` is low in the cycle after a snoop is taken.
@@ -268,6 +273,10 @@ tests.
        message must stay whole and each word must stay offered until taken. In ``cut MWrite``, an
        ``MWrite`` of a UC line is cut after one to four words and finished by the model, its data words
        reading as ``MRead`` headers for a line X, and no request for X may reach the home agent. In
+       ``long reset``, two ``MRead`` hits are sent and ``rst_core_n`` is held for 400 cycles from 2 ns
+       after the model has taken one or three words of the first ``MData``, while the model holds
+       ``emu_out_ready`` low for 40 ``clk_emu`` cycles. The rest of that message must be given during
+       the reset and the second ``MData`` must not. In
        ``sweep request``, ``MRead``, ``MEvict`` or ``MWrite`` is sent 0 to 276 cycles into the sweep
        with tag 0x22 each time, and nothing may answer it after ``MResetAll``
      - R6, R7, C5, core-reset credit rule, sweep, message framing across a core reset

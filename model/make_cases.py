@@ -760,6 +760,24 @@ def cut_mwrite(case):
         case.command(CMD_LOOSE, a=0)
 
 
+def long_core_reset(case):
+    """rst_core_n held for 400 cycles while the model stalls emu_out in the middle of an MData, with a
+    second MData behind it that the reset must drop"""
+    for words in (1, 3):
+        case.label(f"long reset {words}")
+        lines = case.make_lines(2, ra.STATE_UC)
+        case.command(CMD_LOOSE, a=1)
+        case.command(CMD_MODEL, a=ra.M_READ, b=0x23, line=lines[0])
+        case.command(CMD_MODEL, a=ra.M_READ, b=0x24, line=lines[1])
+        case.command(CMD_RESET_AFTER_WORDS, a=DOMAIN_CORE, b=WORDS_MDATA, c=words, d=40,
+                     line=2 * CORE_PERIOD_PS)
+        case.wait(400)
+        case.command(CMD_RESET_RELEASE, a=DOMAIN_CORE, b=200)
+        expect_core_reset(case)
+        case.phase_end(timeout=3000)
+        case.command(CMD_LOOSE, a=0)
+
+
 def sweep_requests(case):
     """Model requests sent during the sweep after rst_core_n, which MResetAll cancels"""
     opcodes = (ra.M_READ, ra.M_EVICT, ra.M_WRITE)
@@ -1722,6 +1740,7 @@ def case_reset_core():
     case.phase_end(timeout=3000)
 
     cut_mdata(case)
+    long_core_reset(case)
     cut_mwrite(case)
     sweep_requests(case)
 
@@ -1995,6 +2014,7 @@ CASES = {
 SECTIONS = {
     "queue_near_full": section_case("queue_near_full", queue_near_full),
     "cut_mdata": section_case("cut_mdata", cut_mdata, host_latency=20),
+    "long_core_reset": section_case("long_core_reset", long_core_reset, host_latency=20),
     "cut_mwrite": section_case("cut_mwrite", cut_mwrite, host_latency=20),
     "sweep_requests": section_case("sweep_requests", sweep_requests, host_latency=20),
     "emulator_reset_answers": section_case("emulator_reset_answers", emulator_reset_answers, host_latency=20),

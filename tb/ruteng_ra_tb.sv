@@ -198,6 +198,8 @@ module ruteng_ra_tb;
   int emu_since_release = 0;
   int cfg_since_release = 0;
   int emu_samples_in_core_reset = 0;
+  bit out_message_open = 0;
+  bit out_rest_allowed = 0;
 
   always @(posedge core_sample) begin
     if (!rst_core_n || core_since_release < 2) begin
@@ -221,11 +223,27 @@ module ruteng_ra_tb;
         fail("stop_req high while the emulator side is in reset");
     end
     emu_samples_in_core_reset = rst_core_n ? 0 : emu_samples_in_core_reset + 1;
-    if (emu_samples_in_core_reset > 3) begin
-      if (emu_in_ready && emu_in_valid)
-        fail("emu_in word taken while the core side of the bridge is in reset");
-      if (emu_out_valid && emu_out_ready)
-        fail("emu_out word given while the core side of the bridge is in reset");
+    if (emu_samples_in_core_reset > 3 && emu_in_ready && emu_in_valid)
+      fail("emu_in word taken while the core side of the bridge is in reset");
+
+    // Allow only the rest of the engine message begun before the reset
+    //
+    // The reset reaches the emulator side through one clk_core edge and a two-flop
+    // synchronizer, so a message may still begin at the third clk_emu edge after the
+    // assertion, which shows its first word at the fourth sample.
+    if (emu_samples_in_core_reset == 4)
+      out_rest_allowed = out_message_open || emu_out_valid;
+    if (emu_samples_in_core_reset > 4 && emu_out_valid && !out_rest_allowed)
+      fail($sformatf("emu_out offers word 0x%032h while the core side of the bridge is in reset, outside the message begun before it",
+                     emu_out_data));
+    if (emu_out_valid)
+      out_message_open = !(emu_out_ready && emu_out_last);
+    if (emu_out_valid && emu_out_ready && emu_out_last)
+      out_rest_allowed = 0;
+    if (!rst_emu_n || emu_samples_in_core_reset == 0) begin
+      out_rest_allowed = 0;
+      if (!rst_emu_n)
+        out_message_open = 0;
     end
     emu_since_release = rst_emu_n ? emu_since_release + 1 : 0;
   end
