@@ -207,6 +207,7 @@ module ra_tb_emulator
       $display("trace %0d stop_req %0d stop_ack %0d", core_cycle, stop_req, stop_ack);
     // Frame by word count and last alone, as a model that never sees rst_core_n must
     if (emu_out_valid && emu_out_ready) begin
+      model_last_activity = core_cycle;
       if (received == 0) begin
         message_header = emu_out_data;
         message_data = '0;
