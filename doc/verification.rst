@@ -66,9 +66,9 @@ failure, run the program in ``build/bench/obj`` with ``+test=NAME +period_ns=1.1
 ``+trace`` to print every transfer at the ports, or ``+error_limit=N`` to go on past the first twelve
 errors. All twelve runs take about three seconds on the RTL.
 
-Seven sections also exist as runs of their own, outside ``design.json``, so that each can be shown
-alone: ``queue_near_full``, ``cut_mdata``, ``long_core_reset``, ``cut_mwrite``, ``sweep_requests``,
-``emulator_reset_answers`` and ``two_beat_errors``. Each starts from reset, prepares its own lines and
+Eight sections also exist as runs of their own, outside ``design.json``, so that each can be shown
+alone: ``queue_near_full``, ``cut_mdata``, ``long_core_reset``, ``short_reset_in_stop``,
+``cut_mwrite``, ``sweep_requests``, ``emulator_reset_answers`` and ``two_beat_errors``. Each starts from reset, prepares its own lines and
 ends with a latency probe. Run one with ``+test=NAME`` as above.
 
 Home agent and accelerator model
@@ -143,7 +143,10 @@ Checks in every run
   the fifth, and the stop phase after a core reset must bring ``MResetAll`` as a message of its own.
   ``MNotice``, ``MResetAll`` and ``MParity`` arrive only while ``stop_ack`` and ``stop_req`` are both
   high, and ``stop_req`` rises only after ``stop_ack`` has fallen.
-- A stop phase (``stop_req`` high) sends at least one notice, unless a core reset falls inside it.
+- A stop phase (``stop_req`` high) sends at least one notice, unless ``rst_core_n`` is asserted
+  inside it or at most four ``clk_emu`` cycles before it opens, because the stop request and the reset
+  cross to the emulator side through synchronizers of the same length. The bench marks the assertion
+  itself, so a reset shorter than one ``clk_emu`` cycle counts too.
   Once a non-notice message follows a notice in the phase, the phase is closed and no further notice
   may arrive in it. A phase that ends with no further message stays open, because the interface does
   not say whether an empty model queue closes it.
@@ -276,7 +279,9 @@ tests.
        ``long reset``, two ``MRead`` hits are sent and ``rst_core_n`` is held for 400 cycles from 2 ns
        after the model has taken one or three words of the first ``MData``, while the model holds
        ``emu_out_ready`` low for 40 ``clk_emu`` cycles. The rest of that message must be given during
-       the reset and the second ``MData`` must not. In
+       the reset and the second ``MData`` must not. In ``short reset``, the model withholds
+       ``stop_ack`` in a stop phase opened by a ``SnpShared`` to one of its UC lines, and a 2 ns
+       ``rst_core_n`` that falls between two ``clk_emu`` samples ends the phase without a notice. In
        ``sweep request``, ``MRead``, ``MEvict`` or ``MWrite`` is sent 0 to 276 cycles into the sweep
        with tag 0x22 each time, and nothing may answer it after ``MResetAll``
      - R6, R7, C5, core-reset credit rule, sweep, message framing across a core reset

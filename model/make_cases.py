@@ -778,6 +778,22 @@ def long_core_reset(case):
         case.command(CMD_LOOSE, a=0)
 
 
+def short_reset_in_stop(case):
+    """A 2 ns rst_core_n between two clk_emu samples, in a stop phase whose stop_ack the model withholds"""
+    for offset in (300, 1500):
+        case.label(f"short reset {offset}")
+        line = case.make_lines(1, ra.STATE_UC)[0]
+        case.command(CMD_EMU_STOP, a=2, b=1)
+        case.command(CMD_LOOSE, a=1)
+        case.command(CMD_SNOOP, a=ra.SNP_SHARED, b=2, c=SNOOP_LOOSE, d=0xFFFF, line=line)
+        case.wait(60)
+        case.command(CMD_RESET_AFTER_WORDS, a=DOMAIN_CORE, b=WORDS_EMU_IN, c=0, line=offset, seed=2000)
+        case.command(CMD_EMU_STOP, a=2, b=0)
+        expect_core_reset(case)
+        case.phase_end(timeout=3000)
+        case.command(CMD_LOOSE, a=0)
+
+
 def sweep_requests(case):
     """Model requests sent during the sweep after rst_core_n, which MResetAll cancels"""
     opcodes = (ra.M_READ, ra.M_EVICT, ra.M_WRITE)
@@ -1741,6 +1757,7 @@ def case_reset_core():
 
     cut_mdata(case)
     long_core_reset(case)
+    short_reset_in_stop(case)
     cut_mwrite(case)
     sweep_requests(case)
 
@@ -2015,6 +2032,7 @@ SECTIONS = {
     "queue_near_full": section_case("queue_near_full", queue_near_full),
     "cut_mdata": section_case("cut_mdata", cut_mdata, host_latency=20),
     "long_core_reset": section_case("long_core_reset", long_core_reset, host_latency=20),
+    "short_reset_in_stop": section_case("short_reset_in_stop", short_reset_in_stop, host_latency=20),
     "cut_mwrite": section_case("cut_mwrite", cut_mwrite, host_latency=20),
     "sweep_requests": section_case("sweep_requests", sweep_requests, host_latency=20),
     "emulator_reset_answers": section_case("emulator_reset_answers", emulator_reset_answers, host_latency=20),

@@ -56,6 +56,7 @@ module ra_tb_emulator
   bit phase_notices;
   bit phase_closed;
   bit phase_reset;
+  longint core_reset_cycle = -100;
 
   function automatic void restart();
     sending = 0;
@@ -269,8 +270,9 @@ module ra_tb_emulator
       phase_closed = 0;
       phase_reset = 0;
     end
+    // Count a phase that opens up to four clk_emu cycles after a core reset as ended by it
     if (stop_req && !stop_req_before)
-      phase_reset = !rst_core_n;
+      phase_reset = !rst_core_n || emu_cycle - core_reset_cycle <= 4;
     stop_req_before = stop_req;
     stop_ack_before = stop_ack;
   endtask
@@ -292,6 +294,14 @@ module ra_tb_emulator
     emu_in_valid = 1'b0;
     emu_in_last = 1'b0;
     stop_ack = 1'b0;
+  end
+
+  // Mark the stop phase ended by a core reset, however short
+  //
+  // A reset shorter than one clk_emu cycle can fall between two samples.
+  always @(negedge rst_core_n) begin
+    core_reset_cycle = emu_cycle;
+    phase_reset = 1;
   end
 
   // The rest of a message cut by a core reset may carry any data
