@@ -283,7 +283,8 @@ tests.
        ``stop_ack`` in a stop phase opened by a ``SnpShared`` to one of its UC lines, and a 2 ns
        ``rst_core_n`` that falls between two ``clk_emu`` samples ends the phase without a notice. In
        ``sweep request``, ``MRead``, ``MEvict`` or ``MWrite`` is sent 0 to 276 cycles into the sweep
-       with tag 0x22 each time, and nothing may answer it after ``MResetAll``
+       with tag 0x22 each time, and it may be answered only if its word was taken after
+       ``MResetAll``
      - R6, R7, C5, core-reset credit rule, sweep, message framing across a core reset
      - latency
    * - ``reset_emu``
@@ -536,10 +537,15 @@ Mutants and coverage
 --------------------
 
 ``signoff run signoff/ruteng_ra.toml --only bench,mutants`` draws 30 mutants over all modules and 20 in
-control logic. On the frozen RTL and the present bench it catches 28 of 30 (the bar is 26) and all 20 in
-control logic, after one mutant of each draw was proved equivalent and replaced (``signoff run ...
---only mutants -j 4`` at commit 5257c88, 386 s). Five survivors of an earlier bench are caught by
-sections added for them: the orphan flag of one entry that misses ``ReadShared`` (the orphaned reads
+control logic. On the present RTL and bench it catches 28 of 30 (the bar is 26) and all 20 in control
+logic (``signoff run ... --only design,bench,mutants,coverage -j 4`` at commit 1c23f09, 247 s for the
+mutants). One mutant of the first draw, bit 5 of the model port's ``free_snapshot`` stuck at 0, was
+proved equivalent and replaced. The draw reaches the reset and framing logic of ``ra_emu_bridge``, the
+orphan flag of ``ra_pending_table``, the op-state machine and queue rows of ``ra_model_port`` and the
+request path of ``ra_link_tx``. It draws nothing from the request claim, the model port's void flag or
+its free-space flags, so those are checked by the runs alone.
+
+Five survivors of an earlier bench are caught by sections added for them: the orphan flag of one entry that misses ``ReadShared`` (the orphaned reads
 of ``reset_emu``), the configuration handshake's perform enable inverted, which repeats the last access
 in every idle cycle (the ``SNOOPS`` clear of ``config``), the ``CompData`` opcode test of the receive path
 stuck at true (the two-beat malformed message of ``snoop_races``), and a stored and a looked-up address
@@ -567,9 +573,10 @@ counters on the queue and on bank 1, never saw two queued writes, and saw 194 he
 with no victim write request in the same cycle (the closest was 2 cycles apart). The stress and the
 counters are not part of the project, because the bench may not look inside the design.
 
-``signoff run signoff/ruteng_ra.toml --only coverage`` on the present bench and RTL reaches 96.2% of
-lines (1,183 of 1,230) and 94.0% of branches (564 of 600). The lines not reached are the tag parity
-path in the directory, the snoop responder, the model port and the register file, malformed model
+``signoff run signoff/ruteng_ra.toml --only coverage`` on the present bench and RTL reaches 96.6% of
+lines (1,328 of 1,375) and 94.4% of branches (621 of 658). The lines not reached are the tag parity
+path in the directory, the snoop responder, the model port and the register file, ``MParity`` waiting
+for three free items, a model operation waiting for a free item or for its decision, malformed model
 requests (an unknown opcode or a wrong word count), the write queue with both entries full and its
 bypass from the second entry, the ``test_mode`` bypass of the reset synchronizers, and the conversion
 to ``Evict`` of a ``CopyBack`` already taken into the transmitter's header register. The ``CopyBack``
@@ -598,13 +605,34 @@ Not covered
 - RSP receive credits are never exhausted, because the engine's credit pulse is high at the third rising
   edge after the message's last beat and the controller cannot outrun that.
 - Counter saturation at 0xFFFF_FFFF, scan shift and ``test_mode``, and ``PENDING_ENTRIES`` other than
-  24 are not run.
+  24 are not run. The model queue near full is therefore run with 24 held reads only. The case of 40
+  held reads and 60 snoops to UC lines needs a build with 40 entries, and the sign-off bench may not
+  override the design's parameters.
+- No run sends a model request while the model queue has no free item, so an operation never waits
+  for its reservation.
+- No run makes ``MParity`` wait for three free items. The parity run makes its errors with the model
+  queue nearly empty, so the hold of ``MParity`` and ``MResetAll`` near a full queue is shown only by
+  the reservation proof of :doc:`model_checking`.
+- A two-beat SNP-class message with a valid snoop opcode is not sent. The engine takes it as a snoop
+  on each beat, and the specification does not say how such a message is to be treated.
 - The order of messages about different lines within a phase and the state field of requests other
   than ``CopyBack`` are not checked, because the interface does not fix them. The address field of
   ``MAck`` is not checked.
 - Configuration accesses while the core is in reset are not made.
 - The data words of an ``MData`` cut by a core reset are not compared with the line, because the
-  interface does not say what the rest of such a message carries.
+  interface does not say what the rest of such a message carries. Only its framing is checked.
+- ``long reset`` cuts an ``MData`` after one or three words, with one stall of 40 ``clk_emu`` cycles.
+  The ports do not show whether the second ``MData`` has reached the emulator FIFO when the reset
+  falls, so the rule that nothing else is offered during the reset is tested only as far as that
+  message is there. ``short reset`` places its 2 ns reset at two points of the ``clk_emu`` cycle.
+- The core-reset checks of ``emu_out`` and of the stop phase allow four ``clk_emu`` samples for the
+  reset to reach the emulator side, a figure derived from the synchronizer depth. No run places the
+  assertion so that a message or a stop phase begins at the last edge of that window.
+- In ``sweep request`` only the request offered at once after the release is taken before
+  ``MResetAll`` and must go unanswered. The other twelve wait while ``emu_in_ready`` is held low, are
+  taken after ``MResetAll`` and are carried out, and their answers are checked loosely.
 - The ports do not show when a request enters the transmitter's header register, so the
   ``starvation`` run counts from the ``MRead`` word and subtracts the path of a miss on a quiet link.
-  The extra cycles that a model lookup needs to claim its slot among snoops are not allowed for.
+  The extra cycles that a model lookup needs to claim its slot among snoops fall inside the bound of
+  34, which makes the check looser than the specified bound by that amount. The run measures a wait of
+  24 cycles.

@@ -795,7 +795,7 @@ def short_reset_in_stop(case):
 
 
 def sweep_requests(case):
-    """Model requests sent during the sweep after rst_core_n, which MResetAll cancels"""
+    """Model requests sent during the sweep after rst_core_n, which wait for MResetAll or are dropped by it"""
     opcodes = (ra.M_READ, ra.M_EVICT, ra.M_WRITE)
     for number, offset in enumerate(range(0, 277, 23)):
         case.label(f"sweep request {offset}")
