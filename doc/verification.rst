@@ -66,9 +66,9 @@ failure, run the program in ``build/bench/obj`` with ``+test=NAME +period_ns=1.1
 ``+trace`` to print every transfer at the ports, or ``+error_limit=N`` to go on past the first twelve
 errors. All twelve runs take about three seconds on the RTL.
 
-Six sections also exist as runs of their own, outside ``design.json``, so that each can be shown
-alone: ``queue_near_full``, ``cut_mdata``, ``cut_mwrite``, ``sweep_requests``,
-``emulator_reset_answers`` and ``two_beat_errors``. Each starts from reset, prepares its own lines and
+Eight sections also exist as runs of their own, outside ``design.json``, so that each can be shown
+alone: ``queue_near_full``, ``cut_mdata``, ``long_core_reset``, ``short_reset_in_stop``,
+``cut_mwrite``, ``sweep_requests``, ``emulator_reset_answers`` and ``two_beat_errors``. Each starts from reset, prepares its own lines and
 ends with a latency probe. Run one with ``+test=NAME`` as above.
 
 Home agent and accelerator model
@@ -119,7 +119,12 @@ Checks in every run
 
 - Every handshake output is low at every edge while its domain's reset is asserted, including the
   first edge after an asynchronous assertion, and at the first two edges after release.
-  ``emu_in`` and ``emu_out`` take no word once ``rst_core_n`` has been low for three ``clk_emu`` edges.
+  ``emu_in`` takes no word once ``rst_core_n`` has been low for three ``clk_emu`` edges.
+- While ``rst_core_n`` is low, ``emu_out`` offers only the rest of the engine message whose first word
+  it offered by the fourth ``clk_emu`` sample after the assertion, and nothing once that message's
+  last word has been taken. The reset reaches the emulator side through one ``clk_core`` edge and a
+  two-flop synchronizer, so a message can still begin at the third ``clk_emu`` edge. Each word of the
+  rest stays offered until it is taken, and the message must stay whole.
 - No receive credit and no ``lnk_rx_ready`` comes earlier than 256 cycles after ``rst_core_n``
   rises, and ``lnk_rx_ready`` is never high before the first receive credit.
 - ``lnk_rx_ready`` is low in the cycle after a snoop is taken.
@@ -138,7 +143,10 @@ Checks in every run
   the fifth, and the stop phase after a core reset must bring ``MResetAll`` as a message of its own.
   ``MNotice``, ``MResetAll`` and ``MParity`` arrive only while ``stop_ack`` and ``stop_req`` are both
   high, and ``stop_req`` rises only after ``stop_ack`` has fallen.
-- A stop phase (``stop_req`` high) sends at least one notice, unless a core reset falls inside it.
+- A stop phase (``stop_req`` high) sends at least one notice, unless ``rst_core_n`` is asserted
+  inside it or at most four ``clk_emu`` cycles before it opens, because the stop request and the reset
+  cross to the emulator side through synchronizers of the same length. The bench marks the assertion
+  itself, so a reset shorter than one ``clk_emu`` cycle counts too.
   Once a non-notice message follows a notice in the phase, the phase is closed and no further notice
   may arrive in it. A phase that ends with no further message stays open, because the interface does
   not say whether an empty model queue closes it.
@@ -268,11 +276,18 @@ tests.
        message must stay whole and each word must stay offered until taken. In ``cut MWrite``, an
        ``MWrite`` of a UC line is cut after one to four words and finished by the model, its data words
        reading as ``MRead`` headers for a line X, and no request for X may reach the home agent. In
+       ``long reset``, two ``MRead`` hits are sent and ``rst_core_n`` is held for 400 cycles from 2 ns
+       after the model has taken one or three words of the first ``MData``, while the model holds
+       ``emu_out_ready`` low for 40 ``clk_emu`` cycles. The rest of that message must be given during
+       the reset and the second ``MData`` must not. In ``short reset``, the model withholds
+       ``stop_ack`` in a stop phase opened by a ``SnpShared`` to one of its UC lines, and a 2 ns
+       ``rst_core_n`` that falls between two ``clk_emu`` samples ends the phase without a notice. In
        ``sweep request``, ``MRead``, ``MEvict`` or ``MWrite`` is sent 0 to 276 cycles into the sweep
-       with tag 0x22 each time, and nothing may answer it after ``MResetAll``. In ``notice over reset``,
-       an ``MNotice`` waits at ``emu_out`` with ``emu_out_ready`` low and ``stop_ack`` high when
-       ``rst_core_n`` is asserted, and in ``reset-all over reset`` the first ``MResetAll`` waits there
-       across a second ``rst_core_n``. Each must be taken with ``stop_req`` and ``stop_ack`` high
+       with tag 0x22 each time, and it may be answered only if its word was taken after
+       ``MResetAll``. In ``notice over reset``, an ``MNotice`` waits at ``emu_out`` with
+       ``emu_out_ready`` low and ``stop_ack`` high when ``rst_core_n`` is asserted, and in
+       ``reset-all over reset`` the first ``MResetAll`` waits there across a second ``rst_core_n``.
+       Each must be taken with ``stop_req`` and ``stop_ack`` high
      - R6, R7, C5, core-reset credit rule, sweep, message framing across a core reset
      - latency
    * - ``reset_emu``
@@ -525,10 +540,15 @@ Mutants and coverage
 --------------------
 
 ``signoff run signoff/ruteng_ra.toml --only bench,mutants`` draws 30 mutants over all modules and 20 in
-control logic. On the frozen RTL and the present bench it catches 28 of 30 (the bar is 26) and all 20 in
-control logic, after one mutant of each draw was proved equivalent and replaced (``signoff run ...
---only mutants -j 4`` at commit 5257c88, 386 s). Five survivors of an earlier bench are caught by
-sections added for them: the orphan flag of one entry that misses ``ReadShared`` (the orphaned reads
+control logic. On the present RTL and bench it catches 28 of 30 (the bar is 26) and all 20 in control
+logic (``signoff run ... --only design,bench,mutants,coverage -j 4`` at commit 1c23f09, 247 s for the
+mutants). One mutant of the first draw, bit 5 of the model port's ``free_snapshot`` stuck at 0, was
+proved equivalent and replaced. The draw reaches the reset and framing logic of ``ra_emu_bridge``, the
+orphan flag of ``ra_pending_table``, the op-state machine and queue rows of ``ra_model_port`` and the
+request path of ``ra_link_tx``. It draws nothing from the request claim, the model port's void flag or
+its free-space flags, so those are checked by the runs alone.
+
+Five survivors of an earlier bench are caught by sections added for them: the orphan flag of one entry that misses ``ReadShared`` (the orphaned reads
 of ``reset_emu``), the configuration handshake's perform enable inverted, which repeats the last access
 in every idle cycle (the ``SNOOPS`` clear of ``config``), the ``CompData`` opcode test of the receive path
 stuck at true (the two-beat malformed message of ``snoop_races``), and a stored and a looked-up address
@@ -556,9 +576,10 @@ counters on the queue and on bank 1, never saw two queued writes, and saw 194 he
 with no victim write request in the same cycle (the closest was 2 cycles apart). The stress and the
 counters are not part of the project, because the bench may not look inside the design.
 
-``signoff run signoff/ruteng_ra.toml --only coverage`` on the present bench and RTL reaches 96.2% of
-lines (1,183 of 1,230) and 94.0% of branches (564 of 600). The lines not reached are the tag parity
-path in the directory, the snoop responder, the model port and the register file, malformed model
+``signoff run signoff/ruteng_ra.toml --only coverage`` on the present bench and RTL reaches 96.6% of
+lines (1,328 of 1,375) and 94.4% of branches (621 of 658). The lines not reached are the tag parity
+path in the directory, the snoop responder, the model port and the register file, ``MParity`` waiting
+for three free items, a model operation waiting for a free item or for its decision, malformed model
 requests (an unknown opcode or a wrong word count), the write queue with both entries full and its
 bypass from the second entry, the ``test_mode`` bypass of the reset synchronizers, and the conversion
 to ``Evict`` of a ``CopyBack`` already taken into the transmitter's header register. The ``CopyBack``
@@ -587,13 +608,34 @@ Not covered
 - RSP receive credits are never exhausted, because the engine's credit pulse is high at the third rising
   edge after the message's last beat and the controller cannot outrun that.
 - Counter saturation at 0xFFFF_FFFF, scan shift and ``test_mode``, and ``PENDING_ENTRIES`` other than
-  24 are not run.
+  24 are not run. The model queue near full is therefore run with 24 held reads only. The case of 40
+  held reads and 60 snoops to UC lines needs a build with 40 entries, and the sign-off bench may not
+  override the design's parameters.
+- No run sends a model request while the model queue has no free item, so an operation never waits
+  for its reservation.
+- No run makes ``MParity`` wait for three free items. The parity run makes its errors with the model
+  queue nearly empty, so the hold of ``MParity`` and ``MResetAll`` near a full queue is shown only by
+  the reservation proof of :doc:`model_checking`.
+- A two-beat SNP-class message with a valid snoop opcode is not sent. The engine takes it as a snoop
+  on each beat, and the specification does not say how such a message is to be treated.
 - The order of messages about different lines within a phase and the state field of requests other
   than ``CopyBack`` are not checked, because the interface does not fix them. The address field of
   ``MAck`` is not checked.
 - Configuration accesses while the core is in reset are not made.
 - The data words of an ``MData`` cut by a core reset are not compared with the line, because the
-  interface does not say what the rest of such a message carries.
+  interface does not say what the rest of such a message carries. Only its framing is checked.
+- ``long reset`` cuts an ``MData`` after one or three words, with one stall of 40 ``clk_emu`` cycles.
+  The ports do not show whether the second ``MData`` has reached the emulator FIFO when the reset
+  falls, so the rule that nothing else is offered during the reset is tested only as far as that
+  message is there. ``short reset`` places its 2 ns reset at two points of the ``clk_emu`` cycle.
+- The core-reset checks of ``emu_out`` and of the stop phase allow four ``clk_emu`` samples for the
+  reset to reach the emulator side, a figure derived from the synchronizer depth. No run places the
+  assertion so that a message or a stop phase begins at the last edge of that window.
+- In ``sweep request`` only the request offered at once after the release is taken before
+  ``MResetAll`` and must go unanswered. The other twelve wait while ``emu_in_ready`` is held low, are
+  taken after ``MResetAll`` and are carried out, and their answers are checked loosely.
 - The ports do not show when a request enters the transmitter's header register, so the
   ``starvation`` run counts from the ``MRead`` word and subtracts the path of a miss on a quiet link.
-  The extra cycles that a model lookup needs to claim its slot among snoops are not allowed for.
+  The extra cycles that a model lookup needs to claim its slot among snoops fall inside the bound of
+  34, which makes the check looser than the specified bound by that amount. The run measures a wait of
+  24 cycles.
