@@ -335,14 +335,14 @@ grants at most 255 transmit credits of a class that the engine has not used.
 
 After a core reset the engine holds no transmit credits and the controller holds none of the engine's
 receive credits. The engine returns its receive credits only when the directory sweep has ended, and
-``lnk_rx_ready`` rises with them, unless a model operation claims those cycles. ``rst_core_n`` must also reset the controller's message port
-and credit counts, and the controller must grant its transmit credits only after the engine's first
-receive credit pulse, so that no grant is lost while the engine is in reset. The engine accepts at most
-one snoop every two cycles: ``lnk_rx_ready`` is low in the cycle after a snoop is taken. It is also low
-for a few cycles when a host request has waited 16 cycles for a transmit edge, so that the request
-leaves within the bound of the specification (Snoop intake and transmit reservation). This hold is
-released while a beat at ``lnk_tx`` waits on ``lnk_tx_ready``, so a message offered under a receive
-credit is never held off by a transmit stall.
+``lnk_rx_ready`` rises with them, unless a model operation claims those cycles. ``rst_core_n`` must also
+reset the controller's message port and credit counts, and the controller must grant its transmit
+credits only after the engine's first receive credit pulse, so that no grant is lost while the engine is
+in reset. The engine accepts at most one snoop every two cycles: ``lnk_rx_ready`` is low in the cycle
+after a snoop is taken. It is also low for a few cycles when a host request has waited 16 cycles for a
+transmit edge, so that the request leaves within the bound of the specification (Snoop intake and
+transmit reservation). This hold is released while a beat at ``lnk_tx`` waits on ``lnk_tx_ready``, so a
+message offered under a receive credit is never held off by a transmit stall.
 
 Snoops
 ------

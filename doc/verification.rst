@@ -639,3 +639,7 @@ Not covered
   The extra cycles that a model lookup needs to claim its slot among snoops fall inside the bound of
   34, which makes the check looser than the specified bound by that amount. The run measures a wait of
   24 cycles.
+- The bench's controller never holds ``lnk_tx_ready`` low while it waits on the receive side, so the
+  withdrawal of a request's receive claim during a transmit stall (review finding D7) has no run. No run
+  lowers ``stop_ack`` late at a core reset, so the bridge's guard that lets a notice word load only while
+  ``stop_req`` and ``stop_ack`` are both high (D6) is reached only where the phase is open.
