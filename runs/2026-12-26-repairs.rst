@@ -1,0 +1,115 @@
+RTL repairs after the freeze, and run 11
+=======================================
+
+Six faults were found in the RTL under input that the interface allows, and two more in the review of
+their repairs. Each fault has a bench section that failed on the RTL before its repair and passes
+after. All the repairs were made together, and the block is laid out again from synthesis in run 11
+(commit 3556b78, whose RTL is that of commit 906c11f), with the flow and limits of run 10 and the ECO's
+setup repair margin raised to 25 ps.
+
+Faults and their tests
+----------------------
+
+Each failing line below is the bench's first error on the RTL of commit 10099a6 (``make bench``, or the
+section alone with ``build/bench/obj/ruteng_ra_tb +test=NAME +period_ns=1.111``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 20 58
+
+   * - Fault and cause
+     - Run, section
+     - Failing line before the repair
+   * - Model queue overrun: a delivery was counted both as queued and as a pending read for one edge,
+       and the 7-bit free count wrapped from -1 to 127
+     - ``notices``, ``queue near full``
+     - ``60 snoops taken with the model queue full, at most 40 have an item`` (core cycle 8794)
+   * - ``rst_core_n`` cut ``MData`` on ``emu_out``: the core flush cleared the emulator side's
+       output word and read pointer mid-message
+     - ``reset_core``, ``cut MData``
+     - ``MData word 1 has last 1 ...: the message is not whole`` (1295); alone, ``emu_out_valid fell
+       before its word was taken`` (492)
+   * - ``rst_core_n`` cut ``MWrite`` on ``emu_in``: the rest of the message was decoded as requests
+     - ``reset_core``, ``cut MWrite``
+     - ``request opcode 1 for line 0x2ad, which only the data words of an MWrite cut by a core reset
+       name`` (720)
+   * - Requests taken during the sweep were answered after ``MResetAll``
+     - ``reset_core``, ``sweep request``
+     - ``MAck with tag 0x22, for which the model has no request outstanding`` (974), in 12 of 13 trials
+   * - The operation in flight at ``rst_emu_n`` answered the restarted model
+     - ``reset_emu``, ``answers and reset``
+     - ``MAck with tag 0x14, for which the model has no request outstanding`` (4369), in 10 of 57
+       resets
+   * - A request never left under a snoop every two cycles: no four-edge window was ever clear
+     - ``starvation``
+     - ``request for line 0x35a not sent 112 cycles after its MRead was taken, bound 47`` (823)
+   * - A two-beat malformed message counted two protocol errors: the first beat of class 0 and 3
+       messages and of malformed snoops was counted too
+     - ``config``, ``two-beat errors``
+     - ``register 0x009 reads 0x00000002, expected 0x00000001`` (4939)
+   * - Review finding D6: a notice word held at ``emu_out`` across a core flush was given after
+       ``stop_req`` had fallen
+     - ``reset_core``, ``notice over reset`` and ``reset-all over reset``
+     - ``notice opcode 3 (line 0x2400) sent while stop_ack is low (stop_req 0)``
+   * - Review finding D7: the request claim held ``lnk_rx_ready`` low during a transmit stall
+     - none (the bench's controller does not couple its ports)
+     - not shown in a run
+
+The bench's emulator model cleared its word count on ``rst_core_n``, which a real model never sees,
+so the cut messages went unnoticed. It now frames by word count and ``last`` alone, drops its
+outstanding requests when it takes ``MResetAll``, and fails an ``MData`` whose address is not its
+request's line.
+
+Repairs
+-------
+
+- Model queue: the queued and reserved items are summed in eight bits, a delivery enters the sum when
+  its row is written, and three registered flags (one, two, three items free) make the grants.
+  ``MParity`` and ``MResetAll`` wait for three free items. ``make -C formal queue-space`` proves the sum
+  never exceeds 64 (SymbiYosys, k-induction, about 3 s); it failed on the old 7-bit difference. The
+  path from ``snoop_reserved`` to ``staged_a_item``, among the worst setup paths of run 10, no longer
+  exists (yosys logic depth: 21 levels before).
+- Emulator port: the core side publishes only whole messages, the emulator side finishes a message it
+  has begun before it accepts a core flush, holds ``emu_in_ready`` low from the reset until the model
+  takes ``MResetAll``, discards the rest of a cut request, and keeps ``stop_req`` high while a notice
+  word waits at ``emu_out``. Two two-flop synchronizers and one Gray pointer were added, matched by the
+  existing crossing constraints.
+- ``rst_emu_n``: the operation in flight finishes but queues no answer, and a read it allocates is
+  orphaned.
+- Request claim: a request that has held a REQ credit for 16 cycles holds ``lnk_rx_ready`` low until it
+  is armed, withdrawn while a response waits for an RSP credit or a beat waits on ``lnk_tx_ready``.
+  Bound: 34 cycles; the ``starvation`` run measures 24.
+- Receive: a protocol error is counted once, on the last beat.
+
+The review of these changes (doc/design_review.rst, D1 to D7) worked cases through the changed
+specification and found D6 and D7, both mended before run 11.
+
+Checks on the repaired RTL
+--------------------------
+
+``signoff run signoff/ruteng_ra.toml --only lock,design,bench,mutants,coverage -j 4`` on commit 3556b78:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 8 s
+   PASS  bench        17 of 17 items passed, 54 s
+   PASS  coverage     3 of 3 items passed, 54 s
+   PASS  mutants      2 of 2 items passed, 250 s
+   figures: ... bench_snoop_dataless_cycles=6 bench_snoop_data_cycles=6 bench_cycles=7005 bench_request_wait_cycles=24
+
+Mutants 28 of 30 (the two survivors of earlier runs, in code the repairs did not touch) and 20 of 20 in
+control logic; lines 96.6%, branches 94.4%. The draw holds no mutant in the request claim, ``op_void``
+or the free-space flags, so those are checked by the runs alone. ``make xcheck`` passes.
+``make bench`` takes about 3 s for its 12 runs (1.9 s for 11 before).
+
+Not run on the repaired RTL yet: gate-level simulation, crossings and every layout check, which need
+run 11's final database; the Murphi pipeline model does not model the request claim (see the model
+checking document).
+
+Run 11
+------
+
+Synthesis (182 s): 81,425 cells (81,416 for run 10's RTL), 14,918 flip-flops (14,886), 93 clock gates.
+Floorplan utilization 51.99% in the frozen outline. A first start at commit f67422a (81,789 cells,
+52.04%) was stopped at global placement when the review's findings changed the RTL.

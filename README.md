@@ -22,9 +22,16 @@ registers in [doc/interface.rst](doc/interface.rst), the review of the plan in
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit 0a43c5a, and the core outline is frozen at
+The design is not signed off. The RTL was frozen at commit 0a43c5a, and the core outline is frozen at
 311.742 x 240.030 um (die 313.902 x 242.190 um, see the specification's "Outline and RTL freeze"
-section).
+section). After the freeze the RTL changed for eight faults, each shown by a bench section that failed
+before its repair (record [repairs](runs/2026-12-26-repairs.rst)): the model queue overran when nearly
+full, a core reset cut messages on the emulator port and let requests taken during the sweep or before
+an emulator reset be answered, host requests starved under a snoop every two cycles, and a two-beat
+malformed message counted two protocol errors. The last change to `rtl/` is commit 906c11f. Run 11 lays
+this RTL out from synthesis ; the stages it has reached are in the same record.
+
+Every layout figure below is of the RTL before these repairs, until run 11 is signed off.
 
 The latest sign-off run is on c11 (record [eco-clock](runs/2026-12-25-eco-clock.rst)): run 10's routed
 database (commit 93a35f8, record [run10](runs/2026-12-25-run10.rst)) with the ECO stage of commit
@@ -66,15 +73,16 @@ insertion target needs a shallower tree (record eco-clock).
 | Layout against the database (lvs) | every pin and port on its net | passes | c11, lvs group |
 | Static IR drop per rail | <= 3% | VDD 1.99% (13.9 mV), VSS 1.81% (12.7 mV), at the pending-table macro | c11, ir group |
 | Power on the workload run at TT | | 113.52 mW | c11, power group |
+| Host request wait under a snoop every two cycles | <= 34 cycles (specification, Request claim) | 24 on the RTL | `starvation` run, bench group on commit 3556b78 ([repairs](runs/2026-12-26-repairs.rst)) |
 | Dataless snoop latency | <= 6 cycles | 6 on the routed netlist | c11, gatesim group (`FIGURE` lines) |
 | First data beat of a snoop hit | <= 7 cycles | 6 on the routed netlist | c11, gatesim group |
 | Receive line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | c11, gatesim group, run `workload` |
 | Transmit line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | c11, gatesim group, run `workload` |
-| Cells | about 50,000 | 81,393 synthesized | run 4, `make synth` |
-| Utilization at the floorplan | 52% | 51.97% | run 5, `make floorplan` |
+| Cells | about 50,000 | 81,425 synthesized | run 11, `make synth` |
+| Utilization at the floorplan | 52% | 51.99% | run 11, `make floorplan` |
 | SLVT share | <= 32% of cells | 0.9% of 120,231 cells (LVT 7.6%) on the final database | c11, `make check-floorplan-final` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | release run, mutants group (run 4: group passes) |
-| Line and branch coverage | 90%, 90% | 96.2%, 94.0% | `signoff ... --only coverage`, in CI |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | mutants group on commit 3556b78 |
+| Line and branch coverage | 90%, 90% | 96.6%, 94.4% | coverage group on commit 3556b78, in CI |
 
 The latency and line-rate figures come from a gate-level run without cell delays. Power and IR drop
 rest on the typical-only SRAM models and the specification's macro powers, so they are estimates.
@@ -91,7 +99,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (2,650 s in the last CI run and 3,224 s in the one before, with its parts three at a time, against the 20-minute aim; the global placement alone takes about 1,650 s): bench, tag parity run, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
+| `make ci` | The test command (2,235 s in the last CI run and 2,389 s in the one before, with its parts three at a time, against the 20-minute aim; the global placement alone takes about 1,650 s): bench, tag parity run, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
 | `make test-check-floorplan` | Shows the floorplan check failing on seven damaged copies of the placed design |
 | `make model-broken` | Shows each Murphi model failing on its broken variants |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
