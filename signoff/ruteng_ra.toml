@@ -83,8 +83,8 @@ reason = "the engine sends no SNP messages, so it needs no SNP transmit credit"
 # Flush handshakes between the emulator bridge's two sides
 [[crossing]]
 scheme = "synchroniser"
-from = ["emu_bridge.emu_flush_request_q_reg", "emu_bridge.core_flush_request_q_reg", "emu_bridge.sync_emu_flush_request.sync_q_reg", "emu_bridge.sync_core_flush_request.sync_q_reg"]
-reason = "level flush requests and their echoes, each held until the other side has answered, through ra_sync"
+from = ["emu_bridge.emu_flush_request_q_reg", "emu_bridge.core_flush_request_q_reg", "emu_bridge.sync_emu_flush_request.sync_q_reg", "emu_bridge.core_flush_accept_q_reg"]
+reason = "level flush requests and their echoes (the core flush is echoed once the emulator side has accepted it), each held until the other side has answered, through ra_sync"
 
 # Gray pointers of the emulator FIFOs
 #
@@ -92,7 +92,7 @@ reason = "level flush requests and their echoes, each held until the other side 
 # which is the same value, so those bits go by the binary pointer's name.
 [[crossing]]
 scheme = "synchroniser"
-from = ["emu_bridge.in_write_gray_q[*]_reg", "emu_bridge.in_read_gray_q[*]_reg", "emu_bridge.out_write_gray_q[*]_reg", "emu_bridge.out_write_pointer_q[3]_reg", "emu_bridge.out_read_gray_q[*]_reg", "emu_bridge.out_taken_gray_q[*]_reg", "emu_bridge.out_taken_pointer_q[3]_reg"]
+from = ["emu_bridge.in_write_gray_q[*]_reg", "emu_bridge.in_read_gray_q[*]_reg", "emu_bridge.out_publish_gray_q[*]_reg", "emu_bridge.out_publish_pointer_q[3]_reg", "emu_bridge.out_read_gray_q[*]_reg", "emu_bridge.out_taken_gray_q[*]_reg", "emu_bridge.out_taken_pointer_q[3]_reg"]
 reason = "Gray-coded FIFO pointers, one bit changes per transfer, through a 4-bit ra_sync"
 
 # Stop request and acknowledge
@@ -100,6 +100,12 @@ reason = "Gray-coded FIFO pointers, one bit changes per transfer, through a 4-bi
 scheme = "synchroniser"
 from = ["emu_bridge.stop_request_q_reg", "emu_bridge.stop_ack_q_reg"]
 reason = "registered level handshake, through ra_sync"
+
+# MResetAll owed and the request hold
+[[crossing]]
+scheme = "synchroniser"
+from = ["model_port.reset_all_pending_reg", "emu_bridge.requests_held_q_reg"]
+reason = "registered levels, each held until the other side has answered, through ra_sync"
 
 # FIFO words of the emulator bridge
 [[crossing]]
@@ -110,7 +116,7 @@ reason = "emu_in words are read only below the synchronized write pointer, so th
 [[crossing]]
 scheme = "qualified"
 from = ["emu_bridge.out_word_q[*][*]_reg"]
-reason = "emu_out words are loaded into the output register only below the synchronized write pointer, so they are stable when read"
+reason = "emu_out words are loaded into the output register only below the synchronized publish pointer, so they are stable when read"
 
 # Configuration request and acknowledge
 [[crossing]]
