@@ -113,3 +113,14 @@ Run 11
 Synthesis (182 s): 81,425 cells (81,416 for run 10's RTL), 14,918 flip-flops (14,886), 93 clock gates.
 Floorplan utilization 51.99% in the frozen outline. A first start at commit f67422a (81,789 cells,
 52.04%) was stopped at global placement when the review's findings changed the RTL.
+
+Placement (275 s): setup at SS -1.6 ps (TNS -0.002 ns), hold at FF +6.2 ps, 96,686 instances with
+taps, SLVT 0.0%. The same flow on run 10's RTL (a trial at commit e95f762, stopped at global routing)
+read -1.4 ps and +5.1 ps there. Clock tree (1,476 s): setup +5.4 ps, hold at FF -22.3 ps before the
+global-route stage's hold repair (the trial: -2.2 and -26.4 ps).
+
+Logic groups on the synthesized netlist and the placed database (``signoff run ... --only
+size,structure,crossings,gatesim -D stage=place``): size, structure and gatesim (24 of 24 runs on both
+netlists) pass. Crossings failed on seven crossings of the repaired bridge that had no entry (the
+publish pointer, the flush acceptance, the ``MResetAll`` owed flag and the request hold) and on two
+entries that no longer matched; with the entries of commit 4fba330 it passes 12 of 12.

@@ -67,3 +67,6 @@ last column.
 | 2026-12-25 | e03be8f (c12: second ECO round by hand on c11's eco.odb, then final by hand) | metal ECO and final, flow extraction | -15.2 (13 endpoints) | -0.12 | -10.5 (5 endpoints) | | 0 in one session | | | [eco-clock](2026-12-25-eco-clock.rst) |
 | 2026-12-25 | 1edba44 (c11) | sign-off (signoff command with --record and make signoff-own side by side): FAIL (clocks only on a stale pending row; every clock item passes), open slack and electrical | -28.7 at SS (31 endpoints); TT +162.0, FF +244.4 | -0.35 | +14.1 / +5.2 / -7.4 at SS / TT / FF | | 0 (routing group) | | 15,333.6 | [eco-clock](2026-12-25-eco-clock.rst) |
 | 2026-12-25 | 30e4f9e (c13: third ECO round by hand on c12's eco.odb) | metal ECO, flow extraction | -15.2 (7 endpoints) | -0.05 | +5.2 (none below zero) | | 0 in one session | | | [eco-clock](2026-12-25-eco-clock.rst) |
+| 2026-12-26 | 3556b78 (run 11, the repaired RTL of 906c11f) | synthesis | | | | | | 81,425 | | [repairs](2026-12-26-repairs.rst) |
+| 2026-12-26 | 3556b78 (run 11) | placement | -1.6 | -0.002 | +6.2 | | | 96,686 with taps | | [repairs](2026-12-26-repairs.rst) |
+| 2026-12-26 | 3556b78 (run 11) | clock tree | +5.4 | 0 | -22.3 (before the global-route stage's hold repair) | | | | | [repairs](2026-12-26-repairs.rst) |
