@@ -72,9 +72,10 @@ drivers at least that strong and its loads at most that large, or time the ports
 Clocks
 ------
 
-The three clocks are asynchronous to each other, and each has its own reset. ``clk_emu`` and
-``clk_cfg`` may run at any frequency up to their rated one, and ``clk_cfg`` may stop between accesses. They enter from the south
-so that ``clk_core`` reaches the root of its tree in the PLL gap without crossing the macro field.
+The three clocks are asynchronous to each other, and each has its own reset. ``clk_emu`` and ``clk_cfg``
+may run at any frequency up to their rated one, and ``clk_cfg`` may stop between accesses. They enter
+from the south so that ``clk_core`` reaches the root of its tree in the PLL gap without crossing the
+macro field.
 
 .. list-table::
    :header-rows: 1

@@ -304,8 +304,8 @@ message may come between them.
      - Engine to home, snoop answered with the line
 
 A received message with class 3, an opcode that its class does not list, a ``CompData`` with a state
-other than UC or SC, a ``CompData``, ``Comp`` or ``Retry`` whose ``txn`` names no entry waiting for it, or a received
-``SnpResp`` or ``SnpRespData`` is dropped and counted in ``PROTOCOL_ERRORS``.
+other than UC or SC, a ``CompData``, ``Comp`` or ``Retry`` whose ``txn`` names no entry waiting for it,
+or a received ``SnpResp`` or ``SnpRespData`` is dropped and counted in ``PROTOCOL_ERRORS``.
 
 Credits
 -------
@@ -509,10 +509,10 @@ the model leaves in the order of the event that caused it, so ``MData`` for a li
 later ``MNotice`` for the same line.
 
 A miss that needs a way of a full set evicts a victim first. The victim is the first invalid way, or
-else the next way in round-robin order that has no fill pending. The round-robin pointer is shared
-by all sets, starts at way 0 after a core reset, and moves to the way after each valid way that is evicted for a miss. A free way's choice and
-``MEvict`` leave it. The model receives ``MNotice`` I for
-the victim.
+else the next way in round-robin order that has no fill pending. The round-robin pointer is shared by
+all sets, starts at way 0 after a core reset, and moves to the way after each valid way that is evicted
+for a miss. A free way's choice and ``MEvict`` leave it. The model receives ``MNotice`` I for the
+victim.
 
 Core reset
 ~~~~~~~~~~
