@@ -178,8 +178,8 @@ a bound, the gate-level runs on the routed netlist are held to the same bounds.
 Runs
 ----
 
-The Covers column names the findings of :doc:`design_review` (R1 to R7 and C1 to C6) that each run
-tests.
+The Covers column names the findings of :doc:`design_review` (R1 to R7, C1 to C6 and D7) that each
+run tests.
 
 .. list-table::
    :header-rows: 1
@@ -314,8 +314,15 @@ tests.
        way. Then ``SnpShared`` to lines not held every two cycles, and a second ``MRead`` miss 80 cycles
        into the stream. Its ``ReadShared`` must leave within that path plus 34 cycles, the wait that
        :doc:`specification` allows a request in the transmitter's header register, while every snoop
-       keeps its latency bound. The run gives up 64 cycles past the bound
-     - Request progress among snoops
+       keeps its latency bound. The run gives up 64 cycles past the bound. In ``request in stall``,
+       six reads have their fills held, and another ``MRead`` miss is sent 40 cycles into a new snoop
+       stream. 20 cycles after its word is taken, ``lnk_tx_ready`` is held low for 200 cycles, and the
+       held fills are released 60 cycles into the stall. From the second edge after a beat starts to
+       wait at ``lnk_tx``, ``lnk_rx_ready`` must be high at every edge of the stall except the one after
+       a snoop is taken, and all six fills must be taken before the stall ends. The request must not
+       leave before the stall, and its ``ReadShared`` must be taken within 34 cycles of the edge at
+       which ``lnk_tx_ready`` rises again, while the snoop stream goes on
+     - Request progress among snoops, D7
      - latency, request wait
 
 Model-checking cases
@@ -639,7 +646,11 @@ Not covered
   The extra cycles that a model lookup needs to claim its slot among snoops fall inside the bound of
   34, which makes the check looser than the specified bound by that amount. The run measures a wait of
   24 cycles.
-- The bench's controller never holds ``lnk_tx_ready`` low while it waits on the receive side, so the
-  withdrawal of a request's receive claim during a transmit stall (review finding D7) has no run. No run
-  lowers ``stop_ack`` late at a core reset, so the bridge's guard that lets a notice word load only while
-  ``stop_req`` and ``stop_ack`` are both high (D6) is reached only where the phase is open.
+- The specification states the request bound only while ``lnk_tx_ready`` is high, so
+  ``request in stall`` counts the 34 cycles from the edge at which ``lnk_tx_ready`` rises after the
+  stall. The run measures 7 cycles.
+- ``request in stall`` holds ``lnk_tx_ready`` low for a fixed time. No run has a controller whose
+  ``lnk_tx_ready`` waits on a receive transfer, as in review finding D7, so the run shows that the
+  receive side is free during the stall but not the hang that a held claim would cause.
+- No run lowers ``stop_ack`` late at a core reset, so the bridge's guard that lets a notice word load
+  only while ``stop_req`` and ``stop_ack`` are both high (D6) is reached only where the phase is open.

@@ -57,6 +57,7 @@ CMD_SNOOP_MARK = 0x78
 CMD_SNOOP_COUNT = 0x79
 CMD_FORBID_LINE = 0x7A
 CMD_REQUEST_WAIT = 0x7B
+CMD_TX_STALL = 0x7C
 
 # Snoop flags
 SNOOP_LOOSE = 1
@@ -918,6 +919,33 @@ def request_among_snoops(case):
     case.wait(lead)
     case.model(ra.M_READ, case.fresh_lines(1)[0], flags=MODEL_TIMED)
     case.command(CMD_REQUEST_WAIT, a=REQUEST_WAIT_BOUND, b=margin)
+    case.phase_end()
+
+
+def request_in_stall(case):
+    """A model miss whose request waits among snoops while lnk_tx_ready is held low for 200 cycles, with held
+    fills released in the stall"""
+    case.label("request in stall")
+    fills = 6
+    start = 20
+    stall = 200
+    release = 60
+    margin = 64
+    case.hold(True, count=fills)
+    for line in case.fresh_lines(fills):
+        case.model(ra.M_READ, line)
+    case.wait_held()
+
+    # Six snoops fill the response buffer in the stall, and the rest run on past the request's bound after it
+    lead = 40
+    stream = case.fresh_lines((lead + start + REQUEST_WAIT_BOUND + margin) // 2 + 6)
+    for line in stream:
+        case.snoop(ra.SNP_SHARED, line, delta=2)
+    case.wait(lead)
+    case.model(ra.M_READ, case.fresh_lines(1)[0], flags=MODEL_TIMED)
+    case.system.host.hold = False
+    case.expect(case.system.release_fills())
+    case.command(CMD_TX_STALL, a=start, b=stall, c=release, d=margin)
     case.phase_end()
 
 
@@ -2027,6 +2055,7 @@ def case_starvation():
     case.phase_end()
 
     request_among_snoops(case)
+    request_in_stall(case)
 
     case.label("latency probe")
     case.latency_probe(probe)

@@ -439,6 +439,7 @@ module ra_tb_host
           release_armed();
       end
       ITEM_COMP_DATA: begin
+        host_fills_taken++;
         txn_status[item.header[9:4]] = TXN_FREE;
         foreach (after_fill[index])
           if (after_fill[index].line == item.line) begin

@@ -49,6 +49,7 @@ package ra_tb_pkg;
   localparam logic [7:0] CMD_SNOOP_COUNT       = 8'h79;
   localparam logic [7:0] CMD_FORBID_LINE       = 8'h7A;
   localparam logic [7:0] CMD_REQUEST_WAIT      = 8'h7B;
+  localparam logic [7:0] CMD_TX_STALL          = 8'h7C;
 
   // Snoop and model-request flags
   localparam int SNOOP_LOOSE      = 1;
@@ -108,6 +109,7 @@ package ra_tb_pkg;
   localparam int SWEEP_CYCLES    = 256;
   localparam int DATALESS_BOUND  = 6;
   localparam int DATA_BOUND      = 7;
+  localparam int REQUEST_BOUND   = 34;
   localparam real LINE_RATE_BOUND = 2.0;
 
   typedef struct {
@@ -230,6 +232,7 @@ package ra_tb_pkg;
   int host_snoops_taken = 0;
   longint host_last_snoop_take = 0;
   int host_snoops_waiting = 0;
+  int host_fills_taken = 0;
 
   // Emulator and configuration status
   bit model_idle = 1;

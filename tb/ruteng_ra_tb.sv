@@ -688,6 +688,89 @@ module ruteng_ra_tb;
           $display("FIGURE request_wait_cycles %0d", wait_cycles - request_path_cycles);
         end
       end
+      CMD_TX_STALL: begin
+        longint start;
+        longint rise;
+        longint first_low;
+        longint wait_cycles;
+        int low_edges;
+        int covered_edges;
+        int fills_before;
+        int fills_released;
+        bit waiting [2];
+
+        // Wait for the timed MRead word, then for the request to reach the transmitter
+        while (timed_request_cycle < 0) begin
+          @(posedge core_sample);
+          waited++;
+          if (waited > 20000) begin
+            fail("timed model request not taken within 20000 cycles");
+            finish_run();
+          end
+        end
+        while (core_cycle < timed_request_cycle + a)
+          @(posedge core_sample);
+        if (timed_request_sent >= 0)
+          fail($sformatf("request for line 0x%0h left before the transmit stall, so its claim was never tested",
+                         timed_request_line));
+
+        // Stall the transmitter, and release the held fills partway through
+        start = core_cycle;
+        rise = core_cycle + b;
+        host_tx_ready_low_until = rise;
+        $display("bench: %0d: lnk_tx_ready low for %0d cycles from %0d cycles after the MRead of line 0x%0h, %0d fills held",
+                 core_cycle, b, a, timed_request_line, host_held_count);
+        fills_before = host_fills_taken;
+        fills_released = 0;
+        first_low = -1;
+        low_edges = 0;
+        covered_edges = 0;
+        waiting = '{0, 0};
+        while (core_cycle < rise) begin
+          @(posedge core_sample);
+          if (core_cycle == start + c) begin
+            fills_released = host_held_count;
+            fills_before = host_fills_taken;
+            host_release_fills = 1;
+          end
+
+          // Expect lnk_rx_ready high from the second edge after a beat waits, except after a snoop
+          if (waiting[0]) begin
+            covered_edges++;
+            if (!lnk_rx_ready && core_cycle != host_last_snoop_take + 1) begin
+              low_edges++;
+              if (first_low < 0)
+                first_low = core_cycle - start;
+            end
+          end
+          waiting[0] = waiting[1];
+          waiting[1] = lnk_tx_valid && !lnk_tx_ready;
+        end
+        $display("bench: %0d: stall over, %0d of %0d fills taken in it, lnk_rx_ready low at %0d of %0d edges behind a waiting beat",
+                 core_cycle, host_fills_taken - fills_before, fills_released, low_edges, covered_edges);
+        if (covered_edges == 0)
+          fail("no beat waited at lnk_tx during the transmit stall");
+        if (fills_released == 0)
+          fail("no fill was held for release during the transmit stall");
+        if (low_edges > 0)
+          fail($sformatf("lnk_rx_ready low at %0d edges of the transmit stall while a beat waited on lnk_tx_ready, with no snoop taken in the cycle before (first at +%0d)",
+                         low_edges, first_low));
+        if (host_fills_taken - fills_before < fills_released)
+          fail($sformatf("%0d of the %0d fills released during the transmit stall were taken before it ended",
+                         host_fills_taken - fills_before, fills_released));
+
+        // Count the request's bound again from the rise of lnk_tx_ready
+        while (timed_request_sent < 0 && core_cycle - rise <= REQUEST_BOUND + d)
+          @(posedge core_sample);
+        wait_cycles = timed_request_sent < 0 ? core_cycle - rise : timed_request_sent - rise;
+        timed_request_cycle = -1;
+        if (timed_request_sent < 0 || wait_cycles > REQUEST_BOUND)
+          fail($sformatf("request for line 0x%0h %s %0d cycles after lnk_tx_ready rose, bound %0d", timed_request_line,
+                         timed_request_sent < 0 ? "not sent" : "sent", wait_cycles, REQUEST_BOUND));
+        else
+          $display("bench: %0d: request for line 0x%0h sent %0d cycles after lnk_tx_ready rose, among %0d snoops",
+                   core_cycle, timed_request_line, wait_cycles, host_snoops_taken);
+      end
       CMD_RESET_RELEASE: begin
         domain_edge(a, b);
         set_reset(a, 1'b1);
