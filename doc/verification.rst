@@ -101,8 +101,9 @@ Home agent and accelerator model
      - A run refuses the next N requests with ``Retry`` and sends ``CreditGrant`` when its command says
        so, including grants ahead of any refusal
    * - Stop handshake
-     - ``stop_ack`` rises a set number of ``clk_emu`` cycles after ``stop_req`` (0 to 6) or is withheld,
-       and falls in the cycle after ``stop_req`` falls. ``emu_out_ready`` is high except in stall windows
+     - ``stop_ack`` rises a set number of ``clk_emu`` cycles after ``stop_req`` (0 to 6) or is withheld.
+       It falls in the cycle after ``stop_req`` falls, or in ``late ack`` 30 or 150 cycles later, even
+       if ``stop_req`` has risen again by then. ``emu_out_ready`` is high except in stall windows
    * - Core reset
      - The controller's port and credit counts restart with ``rst_core_n``. The model never sees
        ``rst_core_n``: it frames ``emu_out`` words by count and ``last`` alone, and it starts sending
@@ -178,8 +179,8 @@ a bound, the gate-level runs on the routed netlist are held to the same bounds.
 Runs
 ----
 
-The Covers column names the findings of :doc:`design_review` (R1 to R7, C1 to C6 and D7) that each
-run tests.
+The Covers column names the findings of :doc:`design_review` (R1 to R7, C1 to C6, D6 and D7) that
+each run tests.
 
 .. list-table::
    :header-rows: 1
@@ -287,8 +288,14 @@ run tests.
        ``MResetAll``. In ``notice over reset``, an ``MNotice`` waits at ``emu_out`` with
        ``emu_out_ready`` low and ``stop_ack`` high when ``rst_core_n`` is asserted, and in
        ``reset-all over reset`` the first ``MResetAll`` waits there across a second ``rst_core_n``.
-       Each must be taken with ``stop_req`` and ``stop_ack`` high
-     - R6, R7, C5, core-reset credit rule, sweep, message framing across a core reset
+       Each must be taken with ``stop_req`` and ``stop_ack`` high. In ``late ack``, ``rst_core_n`` is
+       asserted in a stop phase that 16 ``SnpShared`` to UC lines keep open with ``stop_ack`` high, and
+       the model lowers ``stop_ack`` 30 or 150 ``clk_emu`` cycles after ``stop_req`` falls. With 150
+       the old ``stop_ack`` is still high when ``MResetAll`` is queued after the sweep, so ``stop_req``
+       must stay low until it falls, and ``MResetAll`` must then come in a phase of its own with both
+       signals high. The bench prints the cycles from the fall of ``stop_ack`` to the next rise of
+       ``stop_req`` (2 with 150, 44 with 30)
+     - R6, R7, C5, D6, core-reset credit rule, sweep, message framing across a core reset
      - latency
    * - ``reset_emu``
      - ``rst_emu_n`` with requests backed up in the bridge; a request in the first cycle after
@@ -652,5 +659,11 @@ Not covered
 - ``request in stall`` holds ``lnk_tx_ready`` low for a fixed time. No run has a controller whose
   ``lnk_tx_ready`` waits on a receive transfer, as in review finding D7, so the run shows that the
   receive side is free during the stall but not the hang that a held claim would cause.
-- No run lowers ``stop_ack`` late at a core reset, so the bridge's guard that lets a notice word load
-  only while ``stop_req`` and ``stop_ack`` are both high (D6) is reached only where the phase is open.
+- The bridge has three guards against a notice word given outside an acknowledged stop phase (D6), and
+  ``late ack`` depends on one of them, that ``stop_req`` rises only once ``stop_ack`` has fallen. A
+  notice word loads only while ``stop_req`` and ``stop_ack`` are both high, which covers a one-cycle
+  skew at a core reset between the stop request and the core flush. In the RTL both cross to the
+  emulator side through synchronizers of the same length from the same ``clk_core`` edge, so no run
+  opens that skew, and ``reset_core`` passes with this guard removed. The ``stop_ack`` returned to the
+  core is gated by ``stop_req``. Without that gate the old ``stop_ack`` of ``late ack`` only delays
+  the core's stop request until it falls, so the run passes then too.

@@ -813,6 +813,27 @@ def sweep_requests(case):
         case.retired.add(line)
 
 
+def late_stop_ack(case):
+    """rst_core_n in an acknowledged stop phase, with stop_ack lowered 30 or 150 clk_emu cycles after stop_req
+    falls; with 150 the old stop_ack is still high when MResetAll is queued after the sweep"""
+    for fall in (30, 150):
+        case.label(f"late ack {fall}")
+        lines = case.make_lines(16, ra.STATE_UC)
+        case.command(CMD_EMU_STOP, a=2, b=0, c=fall)
+        case.command(CMD_LOOSE, a=1)
+        for line in lines:
+            case.command(CMD_SNOOP, a=ra.SNP_SHARED, b=2, c=SNOOP_LOOSE, d=0xFFFF, line=line)
+        case.wait(70)
+        case.command(CMD_RESET_ASSERT, a=DOMAIN_CORE, b=300)
+        case.wait(2)
+        case.command(CMD_RESET_RELEASE, a=DOMAIN_CORE, b=200)
+        expect_core_reset(case)
+        case.phase_end(timeout=4000)
+        case.command(CMD_EMU_STOP, a=2, b=0)
+        case.command(CMD_LOOSE, a=0)
+        case.retired.update(lines)
+
+
 def notice_over_reset(case):
     """rst_core_n while a notice waits at emu_out, emu_out_ready low and stop_ack high"""
     case.label("notice over reset")
@@ -1825,6 +1846,7 @@ def case_reset_core():
     sweep_requests(case)
     notice_over_reset(case)
     reset_all_over_reset(case)
+    late_stop_ack(case)
 
     case.label("after reset")
     case.cfg_read(ra.REG_STATUS, 1, mask=0x1)

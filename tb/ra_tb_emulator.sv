@@ -53,6 +53,9 @@ module ra_tb_emulator
   bit stop_req_before;
   bit stop_ack_before;
   int stop_wait;
+  bit ack_falling;
+  int fall_wait;
+  longint ack_fall_cycle;
   bit phase_notices;
   bit phase_closed;
   bit phase_reset;
@@ -65,6 +68,9 @@ module ra_tb_emulator
     received = 0;
     out_pending = 0;
     stop_wait = 0;
+    ack_falling = 0;
+    fall_wait = 0;
+    ack_fall_cycle = -1;
     stop_req_before = 0;
     stop_ack_before = 0;
     phase_notices = 0;
@@ -273,6 +279,9 @@ module ra_tb_emulator
     // Count a phase that opens up to four clk_emu cycles after a core reset as ended by it
     if (stop_req && !stop_req_before)
       phase_reset = !rst_core_n || emu_cycle - core_reset_cycle <= 4;
+    if (stop_req && !stop_req_before && !stop_ack_before && model_stop_fall_delay > 0 && ack_fall_cycle >= 0)
+      $display("bench: %0d: stop_req rose %0d clk_emu cycles after stop_ack fell", core_cycle,
+               emu_cycle - ack_fall_cycle);
     stop_req_before = stop_req;
     stop_ack_before = stop_ack;
   endtask
@@ -333,9 +342,20 @@ module ra_tb_emulator
         else
           stop_wait++;
       end
-      if (!stop_req && stop_ack) begin
-        stop_ack = 1'b0;
-        stop_wait = 0;
+
+      // Lower stop_ack a set time after stop_req falls, even if stop_req has risen again by then
+      if (!stop_req && stop_ack)
+        ack_falling = 1;
+      if (ack_falling) begin
+        if (fall_wait >= model_stop_fall_delay) begin
+          stop_ack = 1'b0;
+          stop_wait = 0;
+          ack_falling = 0;
+          fall_wait = 0;
+          ack_fall_cycle = emu_cycle;
+        end else begin
+          fall_wait++;
+        end
       end
 
       // Output ready

@@ -239,6 +239,7 @@ package ra_tb_pkg;
   longint model_last_activity = 0;
   bit model_stop_withhold = 0;
   int model_stop_delay = 2;
+  int model_stop_fall_delay = 0;
   longint model_out_ready_low_until = 0;
   longint race_event_cycle = -1;
   longint race_header_cycle = -1;

@@ -572,6 +572,7 @@ module ruteng_ra_tb;
       CMD_EMU_STOP: begin
         model_stop_delay = a;
         model_stop_withhold = b != 0;
+        model_stop_fall_delay = c;
       end
       CMD_EMU_OUT_READY: begin
         model_out_ready_low_until = emu_cycle + b;
