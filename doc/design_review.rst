@@ -258,7 +258,7 @@ found in the review and mended.
      - Keep ``stop_req`` high through the flush while the output register holds a notice word, and
        accept the flush once that word is taken. A notice word loads only while ``stop_req`` and
        ``stop_ack`` are both high.
-     - Bench run ``reset_core`` (``notice over reset``, ``reset-all over reset``)
+     - Bench run ``reset_core`` (``notice over reset``, ``reset-all over reset``, ``late ack``)
    * - D7
      - minor
      - A request claims the receive side while a response waits for ``lnk_tx_ready``. A controller
@@ -266,5 +266,5 @@ found in the review and mended.
        because ``lnk_rx_ready`` stays low until the response leaves.
      - Withdraw the claim at the edge after any cycle in which the transmit output register holds a
        beat that ``lnk_tx_ready`` did not take, so a transmit stall never holds off the receive side.
-     - open: no bench run, because the bench's controller cannot couple its transmit ready to the
-       receive side
+     - Bench run ``starvation`` (``request in stall``: the receive side stays free during a 200-cycle
+       transmit stall). A controller whose ``lnk_tx_ready`` waits on the receive side is not modelled.
