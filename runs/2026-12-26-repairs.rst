@@ -50,10 +50,13 @@ section alone with ``build/bench/obj/ruteng_ra_tb +test=NAME +period_ns=1.111``)
    * - Review finding D6: a notice word held at ``emu_out`` across a core flush was given after
        ``stop_req`` had fallen
      - ``reset_core``, ``notice over reset`` and ``reset-all over reset``
-     - ``notice opcode 3 (line 0x2400) sent while stop_ack is low (stop_req 0)``
+     - ``notice opcode 3 (line 0x2400) sent while stop_ack is low (stop_req 0)``; the ``late ack``
+       section, written after the repair, fails on a scratch copy in which ``stop_req`` does not wait
+       for ``stop_ack`` to fall
    * - Review finding D7: the request claim held ``lnk_rx_ready`` low during a transmit stall
-     - none (the bench's controller does not couple its ports)
-     - not shown in a run
+     - ``starvation``, ``request in stall``
+     - on a scratch copy of the RTL without the withdrawal: ``lnk_rx_ready low at 191 edges of the
+       transmit stall while a beat waited on lnk_tx_ready``; the section was written after the repair
 
 The bench's emulator model cleared its word count on ``rst_core_n``, which a real model never sees,
 so the cut messages went unnoticed. It now frames by word count and ``last`` alone, drops its
