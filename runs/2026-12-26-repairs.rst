@@ -104,7 +104,8 @@ Checks on the repaired RTL
 Mutants 28 of 30 (the two survivors of earlier runs, in code the repairs did not touch) and 20 of 20 in
 control logic; lines 96.6%, branches 94.4%. The draw holds no mutant in the request claim, ``op_void``
 or the free-space flags, so those are checked by the runs alone. ``make xcheck`` passes.
-``make bench`` takes about 3 s for its 12 runs (1.9 s for 11 before).
+``make bench`` takes about 3 s for its 12 runs (1.9 s for 11 before). The same groups on commit 306f0f6,
+with the D6 and D7 sections, pass with the same figures (mutants 264 s).
 
 Not run on the repaired RTL yet: gate-level simulation, crossings and every layout check, which need
 run 11's final database; the Murphi pipeline model does not model the request claim (see the model
