@@ -128,3 +128,15 @@ size,structure,crossings,gatesim -D stage=place``): size, structure and gatesim 
 netlists) pass. Crossings failed on seven crossings of the repaired bridge that had no entry (the
 publish pointer, the flush acceptance, the ``MResetAll`` owed flag and the request hold) and on two
 entries that no longer matched; with the entries of commit 4fba330 it passes 12 of 12.
+
+Global route (repair part 6,124 s, hold part 1,305 s, 8 threads): 0 overflow after 15 extra iterations
+(1,406,899 um on the first routes), with repeaters at most 90 um apart (commit 35a2da0's setting, in a
+full run for the first time). The setup repair started from -195.0 ps (line-buffer ``wd_in[136]``,
+3,046 endpoints) and ended at -13.9 ps before the delay cells; 18,269 delay cells went in ahead of
+13,137 pins below the hold margin. On the second routes: setup at SS +27.1 ps (clk_core +30.2 ps, a
+pending-table opcode register), hold at FF +0.4 ps after 6 hold buffers, 120,349 cells, 43,265 um2
+(58%). The balancing on the second routes took the clk_core register arrivals from 529.7-700.9 ps
+(171.3 ps) to 531.1-612.4 ps (81.3 ps) in three rounds. Run 10 read +27.9 ps and +0.2 ps at the same
+point (trial h10).
+
+Detailed routing started at 08:13 UTC.
