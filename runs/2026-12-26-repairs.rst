@@ -140,3 +140,11 @@ pending-table opcode register), hold at FF +0.4 ps after 6 hold buffers, 120,349
 point (trial h10).
 
 Detailed routing started at 08:13 UTC.
+
+Detailed route (3,231 s, 12 threads, 20.4 GB peak): 0 violations after the optimization iterations,
+1,243,998 um of wire, 1,385,421 vias. Run 10 took 7,100 s for 1,232,272 um.
+
+The ECO stage started at 09:08 UTC. On the extracted wires of the routed database it read, before any
+repair, setup at SS -99.9 ps at 125 endpoints (TNS -2.28 ns), setup at FF +203.1 ps, hold at SS -4.0 ps
+and at FF -3.8 ps (two scan-in pins among four endpoints), and 231 pins over the slew limit at SS (133
+at FF). Run 10 read -66.1 ps and -7.3 ps at the same point.

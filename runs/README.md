@@ -71,3 +71,4 @@ last column.
 | 2026-12-26 | 3556b78 (run 11) | placement | -1.6 | -0.002 | +6.2 | | | 96,686 with taps | | [repairs](2026-12-26-repairs.rst) |
 | 2026-12-26 | 3556b78 (run 11) | clock tree | +5.4 | 0 | -22.3 (before the global-route stage's hold repair) | | | | | [repairs](2026-12-26-repairs.rst) |
 | 2026-12-26 | 3556b78 (run 11) | global route with repair, global-route parasitics | +27.1 | 0 | +0.4 after 18,269 delay cells and 6 hold buffers | 0 (15 extra iterations) | | 120,349 | 43,265 with macros | [repairs](2026-12-26-repairs.rst) |
+| 2026-12-26 | 3556b78 (run 11) | detailed route | -99.9 (flow extraction before the ECO) | -2.28 | -3.8 (4 endpoints) | | 0 (1,243,998 um, 3,231 s, 12 threads) | | | [repairs](2026-12-26-repairs.rst) |
