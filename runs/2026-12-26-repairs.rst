@@ -148,3 +148,23 @@ The ECO stage started at 09:08 UTC. On the extracted wires of the routed databas
 repair, setup at SS -99.9 ps at 125 endpoints (TNS -2.28 ns), setup at FF +203.1 ps, hold at SS -4.0 ps
 and at FF -3.8 ps (two scan-in pins among four endpoints), and 231 pins over the slew limit at SS (133
 at FF). Run 10 read -66.1 ps and -7.3 ps at the same point.
+
+ECO round 1 (``make eco``: 2,019 s, then 1,499 s for the rip-up session): 120 threshold-voltage swaps,
+delay cells ahead of 25 pins below the hold margin, no clock repair (no clock pin over 60 ps at TT, the
+862 port registers within 21.3 ps of their mean). The repair read setup at SS +25.2 ps, but once the
+changed nets were routed (583 router violations left by the first session, 0 after the rip-up of 285
+nets) the flow's extraction read:
+
+.. code-block:: text
+
+   after      setup  ss          -82.4       -642.6         0          0.0        36       -642.6
+   after      setup  ff          203.1          0.0         0          0.0         0          0.0
+   after      hold   ss           24.0          0.0         0          0.0         0          0.0
+   after      hold   ff            5.5          0.0         0          0.0         0          0.0
+
+and 21 pins over the slew limit at SS. The swaps alone took the repair's reading from -99.9 to
++25.2 ps; that 125 ps did not hold on the extracted wires, which suggests that the timing after the
+swaps was read on estimated wires for more nets than the changed ones. This is not yet diagnosed.
+
+The second round (``ECO_INPUT=eco_round1``) started at 10:03 UTC and was stopped with the session, so
+run 11 has no final database and no sign-off yet. ``eco_round1.odb`` is saved in the build folder.

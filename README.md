@@ -29,9 +29,10 @@ before its repair (record [repairs](runs/2026-12-26-repairs.rst)): the model que
 full, a core reset cut messages on the emulator port and let requests taken during the sweep or before
 an emulator reset be answered, host requests starved under a snoop every two cycles, and a two-beat
 malformed message counted two protocol errors. The last change to `rtl/` is commit 906c11f. Run 11 lays
-this RTL out from synthesis with the flow of run 10 (commit 3556b78). It has routed with 0 violations,
-and its ECO and final stages and its sign-off are still to run (figures of each stage in the same
-record).
+this RTL out from synthesis with the flow of run 10 (commit 3556b78). It has routed with 0 violations
+and finished the first of its two ECO rounds (setup at SS -82.4 ps, hold met, on the flow's
+extraction); the second round, the final stage and the sign-off are still to run (figures of each stage
+in the same record).
 
 Every layout figure below is of the RTL before these repairs, until run 11 is signed off.
 
