@@ -37,7 +37,8 @@ if {[info exists ::env(ECO_EXTRACT)]} {
 # Read the extracted wires for both corners. A database without detailed routes is estimated from its global
 # routes or its placement instead, so that the repair can be tried on it.
 proc read_parasitics {tag} {
-  global block build_dir corners platform_dir
+  global block build_dir platform_dir extracted_spef
+  set extracted_spef ""
   if {![$block designIsRouted 0]} {
     puts "No detailed routes: estimating parasitics"
     if {[grt::have_routes]} {
@@ -53,8 +54,17 @@ proc read_parasitics {tag} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $build_dir/eco_$tag.spef
   }
+  set extracted_spef $build_dir/eco_$tag.spef
+  read_extracted
+}
+
+# Annotate every net with the extracted wires again, for both corners, and read the constraints on them.
+# The repairs estimate each net of a changed cell from placement, also where the change keeps every wire.
+proc read_extracted {} {
+  global corners extracted_spef
+  if {$extracted_spef eq ""} { return }
   foreach corner $corners {
-    read_spef -corner $corner $build_dir/eco_$tag.spef
+    read_spef -corner $corner $extracted_spef
   }
   est::set_parasitics_src placement
 
@@ -219,14 +229,33 @@ proc show_routes {} {
 # Change threshold voltages only: setup repair by swaps, then an SLVT driver for every data pin over the
 # slew limit, except on hold paths that the swaps took below zero
 proc swap_threshold_voltages {} {
-  global block corners eco_notes eco_setup_repair_margin eco_slew_corners vt_changes
+  global block corners eco_notes eco_setup_repair_margin eco_slew_corners eco_vt_passes vt_changes
   set vt_changes [dict create]
   set masters [dict create]
   foreach inst [$block getInsts] { dict set masters [$inst getName] [[$inst getMaster] getName] }
 
-  # Repair setup by threshold-voltage swaps alone
-  repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_repair_margin -skip_pin_swap -skip_gate_cloning \
-    -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+  # Repair setup by threshold-voltage swaps alone, in passes. The repair estimates every net of a swapped cell
+  # from placement, although a swap keeps its wires: on run 11's first round its swaps read -99.9 to +25.2 ps
+  # that way and -82.4 ps once extracted. So each pass ends by reading the extracted wires again, and the
+  # next pass swaps against them, until a pass reaches the margin on them, swaps nothing, or the passes end.
+  for {set pass 1} {$pass <= $eco_vt_passes} {incr pass} {
+    set before_pass [dict create]
+    foreach inst [$block getInsts] { dict set before_pass [$inst getName] [[$inst getMaster] getName] }
+    repair_timing -setup -sequence vt_swap -setup_margin $eco_setup_repair_margin -skip_pin_swap -skip_gate_cloning \
+      -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp
+    set estimated [sta::worst_slack -max -corner ss]
+    read_extracted
+    set swapped 0
+    foreach inst [$block getInsts] {
+      if {[dict get $before_pass [$inst getName]] ne [[$inst getMaster] getName]} { incr swapped }
+    }
+    set extracted [sta::worst_slack -max -corner ss]
+    lappend eco_notes "swap pass $pass: cells changed, worst setup at ss estimated, extracted (ps)" \
+      [format "%d, %.1f, %.1f" $swapped $estimated $extracted]
+    puts [format "swap pass %d: %d cells changed, worst setup at ss %.1f ps estimated, %.1f ps extracted" \
+      $pass $swapped $estimated $extracted]
+    if {$swapped == 0 || $extracted >= $eco_setup_repair_margin} { break }
+  }
 
   # Undo any other resize, which the repair still makes in its last steps
   set resized 0
@@ -259,6 +288,7 @@ proc swap_threshold_voltages {} {
     }
   }
   lappend eco_notes "drivers swapped to SLVT for slew" $slew_swaps
+  read_extracted
 
   # Undo the swaps on every hold path that the swaps took below zero
   set undone 0

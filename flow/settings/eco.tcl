@@ -10,6 +10,9 @@ set eco_hold_margin 5
 # by that loss. The delay cells of the hold repair still leave only eco_setup_margin of setup slack.
 set eco_setup_repair_margin 25
 
+# Passes of the threshold-voltage repair, each ending on the extracted wires again (flow/eco.tcl)
+set eco_vt_passes 4
+
 # Nets with more pins than this keep their wires through the ECO, as the clock nets do
 set eco_reroute_pin_limit 200
 
