@@ -162,9 +162,43 @@ nets) the flow's extraction read:
    after      hold   ss           24.0          0.0         0          0.0         0          0.0
    after      hold   ff            5.5          0.0         0          0.0         0          0.0
 
-and 21 pins over the slew limit at SS. The swaps alone took the repair's reading from -99.9 to
-+25.2 ps; that 125 ps did not hold on the extracted wires, which suggests that the timing after the
-swaps was read on estimated wires for more nets than the changed ones. This is not yet diagnosed.
+and 21 pins over the slew limit at SS. The second round (``ECO_INPUT=eco_round1``) started at 10:03 UTC
+and was stopped with the session.
 
-The second round (``ECO_INPUT=eco_round1``) started at 10:03 UTC and was stopped with the session, so
-run 11 has no final database and no sign-off yet. ``eco_round1.odb`` is saved in the build folder.
+Diagnosis of the lost 107 ps (session of 2026-12-26, 10:29 UTC). The setup repair by threshold-voltage
+swaps (OpenROAD's ``repair_timing -sequence vt_swap``) runs on a database whose routes the ECO hides from
+it, and then estimates every net of a swapped cell from placement, although a swap keeps every wire. The
+estimate of a long routed net is far below its extraction: the worst path before the ECO has a 93 ps
+wire from ``place13284`` to ``_089409_/A2`` with a 280 ps slew at the pin. Reading the extracted wires
+again right after the swaps on round 1's input gave -82.4 ps, the figure that the routed result read, so
+the loss came from the estimate, not from the routing. Commit ebbbfd7 swaps in passes (at most four),
+each ending on the extracted wires again, and reads the slew swaps and the hold check after them on the
+extracted wires too; the sizing and buffering repair that follows then starts from the extracted figure.
+``make eco`` ran again from ``route.odb`` with it (started 10:45 UTC).
+
+ECO round 1 with ebbbfd7 (3,256 s, then 2,413 s for the rip-up session; 32.0 GB peak in the first
+session's detailed route). The swap passes read, at SS:
+
+.. code-block:: text
+
+   swap pass 1: cells changed, worst setup at ss estimated, extracted (ps) 120, 25.2, -82.4
+   swap pass 2: cells changed, worst setup at ss estimated, extracted (ps) 107, 25.1, -68.2
+   swap pass 3: cells changed, worst setup at ss estimated, extracted (ps) 38, 25.0, -46.9
+   swap pass 4: cells changed, worst setup at ss estimated, extracted (ps) 15, 25.0, -25.4
+
+37 drivers went to SLVT for slew (-9.4 ps at SS on the extracted wires after them), 317 swaps in all
+(102 LVT and 215 RVT to SLVT), none undone for hold. The sizing and buffering repair, 17 slew buffers and
+25 delay cells followed (42 cells added, 2 resized, 48 nets routed again). The first routing session
+left 1,365 violations; the rip-up session routed the nets of 688 of them again and ended with 0. On the
+flow's extraction of the result:
+
+.. code-block:: text
+
+   after      setup  ss           -5.7        -13.4         0          0.0         4        -13.4
+   after      setup  ff          227.5          0.0         0          0.0         0          0.0
+   after      hold   ss           23.1          0.0         0          0.0         0          0.0
+   after      hold   ff            5.3          0.0         0          0.0         0          0.0
+
+and 12 pins over the slew limit at SS (at most 7.4 ps over), 17 at FF (13.9 ps). No clock repair was
+needed (no clock pin over 60 ps at TT, the 862 port registers within 21.3 ps of their mean). Round 2
+started at 12:21 UTC.
