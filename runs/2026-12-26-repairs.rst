@@ -202,3 +202,64 @@ flow's extraction of the result:
 and 12 pins over the slew limit at SS (at most 7.4 ps over), 17 at FF (13.9 ps). No clock repair was
 needed (no clock pin over 60 ps at TT, the 862 port registers within 21.3 ps of their mean). Round 2
 started at 12:21 UTC.
+
+ECO round 2 (3,613 s, 33.6 GB peak; the rip-up session had nothing to do). The swap passes read -4.9,
+-2.9, -1.2 and +14.3 ps at SS on the extracted wires (19 swaps), and the setup repair found nothing more.
+The slew repair put one buffer, ``eco_slew56251``, at the centre of 17 far loads of ``net16539``: the net
+of the BUFx10 ``place16539`` in the model port's queue-head decode, which drives 101 loads within about
+20 um. The first routing session ended with 0 violations. On the flow's extraction of the result:
+
+.. code-block:: text
+
+   after      setup  ss          -23.0        -50.9         0          0.0         4        -50.9
+   after      setup  ff          227.5          0.0         0          0.0         0          0.0
+   after      hold   ss           23.0          0.0         0          0.0         0          0.0
+   after      hold   ff            5.3          0.0         0          0.0         0          0.0
+
+and 52 pins over the slew limit at SS (74.4 ps over at most), 54 at FF. The router routed ``net16539``
+again, since its pins changed, and its wire to the new buffer read 124 ps with a 378 ps slew at the
+buffer's input: the worst path (``model_port.queue_head[1]`` to ``model_port.head_item[13]``) runs
+through it, and every slew pin is one of its loads. The buffer helped the 17 loads it took and slowed
+every other load of the net; the round's estimate of the changed net did not show that.
+
+Final stage (commit ebbbfd7, 7 min with the GDS): setup at SS -23.0 ps, hold at FF +5.3 ps; 120,392 cells;
+picture ``doc/images/final.png``.
+
+Sign-off of run 11
+------------------
+
+``signoff run signoff/ruteng_ra.toml --out build/signoff/ruteng_ra --record -j 8`` on the build of commit
+ebbbfd7 (13:27 to 15:06 UTC, signoff 1.6d), with ``make signoff-own`` beside it:
+
+.. code-block:: text
+
+   SIGNOFF OPEN ruteng_ra (not signed off): 26 passed; open: slack, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+- slack, 41 of 42 items: setup at SS in the functional mode -23.0 ps at 4 of 32,854 endpoints (TNS
+  -0.051 ns; ``model_port.head_item[13]``, ``[12]``, ``[23]`` and ``link_tx.lnk_tx_data[42]``). Setup at
+  TT +135.5 ps and FF +179.6 ps; hold at SS +23.3, TT +14.8 and FF +4.8 ps, in both modes; shift setup
+  met (+5.6 ns).
+- electrical, 7 of 13 items: 52 pins over the 0.32 ns slew limit at SS, 51 at TT, 54 at FF, in both modes
+  (worst ``_127043_/A``, 0.394 ns at SS), all loads of ``net16539``; no capacitance miss.
+- clocks, 22 of 22: clk_core port-register skew 31.1 / 25.9 / 23.6 ps at SS / TT / FF (0 of 861 over
+  55.6 ps), clock-pin slew at TT 57.6 ps (0 of 14,918 over 60 ps).
+- ir: VDD 1.99% (14.0 mV), VSS 1.81% (12.7 mV), at the pending-table macro. power: 113.62 mW on the
+  workload at TT. routing: 0 opens, shorts or rule violations, 1,243,508 um. drc: passes on 160 of the
+  die's 800 windows. lvs, gatesim (24 of 24; snoop 6 and 6 cycles, line rates 2.00), equiv, crossings
+  (12 of 12), mutants (28 of 30, 20 of 20), coverage (lines 96.6%, branches 94.4%) pass.
+
+Own checks (``make signoff-own``): scan-shift, xcheck and check-floorplan-final pass (SLVT 1.1% of
+120,392 cells, LVT 7.4%; cell utilization 57.3%); clock-report fails (clk_core register skew 81.1 /
+62.1 / 54.4 ps at SS / TT / FF, 57.9 ps with the macros at FF, insertion 545.4 to 626.6 ps at SS); bus-plan
+fails (every station in its region, every stage slack positive, the worst +21.7 ps on link receive; 5
+nets over 100 um, up to 107.6 um, 7 write-data macro-pin nets over 15 um, and 179, 117, 159 and 11
+link-receive, link-transmit, emulator-input and emulator-output nets on M7). Each miss stands in
+``signoff/pending``.
+
+What the next run needs. All of the setup and slew misses sit on one net: ``net16539``, 101 loads on one
+BUFx10, which neither Liberty nor the SDC limits (the sign-off notes that nothing limits fanout). Two
+fixes follow from the path, neither run yet: a fanout limit in the placement-stage repair, so that no
+such net reaches routing; and, in the ECO, a slew repair that splits a net's loads into groups each with
+a buffer near the group, rather than one buffer at the centre of the loads over the limit. Round 1 alone
+had read -5.7 ps at 4 endpoints and 12 slew pins.

@@ -1,19 +1,20 @@
 name,figure,value
-ruteng_ra,bench_cycles,6888
+ruteng_ra,bench_cycles,7005
+ruteng_ra,bench_request_wait_cycles,24
 ruteng_ra,bench_rx_cycles_per_line,2
 ruteng_ra,bench_snoop_data_cycles,6
 ruteng_ra,bench_snoop_dataless_cycles,6
 ruteng_ra,bench_tx_cycles_per_line,2
-ruteng_ra,cell_area_um2,15333.6
+ruteng_ra,cell_area_um2,15575.8
 ruteng_ra,core_area_um2,74827.4
 ruteng_ra,die_area_um2,76023.9
-ruteng_ra,excepted_endpoints,10270
+ruteng_ra,excepted_endpoints,10376
 ruteng_ra,exceptions,11
-ruteng_ra,hold_slack_ns,-0.007419
-ruteng_ra,max_delays_ns,52.0666
+ruteng_ra,hold_slack_ns,0.004805
+ruteng_ra,max_delays_ns,52.062
 ruteng_ra,period_ns,1.111
-ruteng_ra,power_mw,113.524
-ruteng_ra,setup_slack_ns,-0.028716
-ruteng_ra,synth_cells,81393
-ruteng_ra,timed_endpoints,66562
-ruteng_ra,wire_length_um,1.23173e+06
+ruteng_ra,power_mw,113.621
+ruteng_ra,setup_slack_ns,-0.022991
+ruteng_ra,synth_cells,81402
+ruteng_ra,timed_endpoints,66690
+ruteng_ra,wire_length_um,1.24351e+06

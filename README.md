@@ -9,7 +9,7 @@ flat ASAP7 block with 23 SRAM macros, clocked at 900 MHz at the SS corner.
 
 ![Routed block](doc/images/final.png)
 
-The routed block of run 10 (cells and fill in grey, the 23 macros, the PLL
+The routed block of run 11 (cells and fill in grey, the 23 macros, the PLL
 keep-out at the south edge and the M8/M9 straps), drawn by `flow/image.py` from its `final.def`.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, messages and
@@ -28,64 +28,61 @@ section). After the freeze the RTL changed for eight faults, each shown by a ben
 before its repair (record [repairs](runs/2026-12-26-repairs.rst)): the model queue overran when nearly
 full, a core reset cut messages on the emulator port and let requests taken during the sweep or before
 an emulator reset be answered, host requests starved under a snoop every two cycles, and a two-beat
-malformed message counted two protocol errors. The last change to `rtl/` is commit 906c11f. Run 11 lays
-this RTL out from synthesis with the flow of run 10 (commit 3556b78). It has routed with 0 violations
-and finished the first of its two ECO rounds (setup at SS -82.4 ps, hold met, on the flow's
-extraction); the second round, the final stage and the sign-off are still to run (figures of each stage
-in the same record).
+malformed message counted two protocol errors. The last change to `rtl/` is commit 906c11f.
 
-Every layout figure below is of the RTL before these repairs, until run 11 is signed off.
+Run 11 lays this RTL out from synthesis (record [repairs](runs/2026-12-26-repairs.rst)) with the flow of
+run 10 up to detailed routing and the ECO stage of commit ebbbfd7; `make final` at ebbbfd7 rebuilds it.
+Its sign-off run (`signoff run signoff/ruteng_ra.toml --record -j 8`, signoff 1.6d) reads `SIGNOFF OPEN
+ruteng_ra (not signed off): 26 passed; open: slack, electrical`. Setup at SS misses by 23.0 ps at 4
+endpoints, and 52 pins exceed the slew limit at SS; hold at every corner, setup at TT and FF, the clocks
+group (port-register skew 31.1 ps, clock-pin slew 57.6 ps), drc, lvs, IR drop, power and the gate-level
+runs pass. The own clock report (clk_core skew 81.1 ps at SS, insertion to 626.6 ps) and bus plan (5
+nets over 100 um, bus nets on M7) fail. Every figure in the table below is of run 11 unless its row names
+another run; each miss stands in [signoff/pending](signoff/pending).
 
-The latest sign-off run is on c11 (record [eco-clock](runs/2026-12-25-eco-clock.rst)): run 10's routed
-database (commit 93a35f8, record [run10](runs/2026-12-25-run10.rst)) with the ECO stage of commit
-1edba44, which adds a clock repair at TT (copies of leaf buffers among far registers, repeaters halfway to
-slow buffer inputs). Its clocks now meet both sign-off limits (port-register skew 38.2 ps at SS, clock-pin
-slew 56.9 ps at TT); setup at SS misses by 28.7 ps at 31 endpoints, hold at FF by 7.4 ps at 6 scan-in
-pins, and 20 pins exceed the slew limit at SS. The verdict: `SIGNOFF FAIL ruteng_ra (not signed off): 25
-passed; failed: clocks; open: slack, electrical`, where the clocks group failed only because the clone's
-`signoff/pending` still held a row for it with nothing failing under it; that row is gone now. Its figures
-are in `runs/signoff.csv`. The own clock report (clk_core skew 109.1 ps at SS, insertion to 655.5 ps) and
-bus plan (repeater spacing to 110.7 um, link and emulator nets on M7) fail. Run 10's own sign-off (same
-record) read setup -21.9 ps, hold met and one slew pin, with the clocks failing. Run 5 of 2026-12-24
-(commit daa1aca, record [run5](runs/2026-12-24-run5.rst)) keeps the best setup figure (-15.0 ps at SS)
-and clock report (80.1 ps), from a run without the station fences.
+Why setup and slew miss: every setup and slew miss sits on one net, `net16539`, whose BUFx10 drives 101
+loads in the model port's queue-head decode, and nothing limits fanout. The ECO's second round put one
+slew buffer among 17 of its loads; the router then routed the whole net again, and its wire to the new
+buffer read 124 ps. The first round had ended at -5.7 ps with 12 slew pins. Before commit ebbbfd7 the
+ECO's swaps estimated each swapped cell's nets from placement, although a swap keeps its wires, and
+read 107 ps too well (run 11's first try: -82.4 ps once extracted); each pass of swaps now ends on the
+extracted wires. A fanout limit at placement and a slew repair that splits such a net by groups of loads
+are the next changes, neither run yet. Why the clock report misses: detailed routing moves the tree's
+ends apart from the global routes it was balanced on, and the insertion target needs a shallower tree
+(record eco-clock). Layouts of the RTL before the repairs: c11 (record
+[eco-clock](runs/2026-12-25-eco-clock.rst)) read setup -28.7 ps, and run 5 of 2026-12-24 (record
+[run5](runs/2026-12-24-run5.rst)) -15.0 ps with a clock report of 80.1 ps.
 
-Why setup and hold miss: each ECO round estimates the nets it changes from placement and reads about
-+5 ps, and routing takes 15 to 30 ps of setup and up to 15 ps of hold back. Commit 30e4f9e runs the ECO
-in two rounds, the second on the first one's routed wires; by hand, a second and a third round on c11's
-result (trials c12 and c13, flow extraction, no sign-off run) reached setup -15.2 ps at 7 endpoints with
-hold at FF +5.2 ps and no slew pin. The worst paths end at data-array address pins and staged model-port
-registers. Why the clock report misses: detailed routing moves the tree's ends apart from the global
-routes it was balanced on, routed clock nets up to 280 um slow the branches behind them, and the
-insertion target needs a shallower tree (record eco-clock).
+No ECO script or metal patch of an earlier layout is needed by run 11: the ECO is the flow's `make eco`
+stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | -28.7 ps on `clk_core` (31 endpoints, TNS -0.35 ns: model-port staging registers, data-array `addr_in`, link transmit data); the reset bound to the outputs passes. Run 10: -21.9 ps. Best: -15.0 ps in run 5; trial c13 reads -15.2 ps on the flow's extraction (no sign-off run) | c11 (ECO of 1edba44 on run 10; [eco-clock](runs/2026-12-25-eco-clock.rst)), slack group; run 5 ([run5](runs/2026-12-24-run5.rst)) |
-| Setup at TT and FF | slack >= 0 | +162.0 and +244.4 ps | c11, slack group |
-| Hold at SS, TT and FF | slack >= 0 | +14.1, +5.2, -7.4 ps (6 scan-in pins at FF). Run 10: +41.7, +17.1, +2.7 ps | c11, slack group; run 10 |
-| Shift mode setup and hold | slack >= 0 | hold +14.1, +5.2, -7.4 ps at SS, TT, FF (the same scan-in pins); setup met | c11, slack group |
-| Clock skew at port registers | <= 55.6 ps | 38.2 / 28.8 / 26.7 ps at SS / TT / FF (0 of 860 over). Run 10: 75.7 / 80.2 / 78.1 ps | c11, clocks group; run 10 |
-| Clock-pin slew at TT | <= 60 ps | 56.9 ps (0 of 14,886 clock pins over). Run 10: 87.1 ps, 38 pins | c11, clocks group; run 10 |
-| Data slew, capacitance and fanout | within Liberty's and the SDC's limits (0.32 ns slew) | 20 pins over the slew limit at SS (worst `eco_slew56309/A`, 0.352 ns, the input of an ECO slew buffer), none at TT and FF; no capacitance or fanout miss. Run 10: one pin | c11, electrical group; run 10 |
-| Clock skew and insertion of clk_core (own clock report) | <= 55.6 ps, <= 555.5 ps | 109.1 / 84.4 / 69.9 ps at SS / TT / FF, 546.4 to 655.5 ps at SS. Run 10: 125.5 ps, 672.0 ps. Best: 80.1 / 67.1 / 59.3 ps and 599.2 ps in run 5 | c11, `make clock-report`; run 10; run 5 |
-| Bus plan (own check) | stations in region, repeaters <= 100 um, plan layers | fails: every station in its region; 14 nets over 100 um (up to 110.7 um) and one write-data net over 15 um; link and emulator nets on M7; worst stage slack -2.4 (link receive), +384.0, +11.6 (line read), +147.5, +177.1, +175.9 ps (c11: -2.8 ps on link receive) | run 10, `make bus-plan`; c11 |
-| Global routing overflow on M2 to M7 | 0 | 0 | run 5 and run 8 (with the station fences), `make grt` |
-| Detailed routing violations | 0 | 0; the sign-off routing group passes (no open, short or rule violation) | run 5 and run 8, `make route`; run 8, routing group |
-| DRC of the GDS (kit deck) | no marker beyond a stock block's | passes on 160 of the die's 800 windows | c11, drc group |
-| Layout against the database (lvs) | every pin and port on its net | passes | c11, lvs group |
-| Static IR drop per rail | <= 3% | VDD 1.99% (13.9 mV), VSS 1.81% (12.7 mV), at the pending-table macro | c11, ir group |
-| Power on the workload run at TT | | 113.52 mW | c11, power group |
-| Host request wait under a snoop every two cycles | <= 34 cycles (specification, Request claim) | 24 on the RTL | `starvation` run, bench group on commit 3556b78 ([repairs](runs/2026-12-26-repairs.rst)) |
-| Dataless snoop latency | <= 6 cycles | 6 on the routed netlist | c11, gatesim group (`FIGURE` lines) |
-| First data beat of a snoop hit | <= 7 cycles | 6 on the routed netlist | c11, gatesim group |
-| Receive line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | c11, gatesim group, run `workload` |
-| Transmit line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | c11, gatesim group, run `workload` |
+| Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | -23.0 ps on `clk_core` (4 endpoints, TNS -0.051 ns: model-port `head_item` registers behind the 101-load net `net16539`, one link transmit data register); the reset bound to the outputs passes. Layouts of the RTL before the repairs: c11 -28.7 ps, run 5 -15.0 ps | run 11 (ebbbfd7; [repairs](runs/2026-12-26-repairs.rst)), slack group; c11 ([eco-clock](runs/2026-12-25-eco-clock.rst)); run 5 ([run5](runs/2026-12-24-run5.rst)) |
+| Setup at TT and FF | slack >= 0 | +135.5 and +179.6 ps | run 11, slack group |
+| Hold at SS, TT and FF | slack >= 0 | +23.3, +14.8, +4.8 ps | run 11, slack group |
+| Shift mode setup and hold | slack >= 0 | hold +23.3, +14.8, +4.8 ps at SS, TT, FF; setup met (+5.6 ns) | run 11, slack group |
+| Clock skew at port registers | <= 55.6 ps | 31.1 / 25.9 / 23.6 ps at SS / TT / FF (0 of 861 over) | run 11, clocks group |
+| Clock-pin slew at TT | <= 60 ps | 57.6 ps (0 of 14,918 clock pins over) | run 11, clocks group |
+| Data slew, capacitance and fanout | within Liberty's and the SDC's limits (0.32 ns slew) | 52 pins over the slew limit at SS, 51 at TT, 54 at FF (worst `_127043_/A`, 0.394 ns at SS), all loads of `net16539`; no capacitance miss; nothing limits fanout | run 11, electrical group |
+| Clock skew and insertion of clk_core (own clock report) | <= 55.6 ps, <= 555.5 ps | 81.1 / 62.1 / 54.4 ps at SS / TT / FF (57.9 ps with the macros at FF), 545.4 to 626.6 ps at SS. c11: 109.1 ps; run 5: 80.1 ps, 599.2 ps | run 11, `make clock-report`; c11; run 5 |
+| Bus plan (own check) | stations in region, repeaters <= 100 um, plan layers | fails: every station in its region, every stage slack positive (worst +21.7 ps, link receive); 5 nets over 100 um (up to 107.6 um) and 7 write-data macro-pin nets over 15 um; 179, 117, 159 and 11 link and emulator nets on M7 | run 11, `make bus-plan` |
+| Global routing overflow on M2 to M7 | 0 | 0 (after 15 extra iterations) | run 11, `make grt` |
+| Detailed routing violations | 0 | 0; the sign-off routing group passes (no open, short or rule violation) | run 11, `make route` and `make eco`; routing group |
+| DRC of the GDS (kit deck) | no marker beyond a stock block's | passes on 160 of the die's 800 windows | run 11, drc group |
+| Layout against the database (lvs) | every pin and port on its net | passes | run 11, lvs group |
+| Static IR drop per rail | <= 3% | VDD 1.99% (14.0 mV), VSS 1.81% (12.7 mV), at the pending-table macro | run 11, ir group |
+| Power on the workload run at TT | | 113.62 mW | run 11, power group |
+| Host request wait under a snoop every two cycles | <= 34 cycles (specification, Request claim) | 24 on the RTL | `starvation` run, bench group of run 11's sign-off |
+| Dataless snoop latency | <= 6 cycles | 6 on the routed netlist | run 11, gatesim group (`FIGURE` lines) |
+| First data beat of a snoop hit | <= 7 cycles | 6 on the routed netlist | run 11, gatesim group |
+| Receive line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 11, gatesim group, run `workload` |
+| Transmit line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 11, gatesim group, run `workload` |
 | Cells | about 50,000 | 81,425 synthesized | run 11, `make synth` |
 | Utilization at the floorplan | 52% | 51.99% | run 11, `make floorplan` |
-| SLVT share | <= 32% of cells | 0.9% of 120,231 cells (LVT 7.6%) on the final database | c11, `make check-floorplan-final` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | mutants group on commit 3556b78 |
-| Line and branch coverage | 90%, 90% | 96.6%, 94.4% | coverage group on commit 3556b78, in CI |
+| SLVT share | <= 32% of cells | 1.1% of 120,392 cells (LVT 7.4%) on the final database | run 11, `make check-floorplan-final` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | run 11, mutants group |
+| Line and branch coverage | 90%, 90% | 96.6%, 94.4% | run 11, coverage group; in CI |
 
 The latency and line-rate figures come from a gate-level run without cell delays. Power and IR drop
 rest on the typical-only SRAM models and the specification's macro powers, so they are estimates.

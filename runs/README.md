@@ -74,3 +74,5 @@ last column.
 | 2026-12-26 | 3556b78 (run 11) | detailed route | -99.9 (flow extraction before the ECO) | -2.28 | -3.8 (4 endpoints) | | 0 (1,243,998 um, 3,231 s, 12 threads) | | | [repairs](2026-12-26-repairs.rst) |
 | 2026-12-26 | 3556b78 (run 11) | ECO round 1 (metal ECO, rip-up session), flow extraction; round 2 stopped | -82.4 (36 endpoints) | -0.64 | +5.5 (none below zero) | | 0 after the rip-up session (583 left by the first) | | | [repairs](2026-12-26-repairs.rst) |
 | 2026-12-26 | ebbbfd7 (run 11's routed database) | ECO round 1 again, swaps in passes on the extracted wires (metal ECO, rip-up session), flow extraction | -5.7 (4 endpoints) | -0.013 | +5.3 (none below zero) | | 0 after the rip-up session (1,365 left by the first) | | | [repairs](2026-12-26-repairs.rst) |
+| 2026-12-26 | ebbbfd7 (run 11) | ECO round 2, flow extraction | -23.0 (4 endpoints) | -0.051 | +5.3 (none below zero) | | 0 | | | [repairs](2026-12-26-repairs.rst) |
+| 2026-12-26 | ebbbfd7 (run 11) | final and sign-off (`SIGNOFF OPEN`: slack, electrical; own clock-report and bus-plan fail) | -23.0 (sign-off, SS) | -0.051 | +4.8 (sign-off, FF) | | 0 (routing group) | 120,392 | 15,576 | [repairs](2026-12-26-repairs.rst) |
