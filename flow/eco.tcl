@@ -534,6 +534,7 @@ if {$resuming} {
   # the net from placement, which misses the detours of the routed wire, and on run 5's database left 30 of
   # 71 misses at FF as they were.
   set slew_buffers 0
+  set split_nets 0
   dict for {net_name pin_names} $limit_pins {
     set net [get_nets $net_name]
     set driver [get_pins -of_objects $net -filter "direction==output"]
@@ -544,6 +545,38 @@ if {$resuming} {
       set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
       insert_buffer -net $net_name -buffer_cell $eco_slew_buffer -location $location -buffer_name eco_slew \
         -net_name eco_slew_net
+    } elseif {[llength [get_pins -of_objects $net -filter "direction==input"]] > $eco_split_fanout} {
+      # A net with more loads than the limit is split: its loads, sorted along their wider spread, go
+      # to groups of at most eco_split_group, each behind a buffer at the group's centre. One buffer
+      # among the loads over the limit left the rest of run 11's 101-load net16539 slower once the
+      # router routed the net again (record repairs).
+      set points {}
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+        lappend points [list [get_full_name $load] $x $y]
+      }
+      set xs [lmap point $points { lindex $point 1 }]
+      set ys [lmap point $points { lindex $point 2 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set points [lsort -real -index $axis $points]
+      set groups [expr {([llength $points] + $eco_split_group - 1) / $eco_split_group}]
+      set size [expr {([llength $points] + $groups - 1) / $groups}]
+      for {set first 0} {$first < [llength $points]} {incr first $size} {
+        set group [lrange $points $first [expr {$first + $size - 1}]]
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach point $group {
+          set sum_x [expr {$sum_x + [lindex $point 1]}]
+          set sum_y [expr {$sum_y + [lindex $point 2]}]
+        }
+        set location [list [expr {$sum_x / [llength $group] / $dbu}] [expr {$sum_y / [llength $group] / $dbu}]]
+        insert_buffer -load_pins [lmap point $group { lindex $point 0 }] -buffer_cell $eco_slew_buffer \
+          -location $location -buffer_name eco_split -net_name eco_split_net
+        incr slew_buffers
+      }
+      incr split_nets
+      continue
     } else {
       set loads [lsearch -all -inline -not -exact $pin_names $driver_name]
       set sum_x 0.0
@@ -560,6 +593,7 @@ if {$resuming} {
     incr slew_buffers
   }
   lappend eco_notes "buffers for slew and capacitance" $slew_buffers
+  lappend eco_notes "nets split by groups of loads" $split_nets
   record_limits buffered
   step_done "slew repair"
 

@@ -31,6 +31,11 @@ set eco_slew_corners {ss ff}
 # Buffer for the nets over the slew or capacitance limit
 set eco_slew_buffer BUFx6f_ASAP7_75t_L
 
+# A net over a limit with more loads than eco_split_fanout is split into groups of at most
+# eco_split_group loads, each behind its own buffer
+set eco_split_fanout 32
+set eco_split_group 24
+
 # Extra hold margin of the scan-in pins in ps, none on the extracted wires
 set eco_scan_in_extra_margin 0
 
