@@ -263,3 +263,20 @@ fixes follow from the path, neither run yet: a fanout limit in the placement-sta
 such net reaches routing; and, in the ECO, a slew repair that splits a net's loads into groups each with
 a buffer near the group, rather than one buffer at the centre of the loads over the limit. Round 1 alone
 had read -5.7 ps at 4 endpoints and 12 slew pins.
+
+Trial x3 of the second fix (session of 2026-12-26, after the sign-off run): a third ECO round by hand on
+run 11's ``eco.odb`` (``ECO_INPUT`` a link to it, build folder of its own) with the ECO of commit
+24e1b7a, which splits a net over a limit with more than 32 loads into groups of at most 24 loads
+by their wider spread, each behind a buffer at its centre. The swap passes read -23.0 to +1.8, +9.6,
++11.3 and +14.0 ps at SS on the extracted wires (25 swaps); ``net16539`` went to 5 buffers; 3 nets were
+routed again, with 0 violations after the first session (33.4 GB peak). On the flow's extraction:
+
+.. code-block:: text
+
+   after      setup  ss           25.5          0.0         0          0.0         0          0.0
+   after      setup  ff          227.5          0.0         0          0.0         0          0.0
+   after      hold   ss           23.0          0.0         0          0.0         0          0.0
+   after      hold   ff            5.2          0.0         0          0.0         0          0.0
+
+and no pin over the slew or capacitance limit at SS or FF. This is a hand round with no final stage and
+no sign-off run; the flow's two rounds from ``route.odb`` with this ECO have not run.

@@ -46,8 +46,9 @@ slew buffer among 17 of its loads; the router then routed the whole net again, a
 buffer read 124 ps. The first round had ended at -5.7 ps with 12 slew pins. Before commit ebbbfd7 the
 ECO's swaps estimated each swapped cell's nets from placement, although a swap keeps its wires, and
 read 107 ps too well (run 11's first try: -82.4 ps once extracted); each pass of swaps now ends on the
-extracted wires. A fanout limit at placement and a slew repair that splits such a net by groups of loads
-are the next changes, neither run yet. Why the clock report misses: detailed routing moves the tree's
+extracted wires. The ECO now splits such a net into groups of loads, each behind its own buffer (commit 24e1b7a): a third
+round by hand on run 11's result with it (trial x3, flow extraction, no sign-off run) read setup at SS
++25.5 ps, hold at FF +5.2 ps and no slew pin; the flow's own two rounds with it have not run. Why the clock report misses: detailed routing moves the tree's
 ends apart from the global routes it was balanced on, and the insertion target needs a shallower tree
 (record eco-clock). Layouts of the RTL before the repairs: c11 (record
 [eco-clock](runs/2026-12-25-eco-clock.rst)) read setup -28.7 ps, and run 5 of 2026-12-24 (record

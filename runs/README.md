@@ -76,3 +76,4 @@ last column.
 | 2026-12-26 | ebbbfd7 (run 11's routed database) | ECO round 1 again, swaps in passes on the extracted wires (metal ECO, rip-up session), flow extraction | -5.7 (4 endpoints) | -0.013 | +5.3 (none below zero) | | 0 after the rip-up session (1,365 left by the first) | | | [repairs](2026-12-26-repairs.rst) |
 | 2026-12-26 | ebbbfd7 (run 11) | ECO round 2, flow extraction | -23.0 (4 endpoints) | -0.051 | +5.3 (none below zero) | | 0 | | | [repairs](2026-12-26-repairs.rst) |
 | 2026-12-26 | ebbbfd7 (run 11) | final and sign-off (`SIGNOFF OPEN`: slack, electrical; own clock-report and bus-plan fail) | -23.0 (sign-off, SS) | -0.051 | +4.8 (sign-off, FF) | | 0 (routing group) | 120,392 | 15,576 | [repairs](2026-12-26-repairs.rst) |
+| 2026-12-26 | 24e1b7a, on run 11's eco.odb (trial x3) | third ECO round by hand, flow extraction, no sign-off run | +25.5 | 0 | +5.2 (none below zero) | | 0 | | | [repairs](2026-12-26-repairs.rst) |
