@@ -1,5 +1,5 @@
-RTL repairs after the freeze, and run 11
-=======================================
+RTL repairs after the freeze, and runs 11 and 12
+================================================
 
 Six faults were found in the RTL under input that the interface allows, and two more in the review of
 their repairs. Each fault has a bench section that failed on the RTL before its repair and passes
@@ -280,3 +280,133 @@ routed again, with 0 violations after the first session (33.4 GB peak). On the f
 
 and no pin over the slew or capacitance limit at SS or FF. This is a hand round with no final stage and
 no sign-off run; the flow's two rounds from ``route.odb`` with this ECO have not run.
+Run 12
+------
+
+Run 12 keeps run 11's layout up to detailed routing (``route.odb`` of commit 3556b78) and runs the
+ECO and final stages again with the ECO of commit 24e1b7a, which splits a net over a limit with more
+than 32 loads into groups of at most 24 loads, each behind its own buffer. Only the ECO's inputs
+changed, so ``make final`` reran both ECO rounds from ``route.odb`` (started 17:00 UTC, 8 threads).
+
+ECO round 1 (3,729 s, then 2,158 s for the rip-up session; 31.8 GB peak in detailed route). The swap
+passes read the same as in run 11 (-82.4, -68.2, -46.9 and -25.4 ps at SS on the extracted wires; 317
+swaps). The slew repair put 28 buffers on 17 nets over a limit and split 4 of them by groups of loads.
+The first routing session left 1,375 violations, and the rip-up session routed the nets of 692 of them
+again and ended with 0. On the flow's extraction:
+
+.. code-block:: text
+
+   worst setup slack at ss (ps)  -7.7
+   worst hold slack at ff (ps)   5.1
+   setup TNS at ss (ps)          -16.3
+
+and 34 pins over the slew limit at SS (at most 21.7 ps over), 17 at FF.
+
+ECO round 2 (4,334 s, 32.9 GB peak; the rip-up session had nothing to do). The swap passes read -7.3,
+-4.5, -2.5 and +12.1 ps at SS on the extracted wires (23 swaps, one more driver to SLVT for slew). The
+slew repair split the one net over a limit into groups (3 buffers), 3 nets were routed again, and the
+first routing session ended with 0 violations. On the flow's extraction:
+
+.. code-block:: text
+
+   state      corner  slew pins     over by (ps)   cap pins     over by (fF)
+   after      ss              0              0.0          0              0.0
+   after      ff              0              0.0          0              0.0
+
+   worst setup slack at ss (ps)  9.2
+   worst hold slack at ff (ps)   5.1
+
+No clock repair was needed in either round (no clock pin over 60 ps at TT, the 862 port registers within
+21.2 ps of their mean). Final stage (7 min with the GDS, done 19:58 UTC): setup at SS +9.2 ps, hold at
+FF +5.1 ps, 120,405 cells. Its drawing in ``doc/images/final.png`` is the same file as run 11's, since the
+picture is too coarse to show the ECO's cells.
+
+Sign-off of run 12
+------------------
+
+``signoff run signoff/ruteng_ra.toml --out build/signoff/ruteng_ra --record -j 8`` on the build of commit
+24e1b7a (19:58 to 21:47 UTC, signoff 1.6d), with ``make signoff-own`` beside it, read:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 3118 s
+           fail pending/*: nothing fails under the pending row ruteng_ra:electrical: remove the row
+   FAIL  slack        42 of 43 items passed, 3124 s
+           fail pending/*: nothing fails under the pending row ruteng_ra:slack: remove the row
+   SIGNOFF FAIL ruteng_ra (not signed off): 26 passed; failed: slack, electrical; not applicable: frozen,
+   antenna, rebuilt, levels, faults, record
+
+Every timing and electrical item passed; each group failed only because its pending row had no miss
+left under it. Commit 0e40b6a removed both rows, and the whole run was made again on the same build
+(``--out build/signoff/r12b``, 21:11 to 22:56 UTC, started while the first run was in its clock and
+routing groups), and ``--record`` wrote ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 3009 s
+   PASS  slack        42 of 42 items passed, 3013 s
+   SIGNOFF PASS ruteng_ra: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Figures of the run (both runs wrote the same figures, apart from a simulation time):
+
+- slack: setup at SS +9.2 ps (``link_tx.slot_head[0]`` to ``link_tx.lnk_tx_data[42]``), at TT +135.1 ps
+  and at FF +179.6 ps (both on the reset bound to ``lnk_tx_valid``); hold at SS, TT and FF +23.2, +15.7
+  and +5.1 ps in both modes; shift setup +5.6 ns.
+- electrical: 0 pins over the slew or capacitance limit at SS, TT and FF in both modes; worst slew
+  ``place14832/A`` 0.319 ns at SS against 0.32 ns, worst load 19.2 fF against 23.0 fF.
+- clocks: clk_core port-register skew 30.3 / 25.2 / 22.9 ps at SS / TT / FF (0 of 861 over 55.6 ps),
+  clock-pin slew at TT 57.5 ps (0 of 14,918 over 60 ps).
+- ir: VDD 1.99% (14.0 mV), VSS 1.81% (12.7 mV), at the pending-table macro. power: 113.62 mW on the
+  workload at TT. routing: 0 opens, shorts or rule violations, 1,243,701 um. drc: passes on 160 of the
+  die's 800 windows. lvs, gatesim (24 of 24; snoop 6 and 6 cycles, line rates 2.00), equiv, crossings
+  (12 of 12), mutants (28 of 30, 20 of 20), coverage (lines 96.6%, branches 94.4%) pass.
+
+Own checks (``make signoff-own``): scan-shift, xcheck and check-floorplan-final pass (SLVT 1.1% of
+120,405 cells, LVT 7.4%; cell utilization 57.3%). clock-report fails:
+
+.. code-block:: text
+
+   FAIL  clk_core ss: register skew 81.2 ps, skew with macros 81.2 ps, insertion delay 626.6 ps
+   FAIL  clk_core tt: register skew 61.7 ps, skew with macros 65.6 ps
+   FAIL  clk_core ff: skew with macros 57.5 ps (skew 54.0 ps, 57.5 ps with 24 macro pins)
+
+bus-plan fails:
+
+.. code-block:: text
+
+   bus         | stations         | worst stage slack | layers         | spacing              | result
+   link_rx     | 335 in place     | 22.1 ps           | M1-M6 FAIL     | 66.4/100 um          | FAIL
+   link_tx     | 311 in place     | 381.9 ps          | M1-M6 FAIL     | 91.1/100 um          | FAIL
+   line_read   | 256 in place     | 29.2 ps           | M1-M7          | 103.9/100 um FAIL    | FAIL
+   line_write  | 256 in place     | 146.9 ps          | M1-M7          | 107.6/100 um FAIL    | FAIL
+   emu_in      | 1032 in place    | 251.1 ps          | M1-M6 FAIL     | 91.0/100 um          | FAIL
+   emu_out     | 1160 in place    | 140.0 ps          | M1-M6 FAIL     | 88.1/100 um          | FAIL
+
+with 7 write-data macro-pin nets over 15 um and 179, 118, 160 and 11 nets of link receive, link
+transmit, emulator input and emulator output on M7. Both stand in ``signoff/pending``.
+
+What the next layout needs. The two own checks that still fail were studied on run 11's final database
+without a flow run, by recomputing the clock arrivals from ``final.def`` and ``final_ss.spef`` with the
+kit's delay tables (the recomputation finds the clock report's two end sinks and reads the skew 4 to 6
+ps low). Its findings, none of them tried in a run yet:
+
+- Balancing, not detailed routing, leaves the skew at 81 ps in run 11: the balancing on the second global
+  routes ended at 531.1 to 612.4 ps, and detailed routing moved both ends by about +14 ps. A padding or
+  delay buffer comes out only while the earliest sink below it stays in the window, and the late subtrees
+  are wider than the 35 ps window, so nothing above the latest sinks can come out. One register
+  (``config.parity_event_q_reg``) hangs directly on a net among leaf buffers, where padding cannot reach
+  it. A replay of the balancing with the rule turned to the latest sink gives about 37 ps.
+- The insertion budget cannot be met by balancing this tree: with every padding and delay buffer removed
+  the latest register still reads about 600 ps. The top of the tree costs 132 to 136 ps before the first
+  branch (the trunk routes 176 um over a 102 um half perimeter and arrives with 88 to 101 ps of slew, and
+  the register root is a BUFx24 that drives one BUFx24), and coupling is 56% of the clock wire
+  capacitance. A spacing rule on the non-leaf clock nets, the removal of the single-load root buffer and
+  a split of the six non-leaf clock nets that span over 120 um are the candidates.
+- Every bus net over 100 um is driven by a repeater of the long-wire repair on the first global routes,
+  moved out of a macro into a pin channel by legalization (up to 18.3 um on top of the 90 um setting).
+  The 7 write-data nets over 15 um are driven by hold buffers of the clock-tree stage that moved after
+  the write-data step ran. A second long-wire repair and write-data step after the last legalization of
+  the global-route stage would cover both.
+- The router has one layer range for every signal net, so the bus nets take M7 wherever M3 and M5 are
+  full; a layer adjustment on M7 over the west and east pin columns needs a global-route trial for
+  overflow first.

@@ -77,3 +77,6 @@ last column.
 | 2026-12-26 | ebbbfd7 (run 11) | ECO round 2, flow extraction | -23.0 (4 endpoints) | -0.051 | +5.3 (none below zero) | | 0 | | | [repairs](2026-12-26-repairs.rst) |
 | 2026-12-26 | ebbbfd7 (run 11) | final and sign-off (`SIGNOFF OPEN`: slack, electrical; own clock-report and bus-plan fail) | -23.0 (sign-off, SS) | -0.051 | +4.8 (sign-off, FF) | | 0 (routing group) | 120,392 | 15,576 | [repairs](2026-12-26-repairs.rst) |
 | 2026-12-26 | 24e1b7a, on run 11's eco.odb (trial x3) | third ECO round by hand, flow extraction, no sign-off run | +25.5 | 0 | +5.2 (none below zero) | | 0 | | | [repairs](2026-12-26-repairs.rst) |
+| 2026-12-26 | 24e1b7a (run 12, on run 11's routed database) | ECO round 1 with the split by groups of loads (metal ECO, rip-up session), flow extraction | -7.7 (4 endpoints) | -0.016 | +5.1 (none below zero) | | 0 after the rip-up session (1,375 left by the first) | | | [repairs](2026-12-26-repairs.rst) |
+| 2026-12-26 | 24e1b7a (run 12) | ECO round 2, flow extraction | +9.2 | 0 | +5.1 (none below zero) | | 0 | | | [repairs](2026-12-26-repairs.rst) |
+| 2026-12-26 | 24e1b7a (run 12) | final and sign-off (first run `SIGNOFF FAIL` on the two pending rows that had no miss left; again with them removed: `SIGNOFF PASS`; own clock-report and bus-plan fail) | +9.2 (sign-off, SS) | 0 | +5.1 (sign-off, FF) | | 0 (routing group) | 120,405 | 15,578 | [repairs](2026-12-26-repairs.rst) |
