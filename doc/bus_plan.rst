@@ -468,7 +468,24 @@ still take M7 (173, 129, 104 and 6 nets):
    emu_out     | 1160 in place    | 175.9 ps          | M1-M6 FAIL     | 99.4/100 um          | FAIL
    BUS PLAN FAIL
 
-The link receive stage's -2.4 ps is the setup miss of the sign-off slack group on the same database
-(link registers to the data-array address pins). Commit 35a2da0 makes the repair on the global routes
-leave at most 90 um between cells, so that the routed stages keep within 100 um; it has not yet been in
-a full run. Nothing yet holds the link and emulator buses off M7.
+On the final database of run 12 of 2026-12-26 (the repaired RTL, with the ECO of commit 24e1b7a;
+extracted wires, ``make bus-plan``, record repairs), the repeater repair on the global routes leaves at
+most 90 um between cells, and every station stands in its region with a positive stage slack:
+
+.. code-block:: text
+
+   bus         | stations         | worst stage slack | layers         | spacing              | result
+   link_rx     | 335 in place     | 22.1 ps           | M1-M6 FAIL     | 66.4/100 um          | FAIL
+   link_tx     | 311 in place     | 381.9 ps          | M1-M6 FAIL     | 91.1/100 um          | FAIL
+   line_read   | 256 in place     | 29.2 ps           | M1-M7          | 103.9/100 um FAIL    | FAIL
+   line_write  | 256 in place     | 146.9 ps          | M1-M7          | 107.6/100 um FAIL    | FAIL
+   emu_in      | 1032 in place    | 251.1 ps          | M1-M6 FAIL     | 91.0/100 um          | FAIL
+   emu_out     | 1160 in place    | 140.0 ps          | M1-M6 FAIL     | 88.1/100 um          | FAIL
+   BUS PLAN FAIL
+
+Five nets still measure over 100 um (one line-read net, four line-write nets). Each is driven by a
+repeater of the repair that legalization moved out of a macro into a pin channel, up to 18.3 um beyond
+the 90 um setting. Seven write-data nets measure over 15 um, because hold buffers of the clock-tree stage
+that drive them moved after the write-data step. The link and emulator buses still take M7 (179, 118,
+160 and 11 nets), because the router has one layer range for every signal net and uses M7 wherever M3
+and M5 are full. The plan is therefore not met, and the miss stands in the project's open items.

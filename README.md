@@ -9,7 +9,7 @@ flat ASAP7 block with 23 SRAM macros, clocked at 900 MHz at the SS corner.
 
 ![Routed block](doc/images/final.png)
 
-The routed block of run 11 (cells and fill in grey, the 23 macros, the PLL
+The routed block of run 12 (cells and fill in grey, the 23 macros, the PLL
 keep-out at the south edge and the M8/M9 straps), drawn by `flow/image.py` from its `final.def`.
 
 The specification is in [doc/specification.rst](doc/specification.rst), the ports, messages and
@@ -22,68 +22,64 @@ registers in [doc/interface.rst](doc/interface.rst), the review of the plan in
 
 ## Status
 
-The design is not signed off. The RTL was frozen at commit 0a43c5a, and the core outline is frozen at
-311.742 x 240.030 um (die 313.902 x 242.190 um, see the specification's "Outline and RTL freeze"
-section). After the freeze the RTL changed for eight faults, each shown by a bench section that failed
-before its repair (record [repairs](runs/2026-12-26-repairs.rst)): the model queue overran when nearly
-full, a core reset cut messages on the emulator port and let requests taken during the sweep or before
-an emulator reset be answered, host requests starved under a snoop every two cycles, and a two-beat
-malformed message counted two protocol errors. The last change to `rtl/` is commit 906c11f.
+The design is not signed off. The sign-off command passes run 12 (`SIGNOFF PASS`), but two of the
+project's own checks, the clock report and the bus plan, still fail. The RTL was frozen at commit 0a43c5a,
+and the core outline is frozen at 311.742 x 240.030 um (die 313.902 x 242.190 um, see the specification's
+"Outline and RTL freeze" section). After the freeze the RTL changed for eight faults, each shown by a
+bench section that failed before its repair (record [repairs](runs/2026-12-26-repairs.rst)): the model
+queue overran when nearly full, a core reset cut messages on the emulator port and let requests taken
+during the sweep or before an emulator reset be answered, host requests starved under a snoop every two
+cycles, and a two-beat malformed message counted two protocol errors. The last change to `rtl/` is
+commit 906c11f.
 
-Run 11 lays this RTL out from synthesis (record [repairs](runs/2026-12-26-repairs.rst)) with the flow of
-run 10 up to detailed routing and the ECO stage of commit ebbbfd7; `make final` at ebbbfd7 rebuilds it.
-Its sign-off run (`signoff run signoff/ruteng_ra.toml --record -j 8`, signoff 1.6d) reads `SIGNOFF OPEN
-ruteng_ra (not signed off): 26 passed; open: slack, electrical`. Setup at SS misses by 23.0 ps at 4
-endpoints, and 52 pins exceed the slew limit at SS; hold at every corner, setup at TT and FF, the clocks
-group (port-register skew 31.1 ps, clock-pin slew 57.6 ps), drc, lvs, IR drop, power and the gate-level
-runs pass. The own clock report (clk_core skew 81.1 ps at SS, insertion to 626.6 ps) and bus plan (5
-nets over 100 um, bus nets on M7) fail. Every figure in the table below is of run 11 unless its row names
-another run; each miss stands in [signoff/pending](signoff/pending).
+Run 12 lays this RTL out (record [repairs](runs/2026-12-26-repairs.rst)): the flow of commit 3556b78 from
+synthesis to detailed routing, then the ECO and final stages of commit 24e1b7a. `make final` at commit
+24e1b7a rebuilds it, and no flow input has changed since. Its sign-off run (`signoff run
+signoff/ruteng_ra.toml --record -j 8`, signoff 1.6d) reads `SIGNOFF PASS ruteng_ra: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record`. Setup at SS has +9.2 ps
+of slack and hold at FF +5.1 ps, and no pin exceeds the slew or capacitance limit. The own clock report
+(clk_core skew 81.2 ps at SS against 55.6 ps, insertion to 626.6 ps against 555.5 ps) and bus plan (5
+nets over 100 um, 7 write-data nets over 15 um, bus nets on M7) fail. Each has missed in more than three
+attempts and stands in [signoff/pending](signoff/pending) with its best figure and cause. Every figure
+in the table below is of run 12 unless its row names another run.
 
-Why setup and slew miss: every setup and slew miss sits on one net, `net16539`, whose BUFx10 drives 101
-loads in the model port's queue-head decode, and nothing limits fanout. The ECO's second round put one
-slew buffer among 17 of its loads; the router then routed the whole net again, and its wire to the new
-buffer read 124 ps. The first round had ended at -5.7 ps with 12 slew pins. Before commit ebbbfd7 the
-ECO's swaps estimated each swapped cell's nets from placement, although a swap keeps its wires, and
-read 107 ps too well (run 11's first try: -82.4 ps once extracted); each pass of swaps now ends on the
-extracted wires. The ECO now splits such a net into groups of loads, each behind its own buffer (commit 24e1b7a): a third
-round by hand on run 11's result with it (trial x3, flow extraction, no sign-off run) read setup at SS
-+25.5 ps, hold at FF +5.2 ps and no slew pin; the flow's own two rounds with it have not run. Why the clock report misses: detailed routing moves the tree's
-ends apart from the global routes it was balanced on, and the insertion target needs a shallower tree
-(record eco-clock). Layouts of the RTL before the repairs: c11 (record
-[eco-clock](runs/2026-12-25-eco-clock.rst)) read setup -28.7 ps, and run 5 of 2026-12-24 (record
-[run5](runs/2026-12-24-run5.rst)) -15.0 ps with a clock report of 80.1 ps.
+The ECO closes setup and slew on the routed database in two rounds. Its threshold-voltage swaps run in
+passes, each read on the extracted wires, and its slew repair splits a net with many loads into groups,
+each behind its own buffer. Why the clock report misses: the balancing on the second global routes stops
+at about 81 ps, because a padding or delay buffer comes out only while the earliest sink below it stays
+in the window, and the insertion target needs a shallower top of the tree. Why the bus plan misses:
+legalization moves the long-wire repeaters out of the macros by up to 18 um, and the router has one layer
+range for every signal net. The record gives the figures behind both.
 
-No ECO script or metal patch of an earlier layout is needed by run 11: the ECO is the flow's `make eco`
+No ECO script or metal patch of an earlier layout is needed by run 12: the ECO is the flow's `make eco`
 stage.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | -23.0 ps on `clk_core` (4 endpoints, TNS -0.051 ns: model-port `head_item` registers behind the 101-load net `net16539`, one link transmit data register); the reset bound to the outputs passes. Layouts of the RTL before the repairs: c11 -28.7 ps, run 5 -15.0 ps | run 11 (ebbbfd7; [repairs](runs/2026-12-26-repairs.rst)), slack group; c11 ([eco-clock](runs/2026-12-25-eco-clock.rst)); run 5 ([run5](runs/2026-12-24-run5.rst)) |
-| Setup at TT and FF | slack >= 0 | +135.5 and +179.6 ps | run 11, slack group |
-| Hold at SS, TT and FF | slack >= 0 | +23.3, +14.8, +4.8 ps | run 11, slack group |
-| Shift mode setup and hold | slack >= 0 | hold +23.3, +14.8, +4.8 ps at SS, TT, FF; setup met (+5.6 ns) | run 11, slack group |
-| Clock skew at port registers | <= 55.6 ps | 31.1 / 25.9 / 23.6 ps at SS / TT / FF (0 of 861 over) | run 11, clocks group |
-| Clock-pin slew at TT | <= 60 ps | 57.6 ps (0 of 14,918 clock pins over) | run 11, clocks group |
-| Data slew, capacitance and fanout | within Liberty's and the SDC's limits (0.32 ns slew) | 52 pins over the slew limit at SS, 51 at TT, 54 at FF (worst `_127043_/A`, 0.394 ns at SS), all loads of `net16539`; no capacitance miss; nothing limits fanout | run 11, electrical group |
-| Clock skew and insertion of clk_core (own clock report) | <= 55.6 ps, <= 555.5 ps | 81.1 / 62.1 / 54.4 ps at SS / TT / FF (57.9 ps with the macros at FF), 545.4 to 626.6 ps at SS. c11: 109.1 ps; run 5: 80.1 ps, 599.2 ps | run 11, `make clock-report`; c11; run 5 |
-| Bus plan (own check) | stations in region, repeaters <= 100 um, plan layers | fails: every station in its region, every stage slack positive (worst +21.7 ps, link receive); 5 nets over 100 um (up to 107.6 um) and 7 write-data macro-pin nets over 15 um; 179, 117, 159 and 11 link and emulator nets on M7 | run 11, `make bus-plan` |
-| Global routing overflow on M2 to M7 | 0 | 0 (after 15 extra iterations) | run 11, `make grt` |
-| Detailed routing violations | 0 | 0; the sign-off routing group passes (no open, short or rule violation) | run 11, `make route` and `make eco`; routing group |
-| DRC of the GDS (kit deck) | no marker beyond a stock block's | passes on 160 of the die's 800 windows | run 11, drc group |
-| Layout against the database (lvs) | every pin and port on its net | passes | run 11, lvs group |
-| Static IR drop per rail | <= 3% | VDD 1.99% (14.0 mV), VSS 1.81% (12.7 mV), at the pending-table macro | run 11, ir group |
-| Power on the workload run at TT | | 113.62 mW | run 11, power group |
-| Host request wait under a snoop every two cycles | <= 34 cycles (specification, Request claim) | 24 on the RTL | `starvation` run, bench group of run 11's sign-off |
-| Dataless snoop latency | <= 6 cycles | 6 on the routed netlist | run 11, gatesim group (`FIGURE` lines) |
-| First data beat of a snoop hit | <= 7 cycles | 6 on the routed netlist | run 11, gatesim group |
-| Receive line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 11, gatesim group, run `workload` |
-| Transmit line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 11, gatesim group, run `workload` |
-| Cells | about 50,000 | 81,425 synthesized | run 11, `make synth` |
-| Utilization at the floorplan | 52% | 51.99% | run 11, `make floorplan` |
-| SLVT share | <= 32% of cells | 1.1% of 120,392 cells (LVT 7.4%) on the final database | run 11, `make check-floorplan-final` |
-| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | run 11, mutants group |
-| Line and branch coverage | 90%, 90% | 96.6%, 94.4% | run 11, coverage group; in CI |
+| Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | +9.2 ps on `clk_core` (`link_tx.slot_head[0]` to `link_tx.lnk_tx_data[42]`); the reset bound to the outputs +53.4 ps | run 12 (24e1b7a; [repairs](runs/2026-12-26-repairs.rst)), slack group |
+| Setup at TT and FF | slack >= 0 | +135.1 and +179.6 ps (both on the reset bound to `lnk_tx_valid`) | run 12, slack group |
+| Hold at SS, TT and FF | slack >= 0 | +23.2, +15.7, +5.1 ps | run 12, slack group |
+| Shift mode setup and hold | slack >= 0 | hold +23.2, +15.7, +5.1 ps at SS, TT, FF; setup met (+5.6 ns) | run 12, slack group |
+| Clock skew at port registers | <= 55.6 ps | 30.3 / 25.2 / 22.9 ps at SS / TT / FF (0 of 861 over) | run 12, clocks group |
+| Clock-pin slew at TT | <= 60 ps | 57.5 ps (0 of 14,918 clock pins over) | run 12, clocks group |
+| Data slew, capacitance and fanout | within Liberty's and the SDC's limits (0.32 ns slew) | 0 pins over at SS, TT and FF in both modes (worst slew `place14832/A` 0.319 ns at SS, worst load 19.2 fF against 23.0 fF); nothing limits fanout | run 12, electrical group |
+| Clock skew and insertion of clk_core (own clock report) | <= 55.6 ps, <= 555.5 ps | fails: 81.2 / 61.7 / 54.0 ps at SS / TT / FF (65.6 ps at TT and 57.5 ps at FF with the macros), 545.4 to 626.6 ps at SS. Run 5: 80.1 ps, 599.2 ps | run 12, `make clock-report`; run 5 |
+| Bus plan (own check) | stations in region, repeaters <= 100 um, plan layers | fails: every station in its region, every stage slack positive (worst +22.1 ps, link receive); 5 nets over 100 um (up to 107.6 um) and 7 write-data macro-pin nets over 15 um; 179, 118, 160 and 11 link and emulator nets on M7 | run 12, `make bus-plan` |
+| Global routing overflow on M2 to M7 | 0 | 0 (after 15 extra iterations) | run 11's stage, shared by run 12, `make grt` |
+| Detailed routing violations | 0 | 0; the sign-off routing group passes (no open, short or rule violation) | run 12, `make route` (run 11's stage) and `make eco`; routing group |
+| DRC of the GDS (kit deck) | no marker beyond a stock block's | passes on 160 of the die's 800 windows | run 12, drc group |
+| Layout against the database (lvs) | every pin and port on its net | passes | run 12, lvs group |
+| Static IR drop per rail | <= 3% | VDD 1.99% (14.0 mV), VSS 1.81% (12.7 mV), at the pending-table macro | run 12, ir group |
+| Power on the workload run at TT | | 113.62 mW | run 12, power group |
+| Host request wait under a snoop every two cycles | <= 34 cycles (specification, Request claim) | 24 on the RTL | `starvation` run, bench group of run 12's sign-off |
+| Dataless snoop latency | <= 6 cycles | 6 on the routed netlist | run 12, gatesim group (`FIGURE` lines) |
+| First data beat of a snoop hit | <= 7 cycles | 6 on the routed netlist | run 12, gatesim group |
+| Receive line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 12, gatesim group, run `workload` |
+| Transmit line rate | <= 2.0 cycles per line | 2.00 on the routed netlist | run 12, gatesim group, run `workload` |
+| Cells | about 50,000 | 81,425 synthesized | run 11's stage, shared by run 12, `make synth` |
+| Utilization at the floorplan | 52% | 51.99% | run 11's stage, shared by run 12, `make floorplan` |
+| SLVT share | <= 32% of cells | 1.1% of 120,405 cells (LVT 7.4%) on the final database | run 12, `make check-floorplan-final` |
+| Mutants caught | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two survivors that no legal stimulus reaches, see the test plan) | run 12, mutants group |
+| Line and branch coverage | 90%, 90% | 96.6%, 94.4% | run 12, coverage group; in CI |
 
 The latency and line-rate figures come from a gate-level run without cell delays. Power and IR drop
 rest on the typical-only SRAM models and the specification's macro powers, so they are estimates.
@@ -100,7 +96,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command (2,235 s in the last CI run and 2,389 s in the one before, with its parts three at a time, against the 20-minute aim; the global placement alone takes about 1,650 s): bench, tag parity run, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
+| `make ci` | The test command (1,644 s in the last CI run and 2,235 s in the one before, with its parts three at a time, against the 20-minute aim; the global placement alone takes about 1,650 s): bench, tag parity run, sign-off groups lock, design, bench, mutants and coverage, the four-state reset check, the flow through detailed placement, the early sign-off run on the placed database, and the floorplan check |
 | `make test-check-floorplan` | Shows the floorplan check failing on seven damaged copies of the placed design |
 | `make model-broken` | Shows each Murphi model failing on its broken variants |
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
