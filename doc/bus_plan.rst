@@ -177,6 +177,17 @@ the keep-out).
 The check takes the layers of every bus net from its detailed wires, or from its global-route guides
 on a database that has only those.
 
+The global and detailed routers take one layer range for all signal nets (M2 to M7), so the flow holds
+the link and emulator buses to their layers in a stage of its own after the ECO, the bus stage
+(``make bus``, ``flow/bus.tcl``). It traces each bus's nets as the check does (``flow/bus_nets.tcl``,
+which both read), removes the wires of every bus net with a wire on a layer that its plan leaves out,
+routes those nets globally on M2 to the top layer of the plan (M6) while every other net keeps its
+wires and guides, and stops if a guide of them lies above it. The ECO's routing sessions then route
+them in detail, and one metal ECO round on that result repairs the slew and setup that the lower layers
+cost: taken off M7, the long emulator-input nets to ``model_port.part_q`` and some link-transmit nets
+read 81 slew pins and setup at SS -69.6 ps on run 12's ECO result. The nets that this round changes are
+routed on M2 to M7 again.
+
 Centre channel at the PLL gap
 -----------------------------
 
@@ -299,6 +310,12 @@ tighter limit, which holds the local logic in the pin channels:
    * - Write-data pins of the data macros and the line buffer
      - 15
      - Each macro's write data comes from a driver in its own pin channel (11 um) beside the pin.
+
+The flow puts a buffer beside every write-data pin whose driver stands more than 12 um away
+(``flow/write_data.tcl``), at the start of the global-route stage and again in the bus stage, after
+the last stage that adds cells: the hold repair of the global-route stage and the ECO put buffers on
+these nets too. In the bus stage every other cell is held in place while the new buffers are
+legalized.
 
 Stage slack
 -----------

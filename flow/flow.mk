@@ -35,9 +35,13 @@ flow_inputs_route = flow/route.tcl flow/open.tcl flow/settings/floorplan.tcl flo
 flow_inputs_eco = flow/eco.tcl flow/eco_clock.tcl flow/open.tcl flow/hold.tcl flow/settings/floorplan.tcl flow/settings/pdn.tcl \
   flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl \
   flow/settings/hold.tcl flow/settings/eco.tcl $(FLOW_COMMON) $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/route.odb
+flow_inputs_bus = flow/bus.tcl flow/bus_nets.tcl flow/write_data.tcl flow/eco.tcl flow/eco_clock.tcl flow/open.tcl flow/hold.tcl \
+  flow/settings/floorplan.tcl flow/settings/pdn.tcl flow/settings/global_place.tcl flow/settings/place.tcl \
+  flow/settings/cts.tcl flow/settings/route.tcl flow/settings/hold.tcl flow/settings/eco.tcl flow/settings/bus_plan.tcl \
+  $(FLOW_COMMON) $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/eco.odb
 flow_inputs_final = flow/final.tcl flow/open.tcl flow/gds.sh flow/settings/floorplan.tcl flow/settings/pdn.tcl \
   flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_COMMON) \
-  $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/eco.odb
+  $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/bus.odb
 
 # Run one stage with its log in the build folder, and print its time
 define flow_run
@@ -47,7 +51,7 @@ define flow_run
 	echo "== $(1) done in $$(( $$(date +%s) - start )) s"
 endef
 
-.PHONY: synth floorplan global_place place cts grt route eco final check-floorplan test-check-floorplan flow-force
+.PHONY: synth floorplan global_place place cts grt route eco bus final check-floorplan test-check-floorplan flow-force
 
 synth: $(FLOW_BUILD)/synth.v
 floorplan: $(FLOW_BUILD)/pdn.odb
@@ -57,6 +61,7 @@ cts: $(FLOW_BUILD)/cts.odb
 grt: $(FLOW_BUILD)/grt.odb
 route: $(FLOW_BUILD)/route.odb
 eco: $(FLOW_BUILD)/eco.odb
+bus: $(FLOW_BUILD)/bus.odb
 final: $(FLOW_BUILD)/final.gds
 
 # Renew a stage's digest only when its inputs' content changed. The stage hangs on the digest, not on the
@@ -77,7 +82,8 @@ $(FLOW_BUILD)/cts.inputs: $(FLOW_BUILD)/place.odb
 $(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/grt.odb
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/bus.inputs: $(FLOW_BUILD)/eco.odb
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/bus.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	$(call flow_run,synth,$(FLOW_YOSYS) flow/synth.tcl)
@@ -135,6 +141,25 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 	$(call flow_run,eco_round2_ripup,ECO_RESUME=unclean $(FLOW_OPENROAD) flow/eco.tcl)
 	@test -f $(FLOW_BUILD)/eco.odb || { echo "== eco round 2 wrote no eco.odb"; exit 1; }
 	@head -4 $(FLOW_BUILD)/eco_timing.rpt
+
+# The bus stage (flow/bus.tcl) writes the ECO's repaired checkpoint and state in build/flow/bus, and the ECO's
+# two routing sessions route it there (bus_routed.odb). On run 12's ECO result the link and emulator nets
+# taken off M7 read setup at SS -69.6 ps and 81 slew pins at SS, on the long emulator-input nets to
+# model_port.part_q and on link transmit, so one metal ECO round follows in the same folder; its result
+# is the stage's database.
+$(FLOW_BUILD)/bus.odb: $(FLOW_BUILD)/bus.inputs
+	$(call flow_run,bus,$(FLOW_OPENROAD) flow/bus.tcl)
+	$(call flow_run,bus_route,FLOW_BUILD=$(FLOW_BUILD)/bus ECO_RESUME=1 $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_run,bus_ripup,FLOW_BUILD=$(FLOW_BUILD)/bus ECO_RESUME=unclean $(FLOW_OPENROAD) flow/eco.tcl)
+	@test -f $(FLOW_BUILD)/bus/eco.odb || { echo "== the bus stage's routing wrote no eco.odb"; exit 1; }
+	@head -4 $(FLOW_BUILD)/bus/eco_timing.rpt
+	@mv $(FLOW_BUILD)/bus/eco.odb $(FLOW_BUILD)/bus/bus_routed.odb
+	@cp $(FLOW_BUILD)/bus/eco_timing.rpt $(FLOW_BUILD)/bus/bus_routed_timing.rpt
+	$(call flow_run,bus_eco,FLOW_BUILD=$(FLOW_BUILD)/bus ECO_INPUT=bus_routed $(FLOW_OPENROAD) flow/eco.tcl)
+	$(call flow_run,bus_eco_ripup,FLOW_BUILD=$(FLOW_BUILD)/bus ECO_RESUME=unclean $(FLOW_OPENROAD) flow/eco.tcl)
+	@test -f $(FLOW_BUILD)/bus/eco.odb || { echo "== the bus stage's ECO round wrote no eco.odb"; exit 1; }
+	@cp $(FLOW_BUILD)/bus/eco.odb $(FLOW_BUILD)/bus.odb
+	@head -4 $(FLOW_BUILD)/bus/eco_timing.rpt
 
 $(FLOW_BUILD)/final.gds: $(FLOW_BUILD)/final.inputs
 	$(call flow_run,final,$(FLOW_OPENROAD) flow/final.tcl)
