@@ -102,7 +102,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
 | `make xcheck` | Four-state Icarus run: no control output is unknown after reset |
 | `make model` | Runs the two Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | The flow stages, each saving its database in `build/flow/`; `eco` is the metal ECO on the routed database in two rounds (threshold-voltage swaps, clock repair at TT, setup, slew and hold repair, incremental routing of the changed nets), and `final` also streams `build/flow/final.gds` |
+| `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make bus`, `make final` | The flow stages, each saving its database in `build/flow/`; `eco` is the metal ECO on the routed database in two rounds (threshold-voltage swaps, clock repair at TT, setup, slew and hold repair, incremental routing of the changed nets); `bus` puts the write-data drivers beside their pins again, routes the link and emulator nets with a wire on M7 again with global routes on M2 to M6, and runs one more ECO round (see [doc/bus_plan.rst](doc/bus_plan.rst)); and `final` also streams `build/flow/final.gds` |
 | `make scan-shift` | Flushes a pattern through every scan chain of `build/flow/final.v` (`SCAN_NETLIST=` for another netlist); `make test-scan-shift` shows it failing on damaged netlists |
 | `make views` | Writes the hand-off views into `build/views/`: LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, the SDC of each mode and GDS, and reads each back, see [doc/handoff.rst](doc/handoff.rst) |
 | `make test-views` | Shows the read-back of the views failing on five damaged copies |
