@@ -177,16 +177,16 @@ the keep-out).
 The check takes the layers of every bus net from its detailed wires, or from its global-route guides
 on a database that has only those.
 
-The global and detailed routers take one layer range for all signal nets (M2 to M7), so the flow holds
-the link and emulator buses to their layers in a stage of its own after the ECO, the bus stage
-(``make bus``, ``flow/bus.tcl``). It traces each bus's nets as the check does (``flow/bus_nets.tcl``,
-which both read), removes the wires of every bus net with a wire on a layer that its plan leaves out,
-routes those nets globally on M2 to the top layer of the plan (M6) while every other net keeps its
-wires and guides, and stops if a guide of them lies above it. The ECO's routing sessions then route
-them in detail, and one metal ECO round on that result repairs the slew and setup that the lower layers
-cost: taken off M7, the long emulator-input nets to ``model_port.part_q`` and some link-transmit nets
-read 81 slew pins and setup at SS -69.6 ps on run 12's ECO result. The nets that this round changes are
-routed on M2 to M7 again.
+The global and detailed routers take one layer range for all signal nets (M2 to M7). The bus stage
+(``make bus``, ``flow/bus.tcl``) acts on the ECO's result: it traces each bus's nets as the check does
+(``flow/bus_nets.tcl``, which both read), removes the wires of every bus net with a wire on a layer that
+its plan leaves out, routes those nets globally on M2 to the top layer of the plan (M6) while every other
+net keeps its wires and guides, and hands them to the ECO's routing sessions; one metal ECO round then
+repairs what the lower layers cost. The detailed router takes one top layer for every net it routes, and
+it cannot read the kept M7 wires under a top layer of M6 (DRT-0415), so it may still put a net on M7
+where M3 and M5 are full. The final stage does not read the bus stage's result: on run 13 (record
+bus-stage) it left one slew pin 1.2 ps over the limit, which the sign-off's electrical group fails, and
+65, 34, 137 and 2 link receive, link transmit, emulator input and emulator output nets on M7.
 
 Centre channel at the PLL gap
 -----------------------------
@@ -312,10 +312,10 @@ tighter limit, which holds the local logic in the pin channels:
      - Each macro's write data comes from a driver in its own pin channel (11 um) beside the pin.
 
 The flow puts a buffer beside every write-data pin whose driver stands more than 12 um away
-(``flow/write_data.tcl``), at the start of the global-route stage and again in the bus stage, after
-the last stage that adds cells: the hold repair of the global-route stage and the ECO put buffers on
-these nets too. In the bus stage every other cell is held in place while the new buffers are
-legalized.
+(``flow/write_data.tcl``) at the start of the global-route stage. The hold repair at the end of that
+stage and the ECO put buffers on these nets too, so the bus stage runs the step again on the ECO's
+result, with every other cell held in place while the new buffers are legalized; on run 13 that left no
+write-data net over 15 um.
 
 Stage slack
 -----------

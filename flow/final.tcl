@@ -1,7 +1,7 @@
 # Extraction, final reports and views
 set stage_settings {floorplan pdn global_place place cts route}
 source flow/open.tcl
-open_stage bus
+open_stage eco
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_constraints

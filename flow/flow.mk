@@ -41,7 +41,7 @@ flow_inputs_bus = flow/bus.tcl flow/bus_nets.tcl flow/write_data.tcl flow/eco.tc
   $(FLOW_COMMON) $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/eco.odb
 flow_inputs_final = flow/final.tcl flow/open.tcl flow/gds.sh flow/settings/floorplan.tcl flow/settings/pdn.tcl \
   flow/settings/global_place.tcl flow/settings/place.tcl flow/settings/cts.tcl flow/settings/route.tcl $(FLOW_COMMON) \
-  $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/bus.odb
+  $(FLOW_CONSTRAINTS) $(FLOW_BUILD)/eco.odb
 
 # Run one stage with its log in the build folder, and print its time
 define flow_run
@@ -83,7 +83,7 @@ $(FLOW_BUILD)/grt.inputs: $(FLOW_BUILD)/cts.odb
 $(FLOW_BUILD)/route.inputs: $(FLOW_BUILD)/grt.odb
 $(FLOW_BUILD)/eco.inputs: $(FLOW_BUILD)/route.odb
 $(FLOW_BUILD)/bus.inputs: $(FLOW_BUILD)/eco.odb
-$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/bus.odb
+$(FLOW_BUILD)/final.inputs: $(FLOW_BUILD)/eco.odb
 
 $(FLOW_BUILD)/synth.v: $(FLOW_BUILD)/synth.inputs
 	$(call flow_run,synth,$(FLOW_YOSYS) flow/synth.tcl)
@@ -146,7 +146,9 @@ $(FLOW_BUILD)/eco.odb: $(FLOW_BUILD)/eco.inputs
 # two routing sessions route it there (bus_routed.odb). On run 12's ECO result the link and emulator nets
 # taken off M7 read setup at SS -69.6 ps and 81 slew pins at SS, on the long emulator-input nets to
 # model_port.part_q and on link transmit, so one metal ECO round follows in the same folder; its result
-# is the stage's database.
+# is the stage's database. The final stage does not read it: on run 13 (record bus-stage) it left one
+# slew pin 1.2 ps over the limit, which the sign-off's electrical group fails, 137 emulator-input nets
+# on M7 and +0.1 ps of stage slack on link receive, so the final stage still reads eco.odb.
 $(FLOW_BUILD)/bus.odb: $(FLOW_BUILD)/bus.inputs
 	$(call flow_run,bus,$(FLOW_OPENROAD) flow/bus.tcl)
 	$(call flow_run,bus_route,FLOW_BUILD=$(FLOW_BUILD)/bus ECO_RESUME=1 $(FLOW_OPENROAD) flow/eco.tcl)

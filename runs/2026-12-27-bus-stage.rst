@@ -66,3 +66,71 @@ detailed router may still use M7 for a net whose global route stops at M6.
 
 One metal ECO round follows in the stage's folder (``ECO_INPUT=bus_routed``, the ECO's settings), to
 repair the slew and setup that the lower layers cost.
+
+The stage's ECO round (``bus_eco``, 4,437 s, and ``bus_eco_ripup``, 2,260 s; 22.3 GB peak):
+
+- Threshold-voltage swap passes, read on the extracted wires: -28.9, -13.2, +3.5 and +3.5 ps (108 swaps,
+  91 of them RVT to SLVT; 20 drivers swapped to SLVT for slew). The slew pins at SS fell from 81 to 42.
+- 24 buffers for the nets over a limit, 5 delay cells, 29 cells added and 1 moved; 35 nets routed again
+  and 29 new nets. No clock net changed.
+- The first routing attempt stopped on one pin without an access point (DRT-1231); the second attempt,
+  with that pin's net routed again, stalled at 272 violations from its 6th pass to its 64th. The rip-up session
+  routed the 180 nets named in them again: 3,447, 302, 197, 6, 2, 1, 1, 10, 0.
+- Flow extraction after the round (``build/flow/bus/eco_timing.rpt``): setup at SS +3.8 ps, at FF
+  +174.2 ps; hold at SS +23.3 ps, at FF +5.0 ps; 1 slew pin over the limit at SS
+  (``model_port.part[2].part_q[107]_reg/D``, 321.2 ps against 320 ps, read again on the final database's
+  SPEF), none at FF, no capacitance pin.
+
+Final stage (``make final``, done at 04:15 UTC): 120,455 cells, SLVT 1.2%, LVT 7.4%
+(``make check-floorplan-final``).
+
+Bus plan on run 13's final database (``make bus-plan`` within ``make signoff-own``, extracted wires):
+
+.. code-block:: text
+
+   bus         | stations         | worst stage slack | layers         | spacing              | result
+   link_rx     | 335 in place     | 0.1 ps            | M1-M6 FAIL     | 66.4/100 um          | FAIL
+   link_tx     | 311 in place     | 376.6 ps          | M1-M6 FAIL     | 91.1/100 um          | FAIL
+   line_read   | 256 in place     | 27.9 ps           | M1-M7          | 103.9/100 um FAIL    | FAIL
+   line_write  | 256 in place     | 143.8 ps          | M1-M7          | 107.6/100 um FAIL    | FAIL
+   emu_in      | 1032 in place    | 200.1 ps          | M1-M6 FAIL     | 91.0/100 um          | FAIL
+   emu_out     | 1160 in place    | 140.0 ps          | M1-M6 FAIL     | 88.1/100 um          | FAIL
+   BUS PLAN FAIL
+
+Against the figures listed before the RTL repairs (issue 30): 0 write-data macro-pin nets over 15 um
+(limit 1); 65, 34, 137 and 2 link receive, link transmit, emulator input and emulator output nets on M7
+(limits 173, 129, 104 and 6), so emulator input is still 33 nets over; the same 5 nets over 100 um;
+and the worst stage slack of link receive is +0.1 ps, against the +22.1 ps of run 12 that it had to
+keep. The ECO round routed some of the emulator-input nets that it changed on M7 again: 124 before the
+round, 137 after.
+
+Other own checks (``make signoff-own``, 04:15 to 04:40 UTC): scan-shift, xcheck and
+check-floorplan-final pass. The clock report fails as on run 12 (clk_core register skew 81.8 / 62.3 /
+54.4 ps at SS / TT / FF against 55.6 ps, 57.9 ps at FF with the macros, insertion 545.8 to 627.6 ps at
+SS against 555.5 ps); both figures are within the 109.1 ps and 655.5 ps listed before the repairs.
+
+Sign-off of run 13 (``signoff run signoff/ruteng_ra.toml --out build/signoff/r13 --record -j 10``,
+signoff 1.6d, from 04:15 UTC on commit 4a7596a): the electrical group fails on that pin, ``slew/func/SS``
+and ``slew/shift/SS``: 1 pin over, ``model_port.part[2].part_q[107]_reg/D`` at 0.3212 ns against 0.32 ns.
+The slack group passes (42 of 42), as do lock, size, design, structure, bench, coverage, equiv,
+placement, mutants, gatesim, rtl, grid, lvs, drc, power, crossings, parasitics and corners.
+The run had not ended when this record was committed; its other groups (clocks, ir, routing and the rest) are not reported here.
+
+During this run, from 05:34 to 05:35 UTC, run 12's final files were copied into ``build/flow`` and run
+13's copied back. The run's own copies of the netlist, parasitics and layout in ``build/signoff/r13``
+date from 04:15 to 04:19 UTC; whether a group read a file of ``build/flow`` in that minute was not
+checked.
+
+Outcome. Run 13 meets three of the figures that issue 30 sets (write-data nets, link receive, link
+transmit and emulator output on M7, the 5 nets over 100 um) but misses two (137 emulator-input nets on
+M7 against 104, link receive stage slack +0.1 ps against +22.1 ps), and it loses the sign-off pass of
+run 12 on one slew pin. The final stage therefore reads the ECO's result again (``flow/flow.mk``), run
+12 stays the design's layout, and ``make bus`` runs the stage on its own. What the next attempt needs:
+
+- A slew margin in the bus stage's ECO round, or a threshold-voltage swap of the driver of
+  ``part_q[107]``, for the one pin that the round left 1.2 ps over once routed.
+- The emulator-input nets that the ECO round changes are routed on M2 to M7 again; 13 of them went back
+  to M7. The round's global route would have to stop at M6 for the bus nets, which the routers cannot
+  do per net.
+- The long emulator-input nets to ``model_port.part_q`` are what M7 carried: taken off it they need
+  repeaters, or ``model_port.part_q`` nearer the emulator bridge.

@@ -53,6 +53,13 @@ range for every signal net. The record gives the figures behind both.
 No ECO script or metal patch of an earlier layout is needed by run 12: the ECO is the flow's `make eco`
 stage.
 
+The bus stage (`make bus`, record [bus-stage](runs/2026-12-27-bus-stage.rst)) runs the write-data step
+again after the ECO and routes the link and emulator nets that reach M7 again. On run 13 (run 12 with
+this stage) it left no write-data net over 15 um and 65, 34, 137 and 2 link and emulator nets on M7, but
+one slew pin 1.2 ps over the limit, which the sign-off's electrical group fails, and +0.1 ps of stage
+slack on link receive. The final stage therefore still reads the ECO's result, and run 12 stays the
+design's layout.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Main clock at SS 0.63 V 100 C, 5% OCV, 35 ps uncertainty | 1.111 ns, setup slack >= 0 | +9.2 ps on `clk_core` (`link_tx.slot_head[0]` to `link_tx.lnk_tx_data[42]`); the reset bound to the outputs +53.4 ps | run 12 (24e1b7a; [repairs](runs/2026-12-26-repairs.rst)), slack group |
@@ -102,7 +109,7 @@ platform of OpenROAD-flow-scripts in `$FLOW_HOME/platforms/asap7`.
 | `make bench` | Builds the testbench with Verilator and runs every run of `design.json` |
 | `make xcheck` | Four-state Icarus run: no control output is unknown after reset |
 | `make model` | Runs the two Murphi models (outside CI) |
-| `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make bus`, `make final` | The flow stages, each saving its database in `build/flow/`; `eco` is the metal ECO on the routed database in two rounds (threshold-voltage swaps, clock repair at TT, setup, slew and hold repair, incremental routing of the changed nets); `bus` puts the write-data drivers beside their pins again, routes the link and emulator nets with a wire on M7 again with global routes on M2 to M6, and runs one more ECO round (see [doc/bus_plan.rst](doc/bus_plan.rst)); and `final` also streams `build/flow/final.gds` |
+| `make synth`, `make floorplan`, `make global_place`, `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make bus`, `make final` | The flow stages, each saving its database in `build/flow/`; `eco` is the metal ECO on the routed database in two rounds (threshold-voltage swaps, clock repair at TT, setup, slew and hold repair, incremental routing of the changed nets); `bus` puts the write-data drivers beside their pins again, routes the link and emulator nets with a wire on M7 again with global routes on M2 to M6, and runs one more ECO round, but `final` does not read its result yet (see [doc/bus_plan.rst](doc/bus_plan.rst)); and `final` also streams `build/flow/final.gds` |
 | `make scan-shift` | Flushes a pattern through every scan chain of `build/flow/final.v` (`SCAN_NETLIST=` for another netlist); `make test-scan-shift` shows it failing on damaged netlists |
 | `make views` | Writes the hand-off views into `build/views/`: LEF abstract, Liberty at SS, TT and FF (one session a corner), netlist, SPEF, the SDC of each mode and GDS, and reads each back, see [doc/handoff.rst](doc/handoff.rst) |
 | `make test-views` | Shows the read-back of the views failing on five damaged copies |

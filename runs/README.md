@@ -80,3 +80,6 @@ last column.
 | 2026-12-26 | 24e1b7a (run 12, on run 11's routed database) | ECO round 1 with the split by groups of loads (metal ECO, rip-up session), flow extraction | -7.7 (4 endpoints) | -0.016 | +5.1 (none below zero) | | 0 after the rip-up session (1,375 left by the first) | | | [repairs](2026-12-26-repairs.rst) |
 | 2026-12-26 | 24e1b7a (run 12) | ECO round 2, flow extraction | +9.2 | 0 | +5.1 (none below zero) | | 0 | | | [repairs](2026-12-26-repairs.rst) |
 | 2026-12-26 | 24e1b7a (run 12) | final and sign-off (first run `SIGNOFF FAIL` on the two pending rows that had no miss left; again with them removed: `SIGNOFF PASS`; own clock-report and bus-plan fail) | +9.2 (sign-off, SS) | 0 | +5.1 (sign-off, FF) | | 0 (routing group) | 120,405 | 15,578 | [repairs](2026-12-26-repairs.rst) |
+| 2026-12-27 | 71e5339 (run 13, run 12's build with the bus stage) | bus stage: write-data step and bus nets routed again on M2 to M6 global routes, flow extraction | -69.6 (21 endpoints, 81 slew pins at SS) | -0.507 | +3.8 | 103 on the bus nets' own global route (kept wires not seen) | 0 after 7 passes | | | [bus-stage](2026-12-27-bus-stage.rst) |
+| 2026-12-27 | 71e5339 (run 13) | bus stage's ECO round (rip-up session), flow extraction | +3.8 (1 slew pin 1.2 ps over at SS) | 0 | +5.0 | | 0 after the rip-up session (272 left by the first) | | | [bus-stage](2026-12-27-bus-stage.rst) |
+| 2026-12-27 | 4a7596a (run 13) | final and sign-off (electrical fails on 1 slew pin; own bus-plan: 0 write-data nets over 15 um, 65/34/137/2 nets on M7) | +3.8 (flow, SS) | 0 | +5.0 (flow, FF) | | 0 | 120,455 | | [bus-stage](2026-12-27-bus-stage.rst) |
