@@ -114,7 +114,12 @@ signoff 1.6d, from 04:15 UTC on commit 4a7596a): the electrical group fails on t
 and ``slew/shift/SS``: 1 pin over, ``model_port.part[2].part_q[107]_reg/D`` at 0.3212 ns against 0.32 ns.
 The slack group passes (42 of 42), as do lock, size, design, structure, bench, coverage, equiv,
 placement, mutants, gatesim, rtl, grid, lvs, drc, power, crossings, parasitics and corners.
-The run had not ended when this record was committed; its other groups (clocks, ir, routing and the rest) are not reported here.
+Exceptions, clocks, constrained, sdc, ir, macros, routing and goals pass too, and the run ends (06:21
+UTC, 7,600 s): ``SIGNOFF FAIL ruteng_ra (not signed off): 27 passed; failed: electrical; not
+applicable: frozen, antenna, rebuilt, levels, faults, record``. Its figures: setup slack 3.1 ps, hold
+slack 4.3 ps, power 113.66 mW, 1,248,970 um of wire, 15,584 um2 of cells. The ``--record`` run rewrote
+``runs/signoff.csv`` with these figures; that change is not committed, because run 12 stays the design's
+layout and the file holds its figures.
 
 During this run, from 05:34 to 05:35 UTC, run 12's final files were copied into ``build/flow`` and run
 13's copied back. The run's own copies of the netlist, parasitics and layout in ``build/signoff/r13``
